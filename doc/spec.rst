@@ -1,0 +1,589 @@
+.. ============================================================================
+.. spec.rst  Block specification, floorplan and clocking
+.. ============================================================================
+
+=====================================
+Ormskirk-MCE block specification
+=====================================
+
+1 Design
+========
+
+Ormskirk-MCE (``mce``) is the major-cycle engine of a radio imaging
+accelerator, a flat ASAP7 block at 1.0 GHz of about 50,000 standard cells and
+18 ``fakeram_256x64`` macros. For every visibility it predicts the sample from
+the model tile (gather), subtracts the prediction, sends the residual out and
+adds the weighted residual into the residual tile (scatter). Sixteen banks
+hold a 64 x 32 model tile and a 64 x 32 residual tile, and two more macros
+hold the kernel tables of the two units. Both units reach the banks through
+one crossbar.
+
+The ports, formats, registers and ordering rules are given in the interface
+specification and are not repeated here.
+
+2 Parameters
+============
+
+The number of multiply lanes per unit is ``LANES`` (L) in ``mce_pkg``, set to
+4 and legal from 3 to 5. The other sizes follow from it.
+
+A footprint has 64 cells and a unit serves L of them a cycle, so a visibility
+takes VISIBILITY_CYCLES = ceil(64/L) cycles in each unit. The slots beyond 64
+in the last cycle are idle.
+
+A scatter write follows its read by D = WRITE_DELAY cycles and must reach the
+bank that the read used. The read of lane k addresses bank P + L + k when the
+bank pointer is P, and the write of the same lane D cycles later addresses
+(P + DL) + 2L + k. The two are equal when
+
+::
+
+    L (D + 1) = 0  (mod 16)
+
+The sum is registered at age 5 (section 4.1), so D must also be at least 6. At
+L = 4 the rule asks for D + 1 to be a multiple of 4, which gives D = 7. At odd
+L, D + 1 must be a multiple of 16, which gives D = 15.
+
+The bank latency is BANK_LATENCY = 4 cycles (section 3.3). The in-flight table
+keeps every scatter operation to age INFLIGHT_AGES = D + 3 (section 4.3).
+
+The derived values for each legal L are in the next table. Throughput is at
+1.0 GHz with back-to-back visibilities.
+
+======  ===================  ===========  ======  ==============  ===============
+L       VISIBILITY_CYCLES    Idle slots   D       INFLIGHT_AGES   Visibilities/s
+======  ===================  ===========  ======  ==============  ===============
+3       22                   2            15      18              45.5 M
+4       16                   0            7       10              62.5 M
+5       13                   1            15      18              76.9 M
+======  ===================  ===========  ======  ==============  ===============
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+A visibility passes through the units in the next table in order. The gather
+and scatter units work on different visibilities at the same time.
+
+==============  =======================  ==============================================
+Unit            Modules                  Function
+==============  =======================  ==============================================
+Input stage     ``mce_input``            Captures the visibility, decodes the footprint
+                                         origin, phases and clip flag
+Gather unit     ``mce_gather``           Fetches its taps, issues L model-cell reads a
+                                         cycle, multiplies and accumulates in L lanes
+Subtract stage  ``mce_subtract``         Adds the lane sums, rounds, forms the residual
+                                         and status, feeds ``vis_out`` and the scatter
+                                         queue
+Scatter unit    ``mce_scatter``,         Fetches its taps, issues L residual-cell reads a
+                ``mce_inflight``         cycle, adds the weighted residual with the
+                                         bypass, writes the cells back
+Crossbar        ``mce_crossbar``,        Bank pointer, per-bank arbiters, bank-side
+                ``mce_bank`` x 16        request and read registers, the sixteen banks
+Tile engine     ``mce_tile``             Tile load and unload, the drain fence
+Register block  ``mce_register_port``,   Four-phase handshake on ``reg_clk``, core
+                ``mce_config``           configuration and kernel writes
+==============  =======================  ==============================================
+
+Every bank has an arbiter over gather read, scatter read, scatter write, tile
+load and tile unload. While visibilities are in flight the grants follow the
+bank schedule of section 3.2, so scatter writes never wait. A tile transfer
+starts only when the engine is drained and then owns all sixteen banks, one
+beat a cycle at any L. The four cells of a beat lie in banks {lv[1:0], q} for
+q = 0 to 3.
+
+3.2 Bank schedule
+-----------------
+
+A cell (lu, lv) of a tile lies in one bank at one word address:
+
+::
+
+    bank    = {lv[1:0], lu[1:0]}
+    address = {tile, lu[5:2], lv[4:2]}      tile 0 model, 1 residual
+
+The crossbar holds a free-running bank pointer P (reset to 0), which advances
+by L modulo 16 every cycle. In the cycle in which the pointer is P, lane k of
+each requester addresses the bank in the next table. The three sets are the
+3L consecutive banks from P, and 3L is at most 15, so gather reads, scatter
+reads and scatter writes never meet at a bank.
+
+====================  ======  ==================
+Requester             OFFSET  Bank of lane k
+====================  ======  ==================
+Gather read           0       (P + k) mod 16
+Scatter read          1       (P + L + k) mod 16
+Scatter write         2       (P + 2L + k) mod 16
+====================  ======  ==================
+
+A visibility takes 64 consecutive pointer slots, which cover every bank four
+times. Its base is s0 = P0 + OFFSET L, where P0 is the pointer in the
+visibility's cycle 0. In its cycle c (0 to VISIBILITY_CYCLES - 1), lane k takes
+slot n = cL + k, and a slot n of 64 or more is idle. Slot n names the cell
+
+::
+
+    b  = (s0 + n) mod 16
+    q  = n div 16
+    i  = ((b[1:0] - column[1:0]) mod 4) + 4 q[0]
+    j  = ((b[3:2] - row[1:0]) mod 4) + 4 q[1]
+    lu = column + i,    lv = row + j
+
+where column = iu - 3 - ou and row = iv - 3 - ov are the signed 18-bit local
+origin of the footprint. A cell is issued only when it is inside the tile
+(0 <= lu <= 63, 0 <= lv <= 31) and the visibility is not masked. A cycle never
+holds cells of two visibilities, and the next visibility starts on the next
+edge, so the engine takes one visibility every VISIBILITY_CYCLES cycles. A
+clipped visibility issues no scatter cell but takes its normal cycles.
+
+At L = 4 the pointer stays a multiple of 4, so lane k always serves the banks
+with lu mod 4 equal to k. At odd L every lane visits every bank.
+
+3.3 Bank latency
+----------------
+
+A read that is in the lane request register in cycle c has its cell in the
+lane data register in cycle c + 4. The stages are the lane request register,
+the bank-side request register at the macro face, the macro, the bank-side
+read register, and the lane data register. Every request path and every
+return path has the same number of stages for every bank and every requester,
+so the schedule holds at each macro, and the crossbar asserts that every read
+returns exactly BANK_LATENCY cycles after its request. The limit is 5 cycles
+for the farthest bank. The spare cycle is kept for a fifth stage, which would
+go on every path alike (section 8.5).
+
+4 Scatter read-modify-write
+===========================
+
+4.1 Timing by age
+-----------------
+
+The age of a scatter operation counts cycles from the cycle in which its read
+is in the lane request register. Its stages are in the next table.
+
+==========  ====================================================================
+Age         Scatter operation
+==========  ====================================================================
+0           Read request in the lane request register, bank P + L + k
+1           Bank-side request register
+2           Macro output (the read sampled at the edge that began this cycle)
+3           Bank-side read register, address compares against the in-flight
+            table
+4           Lane data register, forward select and add
+5           Sum register, sat_32(cell + delta) per part
+D           Write request register, same lane, bank and address as the read
+D + 1       Bank-side request register
+D + 2       Write lands in the array at the edge that begins this cycle
+D + 3       Last age at which a younger operation can take the sum
+==========  ====================================================================
+
+The weighted residual is delta = rnd(res w, 14) per part, with w from the
+scatter unit's own taps (interface specification, section Accumulation).
+
+4.2 Bypass
+----------
+
+Let operation A be issued in cycle tA and operation B in cycle tB on the same
+bank and word address. B's read samples the macro at the edge that begins
+tB + 2, and A's write lands at the edge that begins tA + D + 2. A read sees
+only writes landed at earlier edges, and in cycle tA + D the bank belongs to
+the write set, so B cannot read it then. B therefore misses A's write exactly
+when
+
+::
+
+    tA < tB <= tA + D - 1
+
+In that case B takes, at its add, A's sum in place of its bank data. Where
+several older operations match, the youngest wins, because its sum already
+includes the others. The compare runs across all lanes and ages, since at odd
+L the previous visit to a bank is always by another lane. The compares are
+made at B's age 3 from registered addresses, against the entries then at ages
+4 to D + 2, and the result is registered. The add, the forward select and the
+sum register form the critical loop.
+
+This follows the forwarding rules of the reference pipeline documents (the
+B32P4 Pipeline page, section Forwarding): selects from registered compares
+made a stage ahead, and the youngest producer wins.
+
+4.3 In-flight table depth
+-------------------------
+
+At B's add, A is at age tB - tA + 4, which lies between 5 and D + 3. A must
+therefore stay in the table until age D + 3, when the last read that sampled
+before its write landed has passed its add. The table keeps (valid, bank,
+address, sum) for L operations an age up to INFLIGHT_AGES = D + 3, which is 10
+ages at L = 4 and 18 at L = 3 and 5.
+
+A table that retires earlier loses updates. With entries only to age D + 1
+(a depth of (D + 2)L), two reads of one cell 13 cycles apart at L = 5 lose the
+older write. With a fifth stage the add moves to age 5, and A must stay to age
+D + 4. A table to age D + 1 then fails even at L = 4, where footprint origins
+(0, 0) then (4, 4) read one cell 4 cycles apart and need an entry at age 9.
+The package derives INFLIGHT_AGES as D + BANK_LATENCY - 1, so it follows a
+fifth stage.
+
+4.4 Late results
+----------------
+
+A bank is visited once every 16 pointer slots, and the pointer moves L slots a
+cycle, so two reads of one bank are at least floor(16/L) cycles apart, which
+is 3 at L = 5, 4 at L = 4 and 5 at L = 3. A's sum exists from age 5, one cycle
+after its add. At B's add, A is at age 7 or more, so the sum has existed for
+at least two cycles.
+
+The late-result stall of the reference pipeline documents (the B32P4 Pipeline
+page, section The late-result stall, and the Data Hazards chapter, section The
+limit of forwarding: the load-use hazard) holds a consumer that reaches the
+forwarding point before its producer's result exists. That case cannot occur
+here at any legal L, so no stall is built. The scatter unit instead asserts
+that every selected forward source has its sum valid.
+
+The protocol models (model/README.rst) check the bypass and this claim at
+L = 3, 4 and 5, with four and five bank stages. Their results will be added
+here.
+
+5 Clocking
+==========
+
+5.1 Clocks
+----------
+
+The block has the two clocks in the next table. They are asynchronous to each
+other.
+
+=============  ===========  =========  ============================================
+Clock          Period       Frequency  Domain
+=============  ===========  =========  ============================================
+``clk``        1.000 ns     1.0 GHz    Every unit, the banks and the port registers
+``reg_clk``    10.000 ns    100 MHz    Register port handshake only
+=============  ===========  =========  ============================================
+
+In scan shift mode both clocks run at 10.000 ns.
+
+5.2 Clock gates
+---------------
+
+Each unit has one clock gate (``mce_clock_gate``) high in the ``clk`` tree, as
+listed in the next table. An enable is high while the unit holds work, while a
+request waits for it, or during reset. A waiting request is always a
+registered signal (a registered port valid, a registered request from another
+unit, a synchronized register request or a staged kernel write), never a port
+pin. Synthesis infers finer gates below the unit gates. Every gate takes
+``scan_en`` on its test input, so all gates are open during scan shift.
+
+==============  ================================================================
+Gate            Clocks
+==============  ================================================================
+Input           Decode of the input stage
+Gather          Gather unit and its kernel table
+Subtract        Subtract stage
+Scatter         Scatter unit, in-flight table and its kernel table
+Crossbar        Crossbar, bank-side registers and the sixteen bank macros
+Tile            Tile engine
+Config          Core side of the register block
+==============  ================================================================
+
+The bank macros are on the crossbar's branch, so the gate's insertion delay is
+common to each macro and its bank-side registers.
+
+A few registers stay on the ungated clock. The port capture and ready
+registers and the synchronizer stages are ungated, so an idle engine takes a
+visibility, tile beat or register request on the cycle after it is offered.
+The registered valid then opens the unit's gate for the next edge. Feeding the
+port pin into the enable would put the gate's setup and insertion delay inside
+the 450 ps that the visibility stream leaves the block.
+
+The bank pointer is also ungated. The schedule ties each bank to a cycle, and a
+scatter write finds its read's bank only if the pointer has advanced exactly
+DL slots in between. An isolated visibility with one inside cell after idle
+cycles leaves the crossbar with nothing to do between that cell's read and its
+write. Were the pointer on the crossbar's clock it would stop there, and the
+write would go to another bank. For the same reason the crossbar's enable
+covers every lane request and every stage of its read and write paths.
+
+5.3 Crossings
+-------------
+
+Every crossing between ``clk`` and ``reg_clk`` is a level through a two-stage
+synchronizer (``mce_sync``) or a word held stable by the handshake, as listed
+in the next table. The two clocks are asynchronous groups in the constraints.
+
+==========================================  =========  ========  =================================
+Signal                                      From       To        Method
+==========================================  =========  ========  =================================
+``request_level``                           reg_clk    clk       Two-stage synchronizer
+``request_write``, ``request_address``,     reg_clk    clk       Held while request_level is high,
+``request_data``                                                 sampled after its synchronized rise
+``acknowledge_level``                       clk        reg_clk   Two-stage synchronizer
+``response_data``, ``response_error``       clk        reg_clk   Held while acknowledge_level is
+                                                                 high
+``core_in_reset``                           clk        reg_clk   Two-stage synchronizer
+``rst_n``                                   pin        clk       Reset synchronizer
+``reg_rst_n``                               pin        reg_clk   Reset synchronizer
+==========================================  =========  ========  =================================
+
+The handshake is four-phase. A held word is stable for at least the two
+destination cycles of the synchronizer before it is sampled, and it is not
+changed until the acknowledge has been seen, so no word is sampled while it
+changes. A register reset drops the handshake state but not the held words.
+
+6 Resets
+========
+
+Both resets enter asynchronously and are asserted and released synchronously,
+each through a synchronizer (``mce_reset_sync``) in its own domain. The reset
+acts as a synchronous clear on plain scan flops. Each synchronizer has the two
+outputs in the next table.
+
+============  ==========================================  ===========================
+Output        Asserted                                    Released
+============  ==========================================  ===========================
+Early         When the synchronized reset is seen         One cycle after late
+Late          One cycle after early                       When the synchronized
+                                                          release is seen
+============  ==========================================  ===========================
+
+The early output clears the ready registers (``vis_in_ready``,
+``tile_in_ready``) and ``reg_ack``, and the late output clears the logic
+behind them. Ready therefore falls one cycle before the logic enters reset and
+rises one cycle after it leaves, so a transfer on that edge is taken and then
+dropped as a whole, and no port accepts a transfer while the logic behind it
+is in reset. The late output asserts on the third edge after the pin
+changes, or the fourth where the change just misses an edge, which is within
+the 4 cycles that the interface specification allows.
+
+A core reset clears every valid bit and leaves the macros' contents. While it
+is in force, ``core_in_reset`` (synchronized into ``reg_clk``) makes the
+register port refuse every access. A register reset clears the handshake
+state only. What each reset does at the ports is given in the interface
+specification, section Resets.
+
+In test mode both outputs of both synchronizers are held released, so the
+scan flops are controlled from the chains alone.
+
+7 Power
+=======
+
+7.1 Idle power
+--------------
+
+Standard-cell power with the engine idle must be at most 15% of full load,
+both taken from testbench activity (the workload run for full load, and an
+idle engine after it). When the engine is idle every unit gate is closed. The
+clock then reaches only the tree above the gates, the bank pointer, the port
+capture and ready registers and the synchronizers. Leakage is the same in both
+states, which is one reason to keep SLVT cells few. SLVT is limited to at
+most 25% of cells and used only on paths that need it. The measured ratio is
+recorded in the floorplan record of the integration notes.
+
+7.2 Power grid and IR drop
+--------------------------
+
+Power is carried on M8 and M9 only. The cell rails on M1 and M2 are joined to
+the M8 and M9 mesh by via stacks. Each macro gets at least one VDD and one VSS
+M9 strap across its width, joined by via stacks to each of its 56 M4 supply
+stripes of that net. No strap is placed on M5 to M7.
+
+The static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV
+at 0.70 V, with 2.5 mW for each of the 18 macros. A macro then draws 3.6 mA,
+about 64 uA for each via stack. A stack from M4 to M9 drops about 3 mV (0.43%)
+at that current, which leaves about 2.1% for the mesh and the cell rails. The
+2.5% is the block's own share, measured from its M9 pins.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is a 2:1 rectangle, wider than tall, at 52% starting utilization,
+counting standard cells, taps and macro footprints over the core. The outline
+is to be fixed at RTL freeze (section 11). The first estimate is in the next
+table.
+
+====================================  ==============
+Item                                  Area
+====================================  ==============
+Standard cells                        8,000 um2
+Macros, 18 x 16.72 x 42.00 um         12,640 um2
+Total                                 20,640 um2
+Core at 52%                           39,692 um2
+Core, 2:1                             282 x 141 um
+====================================  ==============
+
+The core size follows from W = 2H and 2H^2 = 39,692 um2, which gives
+H = 140.9 um. The macro area is the LEF footprint (702.24 um2 each), not the
+smaller Liberty area. At freeze the cell and tap area is taken from the
+synthesized netlist and the outline recomputed the same way.
+
+8.2 Macro placement
+-------------------
+
+The macros stand upright in two bands of three columns by three rows, against
+the west and east core edges. A band is 3 x 16.72 = 50.2 um of macros plus a
+shared pin channel and halos, about 61 um in all, and 3 x 42.00 = 126 um
+tall. Every pin edge faces the centre or the shared channel. The bands hold
+the macros in the next table.
+
+======  ==============  ============================  ==========================
+Band    lu mod 4        Banks                         Kernel table
+======  ==============  ============================  ==========================
+West    0 or 1          0, 1, 4, 5, 8, 9, 12, 13      Gather, at the north end
+East    2 or 3          2, 3, 6, 7, 10, 11, 14, 15    Scatter, at the south end
+======  ==============  ============================  ==========================
+
+The bank positions inside each band are set by the floorplan script and listed
+in the floorplan record.
+
+8.3 Logic placement
+-------------------
+
+The logic fills the centre, about 160 um wide. The input stage, gather unit
+and subtract stage sit in the north half under the visibility pins, the
+scatter unit and the tile engine in the south half over the tile pins, and the
+crossbar between them. The bank-side registers and source multiplexers sit at
+the inner face of each band, so only each macro's own signals cross the band.
+Lanes sit on the side of the banks that they serve (at L = 4, lanes 0 and 1
+west and lanes 2 and 3 east). The register block sits west of centre, near
+its pins.
+
+8.4 Pins and layers
+-------------------
+
+The pins are on the edges in the next table.
+
+======  ===============================================  ======  ============
+Edge    Ports                                            Pins    Layer
+======  ===============================================  ======  ============
+North   Visibility input and residual output             164     M5 or M7
+South   Tile load and tile unload                        519     M5 or M7
+West    Register port, clocks, resets, test and scan     102     M6
+======  ===============================================  ======  ============
+
+Signals use M1 to M7. M1 to M4 are blocked over the macros, and M5 and M7 run
+north to south, so M6 is the only layer that carries buses across a band. A
+macro has 139 signal pins (8 address, 64 write data, 64 read data, clock, chip
+enable and write enable). The inner column faces the centre directly, so the
+six macros of the outer and middle columns send 6 x 139 = 834 wires across it.
+The west band also carries the 102 west-edge pins. M6 has a 64 nm pitch, so
+126 um holds 1,968 tracks, and about three quarters of them, about 1,470, are
+usable between the via stacks of the supply. The demand is in the next table.
+
+======  =================  ============  =========
+Band    Wires across       Usable        Share
+======  =================  ============  =========
+West    834 + 102 = 936    1,470         64%
+East    834                1,470         57%
+======  =================  ============  =========
+
+8.5 Bank latency budget
+-----------------------
+
+A gather read from the farthest bank must reach its lane register in at most 5
+cycles without contention. The design uses 4 stages (section 3.3), each with a
+whole cycle. The macro stage is the tightest. It holds the macro's
+clock-to-output of 240 ps (218 ps derated by 10%) and the wire from an
+outer-column macro back across the band to the bank-side read register, which
+leaves about 730 ps of the 970 ps cycle for that wire and the register's
+setup. If a path of the farthest bank still misses, a fifth stage is added on
+every path alike, which meets the 5-cycle limit and changes INFLIGHT_AGES to
+D + 4 (section 4.3). The farthest-bank path's slack is recorded in the
+floorplan record.
+
+9 Timing budgets
+================
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, each with a 5%
+on-chip variation derate. The clock uncertainty is 30 ps for setup and 10 ps
+for hold. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+drives 5 fF. The port budgets are in the next table, where the block's share
+is the period less the external delay and the setup uncertainty.
+
+====================  ========  ==============  ===============
+Ports                 Period    External delay  Block's share
+====================  ========  ==============  ===============
+Tile load and unload  1.0 ns    400 ps          570 ps
+Visibility streams    1.0 ns    550 ps          420 ps
+Register port         10.0 ns   5 ns            4,970 ps
+====================  ========  ==============  ===============
+
+Every input enters a flop through at most a few gates and every output comes
+straight from a flop, so the share covers the clock insertion delay to the
+port register, its clock-to-output or setup, and the wire to the pin.
+
+The macros have a typical view only, with 218 ps clock-to-output and 50 ps
+setup and hold. Timing takes it with the 10% derate that a typical-only view
+gets, giving 240 ps and 55 ps, and every figure that rests on it is an
+estimate.
+
+There is no multicycle or false path inside a clock. Between ``clk`` and
+``reg_clk`` the crossings of section 5.3 apply. ``test_mode`` and ``scan_en``
+are 0 in functional mode.
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Full scan covers every flop, which is possible because both resets are
+synchronous. Scan flops are inserted after floorplanning and stitched by
+location after global placement, in eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``) with at least one chain per clock domain. No chain ends on
+a synchronizer's first stage. In shift mode ``scan_en`` opens every clock gate
+and ``test_mode`` holds the reset synchronizers released. A scan shift
+simulation runs through every chain.
+
+10.2 Verification
+-----------------
+
+The self-checking testbench is written from the interface specification
+against a bit-exact reference model, by someone other than the RTL's author.
+It runs on the RTL and on the netlists, in the simulator and in Verilator. Its
+runs are in the next table.
+
+===============  ==================================================================
+Run              Content
+===============  ==================================================================
+workload         At least 500 back-to-back visibilities. Prints FIGURE vis_cycles
+                 and FIGURE lanes, and gives the activity for power
+reset_core       Core reset alone in mid-traffic, then an access in the first cycle
+                 after it ends
+reset_reg        Register reset alone in mid-traffic, then an access in the first
+                 cycle after it ends
+edges            Clipped visibilities at every tile edge, and isolated visibilities
+                 with few inside cells after idle cycles
+backpressure     ``vis_out_ready`` and ``tile_out_ready`` held low at random
+registers        Register map, refused accesses, kernel and geometry writes offered
+                 during traffic
+tiles            Loads and unloads at one beat a cycle, an unload command in the
+                 cycle after the last residual, a load offered with visibilities in
+                 flight
+latency          Residual latency for footprints at every bank alignment
+bypass           Repeated and overlapping footprints, one-cell origin steps, origins
+                 four cells apart
+wake             A visibility, a tile beat and a register access offered in the
+                 first idle cycle, with every gate closed
+random 1, 2      Mixed random traffic with seeds 1 and 2
+===============  ==================================================================
+
+The runs check the assertions of the RTL throughout, including the bank
+latency and the forward source. A short four-state simulation checks that no
+control output is unknown after reset. Mutants are run from the first landing
+whose testbench passes, and survivors get better tests. Coverage is collected
+from RTL freeze on.
+
+The protocol is checked in two models before the scatter and crossbar RTL is
+written (model/README.rst): the bank request and response messages with the
+drain fence, and the scatter pipeline cycle by cycle with its tables, stalls
+and bypass. They are run by ``make model``, outside CI, at L = 3, 4 and 5.
+
+11 RTL freeze
+=============
+
+RTL freeze has not been declared. At freeze the outline is recomputed from the
+synthesized netlist as section 8.1 describes, written here with its
+derivation, and added to the locked limits.
