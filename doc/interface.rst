@@ -26,8 +26,8 @@ before raising ``ready``.
 2 Ports
 =======
 
-The block has the ports in the next table. Port delays and edges are set in
-the plan (section 6 of the block specification).
+The block has the ports in the next table. Pin edges and port delays are
+given in the block specification, sections Floorplan and Timing budgets.
 
 ========================  =====  ======  ========  =============================================
 Port                      Dir    Width   Clock     Function
