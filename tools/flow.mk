@@ -1,0 +1,125 @@
+# ============================================================================
+# flow.mk  Tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+# Synthesis is gatesyn, layout is laypnr (OpenROAD's commands) and the
+# equivalence check is eqcheck. Every run is pinned to $(THREADS) threads.
+SYNTHESIS := gatesyn
+LAYOUT    := laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE := eqcheck
+
+LOGS := $(FLOW_BUILD)/logs
+
+# One layout stage: its script, log and the lines worth seeing.
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; tail -5 $(LOGS)/$(1).log; exit 1; }
+	@grep -E '^(outline|macro|scan|worst slack|tns|congestion)' $(LOGS)/$(1).log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/synth/$(TOP).v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff \
+	  $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(LOGS)/synth.log | tail -20; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(LOGS)/synth.log
+	@for vt in $(VT_SUFFIXES); do \
+	  printf 'cells_%s %s\n' $$vt $$(grep -cE '^  [A-Za-z0-9]+_ASAP7_75t_'$$vt' ' $@); \
+	done
+
+# Cell counts at LANES 3, 4 and 5, each from a copy of the RTL in the build
+# folder with mce_pkg.sv changed.
+LANES_BUILD := $(FLOW_BUILD)/lanes
+
+.PHONY: lanes-count
+lanes-count:
+	@for lanes in 3 4 5; do \
+	  folder=$(LANES_BUILD)/$$lanes; \
+	  mkdir -p $$folder/rtl; \
+	  cp $(RTL_FILES) $$folder/rtl/; \
+	  sed -i -E "s/(localparam int LANES = )[0-9]+;/\1$$lanes;/" $$folder/rtl/mce_pkg.sv; \
+	  grep -q "LANES = $$lanes;" $$folder/rtl/mce_pkg.sv || { echo "LANES not found in mce_pkg.sv"; exit 1; }; \
+	  SYNTH_OUT=$$folder/synth SYNTH_SDC=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff \
+	    RTL_FILES="$(addprefix $$folder/,$(RTL_FILES))" \
+	    $(SYNTHESIS) tools/synth.tcl > $$folder/synth.log 2>&1 \
+	    || { tail -20 $$folder/synth.log; exit 1; }; \
+	done; \
+	printf '%-6s %10s %10s %12s\n' LANES cells registers area_um2; \
+	for lanes in 3 4 5; do \
+	  results=$(LANES_BUILD)/$$lanes/synth/results.txt; \
+	  printf '%-6s %10s %10s %12s\n' $$lanes \
+	    $$(awk '$$1 == "cells" {print $$2}' $$results) \
+	    $$(awk '$$1 == "registers" {print $$2}' $$results) \
+	    $$(awk '$$1 == "area" {print $$2}' $$results); \
+	done
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan)
+
+$(FLOW_BUILD)/2_pdn.odb: $(STAMPS)/pdn
+	$(call layout_stage,pdn)
+
+$(FLOW_BUILD)/3_scan_insert.odb: $(STAMPS)/scan_insert
+	$(call layout_stage,scan_insert)
+
+$(FLOW_BUILD)/4_place.odb: $(STAMPS)/place
+	$(call layout_stage,place)
+
+$(FLOW_BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call layout_stage,scan_stitch)
+
+$(FLOW_BUILD)/6_repair.odb: $(STAMPS)/repair
+	$(call layout_stage,repair)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The placed netlist with its chains against the RTL. The check refuses
+# inputs in its own folder or behind a link, so it runs in the real folder
+# with its inputs one level down. Scan outputs come off both designs, and
+# scan_en is held at 0.
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_DIR)/passed
+
+$(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
+	  -e '/^ assign scan_out\[/d' $(FLOW_BUILD)/5_scan_stitch.v > $(EQUIVALENCE_DIR)/in/net.v
+	! grep -q scan_out $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(FLOW_BUILD)/synth/hints $(EQUIVALENCE_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['$(CORE_CLOCK_PORT)', '$(REGISTER_CLOCK_PORT)']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(SCAN_ENABLE_PORT): 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIVALENCE_DIR)/job.yaml
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  || { tail -5 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log | tail -1
+	@touch $@
