@@ -57,28 +57,28 @@ module mce_config
 
   stage_t stage;
 
-  logic        request_synced;
-  logic        armed;
-  logic        accept;
-  logic        refuse_stale;
+  logic                             request_synced;
+  logic                             armed;
+  logic                             accept;
+  logic                             refuse_stale;
 
-  logic        captured_write;
+  logic                             captured_write;
   logic [REGISTER_ADDRESS_BITS-1:0] captured_address;
-  logic [31:0] captured_data;
+  logic [31:0]                      captured_data;
 
-  logic        drained_status;
-  logic        busy_status;
-  logic        held;
+  logic                             drained_status;
+  logic                             busy_status;
+  logic                             held;
 
-  logic [8:0]  kernel_address;
-  logic [31:0] kernel_low;
-  logic [15:0] kernel_high;
+  logic [8:0]                       kernel_address;
+  logic [31:0]                      kernel_low;
+  logic [15:0]                      kernel_high;
 
-  logic [2:0]  index;
-  logic        listed;
-  logic        refused;
-  logic        write_enable;
-  logic [31:0] read_value;
+  logic [2:0]                       index;
+  logic                             listed;
+  logic                             refused;
+  logic                             write_enable;
+  logic [31:0]                      read_value;
 
   // Request synchronizer
   mce_sync u_request_sync (

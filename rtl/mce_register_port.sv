@@ -29,14 +29,14 @@ module mce_register_port
   input  logic                             core_in_reset
 );
 
-  logic acknowledge_synced;
-  logic core_reset_synced;
-  logic pending;
-  logic [1:0] request_age;
-  logic channel_idle;
-  logic start;
-  logic answer_local;
-  logic answer_core;
+  logic             acknowledge_synced;
+  logic             core_reset_synced;
+  logic             pending;
+  logic [1:0]       request_age;
+  logic             channel_idle;
+  logic             start;
+  logic             answer_local;
+  logic             answer_core;
 
   // Synchronizers
   mce_sync u_acknowledge_sync (
