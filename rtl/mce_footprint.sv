@@ -55,17 +55,18 @@ module mce_footprint
   logic [SLOT_BITS-1:0]   slot_base_next;
   logic                   load_active;
 
-  // Tables from the start inputs
+  // Tables from the start inputs. The range checks compare the origin with
+  // constants, so that no carry chain sits ahead of them.
   always_comb begin
-    logic signed [COORDINATE_BITS-1:0] column_cell;
-    logic signed [COORDINATE_BITS-1:0] row_cell;
+    logic [1:0] column_carry;
+    logic [1:0] row_carry;
     for (int t = 0; t < TAPS; t++) begin
-      column_cell = column + COORDINATE_BITS'(t);
-      row_cell = row + COORDINATE_BITS'(t);
-      table_input.column_inside[t] = (column_cell >= 0) && (column_cell <= COLUMN_LAST);
-      table_input.column_word[t] = column_cell[5:2];
-      table_input.row_inside[t] = (row_cell >= 0) && (row_cell <= ROW_LAST);
-      table_input.row_word[t] = row_cell[4:2];
+      column_carry = 2'(({2'b00, column[1:0]} + 4'(t)) >> 2);
+      row_carry = 2'(({2'b00, row[1:0]} + 4'(t)) >> 2);
+      table_input.column_inside[t] = (column >= -COORDINATE_BITS'(t)) && (column <= COLUMN_LAST - COORDINATE_BITS'(t));
+      table_input.column_word[t] = column[5:2] + 4'(column_carry);
+      table_input.row_inside[t] = (row >= -COORDINATE_BITS'(t)) && (row <= ROW_LAST - COORDINATE_BITS'(t));
+      table_input.row_word[t] = row[4:2] + 3'(row_carry);
     end
     table_input.column_low = column[1:0];
     table_input.row_low = row[1:0];
