@@ -1,0 +1,254 @@
+# ============================================================================
+# Makefile  Synthesis, layout, checks and CI of mce
+# ============================================================================
+
+.DEFAULT_GOAL := flow
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export TOP       := mce
+export RTL_FILES := rtl/mce_pkg.sv $(filter-out rtl/mce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export FUNC_SDC  := constraints/mce_func.sdc
+export SHIFT_SDC := constraints/mce_shift.sdc
+
+# Every tool runs on the same number of threads, so that runs repeat.
+export THREADS := 8
+
+export FLOW_BUILD := build/flow
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+
+# The first threshold gives the flops and the tie cells.
+VT_NAMES            := LVT RVT SLVT
+export VT_SUFFIXES  := L R SL
+
+# Slow corner (SS, 0.63 V, 100 C); the macro's typical view goes last.
+export SLOW_LIBS := \
+  $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib
+
+export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+export SITE            := asap7sc7p5t
+export MACRO_CELL      := fakeram_256x64
+export TAP_CELL        := TAPCELL_ASAP7_75t_L
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+# Cells that layout repair may not use: the small cells that crowd routing,
+# flops without a scan twin, latches and the other clock gates.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* \
+                         ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline follows from the netlist; CORE_WIDTH and CORE_HEIGHT (um) fix it.
+export CORE_UTILIZATION := 52
+export CORE_ASPECT      := 2
+export CORE_WIDTH       ?=
+export CORE_HEIGHT      ?=
+export DIE_MARGIN       := 2.16
+
+export MACRO_CHANNEL      := 6.48
+export MACRO_HALO         := 4.32
+export TAP_DISTANCE       := 25
+export POWER_STRIP_HEIGHT := 2.7
+
+export GATHER_KERNEL_PATTERN  := *u_gather*
+export SCATTER_KERNEL_PATTERN := *u_scatter*
+export BANK_INDEX_REGEXP      := bank[^0-9]*([0-9]+)
+
+export PIN_LAYER_WEST        := M6
+export PIN_LAYER_NORTH_SOUTH := M5
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export SIGNAL_LAYERS := M2-M7
+export CLOCK_LAYERS  := M4-M7
+export POWER_LAYERS  := M1 M2 M8 M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT         := scan_en
+export CORE_CLOCK_PORT          := clk
+export REGISTER_CLOCK_PORT      := reg_clk
+export CORE_SCAN_CHAINS         := 7
+export CLOCK_GATE_PATTERN       := ICG*
+export SYNC_FIRST_STAGE_PATTERN := *first_stage*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY := 0.6
+export PLACE_SEED    := 1
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the hash of its input files and of the settings that
+# it names, and is rewritten only when that hash changes. Stages depend on
+# stamps, so they are redone when content changes, not when dates do.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach setting,$(1),echo '$(setting)=$($(setting))';) } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+PLATFORM_SETTINGS := SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEF SITE DONT_USE_CELLS THREADS
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT DIE_MARGIN \
+  MACRO_CHANNEL MACRO_HALO TAP_DISTANCE TAP_CELL POWER_STRIP_HEIGHT GATHER_KERNEL_PATTERN \
+  SCATTER_KERNEL_PATTERN BANK_INDEX_REGEXP PIN_LAYER_WEST PIN_LAYER_NORTH_SOUTH MACRO_CELL
+SCAN_SETTINGS := SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT CORE_SCAN_CHAINS \
+  CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN
+PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
+
+STAMPS := $(FLOW_BUILD)/stamps
+
+$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
+$(STAMPS)/floorplan: flow/floorplan.tcl $(FUNC_SDC) $(FLOW_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS))
+$(STAMPS)/pdn: flow/pdn.tcl $(FLOW_BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) MACRO_CELL)
+$(STAMPS)/scan_insert: flow/scan_insert.tcl $(FLOW_BUILD)/2_pdn.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
+$(STAMPS)/place: flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_scan_insert.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
+$(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_place.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
+$(STAMPS)/repair: flow/repair.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+# Synthesis, layout, simulation and equivalence rules; the model has its own.
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed
+
+synth: $(FLOW_BUILD)/synth/$(TOP).v
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+scan-insert: $(FLOW_BUILD)/3_scan_insert.odb
+place: $(FLOW_BUILD)/4_place.odb
+scan-stitch: $(FLOW_BUILD)/5_scan_stitch.odb
+repair: $(FLOW_BUILD)/6_repair.odb
+
+# The placed design with its chains, as CI judges it.
+placed: scan-stitch
+flow: repair
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+IMAGE_DEF ?= $(FLOW_BUILD)/5_scan_stitch.def
+
+.PHONY: image
+image: $(FLOW_BUILD)/layout.png
+$(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_DEF ?= $(FLOW_BUILD)/5_scan_stitch.def
+CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/1_floorplan.def
+CHECK_BAD_DEF := tests/cases/bad_floorplan.def
+
+define check_floorplan
+CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(2) \
+  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+endef
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_BUILD)/5_scan_stitch.odb
+	$(call check_floorplan,$(CHECK_DEF),$(CHECK_FLOORPLAN_DEF))
+
+# The check must refuse a placement whose macros, pins and chains break the
+# plan; it passes only if the check fails.
+check-floorplan-bad: $(CHECK_BAD_DEF)
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if $(call check_floorplan,$(CHECK_BAD_DEF),$(CHECK_BAD_DEF)) > $(FLOW_BUILD)/logs/check_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/logs/check_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif ! grep -q '^check_floorplan: [0-9]* failed' $(FLOW_BUILD)/logs/check_bad.log; then \
+	  tail -20 $(FLOW_BUILD)/logs/check_bad.log; echo "check_floorplan did not run to its verdict"; exit 1; \
+	else \
+	  grep '^FAIL' $(FLOW_BUILD)/logs/check_bad.log; echo "check_floorplan refused the bad floorplan, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-bench signoff-early signoff
+signoff-bench:
+	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
+	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
+
+signoff:
+	signoff run signoff/mce.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+CI_STEPS := signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad
+
+# Each step runs even when an earlier one failed, and the last line counts them.
+.PHONY: ci
+ci:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

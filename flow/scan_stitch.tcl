@@ -1,0 +1,190 @@
+# ============================================================================
+# scan_stitch.tcl  Scan chains stitched by placed location
+# ============================================================================
+
+set build $::env(FLOW_BUILD)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+read_db $build/4_place.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+# The clock port behind a pin, through clock gates and buffers.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [$inst findITerm CLK]]
+  if {$port eq ""} {
+    error "scan_stitch: no clock port found behind [$inst getName]"
+  }
+  set location [$inst getLocation]
+  dict lappend domains $port [list $inst [lindex $location 0] [lindex $location 1]]
+}
+dict for {port flops} $domains {
+  puts "scan: [llength $flops] flops on $port"
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# Each domain's flops are cut by height into bands of equal count, one band a
+# chain. A chain runs east along the lower half of its band and back west
+# along the upper half, so that it starts and ends near the west edge, where
+# its ports are.
+proc order_chains {flops count} {
+  set flops [lsort -integer -index 2 $flops]
+  set chains {}
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set band [lrange $flops $first $last]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    lappend chains [lmap flop [concat $outward $inward] { lindex $flop 0 }]
+  }
+  return $chains
+}
+
+set chains [concat \
+  [order_chains [dict get $domains $::env(CORE_CLOCK_PORT)] $::env(CORE_SCAN_CHAINS)] \
+  [order_chains [dict get $domains $::env(REGISTER_CLOCK_PORT)] 1]]
+if {[dict size $domains] != 2} {
+  error "scan_stitch: flops on [dict keys $domains], expected $::env(CORE_CLOCK_PORT) and $::env(REGISTER_CLOCK_PORT)"
+}
+
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so it never ends a chain, where it would also drive scan_out.
+set ordered {}
+foreach chain $chains {
+  set end [expr {[llength $chain] - 1}]
+  while {$end >= 0 && [string match $::env(SYNC_FIRST_STAGE_PATTERN) [[lindex $chain $end] getName]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "scan_stitch: a chain holds nothing but synchronizer stages"
+  }
+  lappend ordered [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+set report [open $build/scan_chains.txt w]
+set index 0
+foreach chain $ordered {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  set source [$scan_in getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $source
+  }
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+
+  # The RTL ties scan_out low; the tie cell goes and the port joins the net
+  # of the chain's last flop.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    foreach iterm [$tied getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tied
+  }
+  $scan_out connect $source
+
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  puts $report "chain $index [clock_port [$first findITerm CLK]] [llength $chain] [$first getName] [$last getName]"
+  puts "scan: chain $index on [clock_port [$first findITerm CLK]], [llength $chain] flops"
+  incr index
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Every endpoint is timed, and every supply pin reaches the grid.
+utl::redirectStringBegin
+check_setup -verbose
+set setup_messages [utl::redirectStringEnd]
+puts -nonewline $setup_messages
+if {[string trim $setup_messages] ne ""} {
+  error "scan_stitch: the constraints leave gaps"
+}
+
+# Cells are not legal yet, so the grid is checked as a floorplan, and each
+# supply pin by its net.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "scan_stitch: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+
+report_worst_slack -max
+report_tns
+
+write_db $build/5_scan_stitch.odb
+write_def $build/5_scan_stitch.def
+write_verilog $build/5_scan_stitch.v
