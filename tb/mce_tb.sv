@@ -135,11 +135,11 @@ module mce_tb;
     mce_model model;
 
     function automatic string now_text();
-        return $sformatf("%0.3f ns", $realtime);
+      return $sformatf("%0.3f ns", $realtime);
     endfunction
 
     function automatic void print_summary();
-        foreach (groups[index]) begin
+      foreach (groups[index]) begin
         string name;
         name = groups[index];
         if (!group_passed.exists(name)) begin
@@ -159,7 +159,7 @@ module mce_tb;
     // A mismatch ends the run at once, because the simulator stops on $error.
     // +keep_going collects more of them first, for diagnosis only.
     function automatic void end_run(bit passed, string reason);
-        if (finished) begin
+      if (finished) begin
         return;
       end
       finished = 1'b1;
@@ -175,11 +175,11 @@ module mce_tb;
     endfunction
 
     function automatic void pass(string group);
-        group_passed[group] = group_passed.exists(group) ? group_passed[group] + 1 : 1;
+      group_passed[group] = group_passed.exists(group) ? group_passed[group] + 1 : 1;
     endfunction
 
     function automatic void fail(string group, string message);
-        errors++;
+      errors++;
       group_failed[group] = group_failed.exists(group) ? group_failed[group] + 1 : 1;
       $display("ERROR %s [%s] %s: %s", now_text(), test_name, group, message);
       if (!keep_going || errors >= 25) begin
@@ -188,7 +188,7 @@ module mce_tb;
     endfunction
 
     function automatic void check(bit condition, string group, string message);
-        if (condition) begin
+      if (condition) begin
         pass(group);
       end else begin
         fail(group, message);
@@ -315,11 +315,11 @@ module mce_tb;
     // ==========================================================================
 
     function automatic logic [95:0] junk96();
-        return {$urandom, $urandom, $urandom};
+      return {$urandom, $urandom, $urandom};
     endfunction
 
     function automatic logic [255:0] junk256();
-        logic [255:0] value;
+      logic [255:0] value;
       for (int index = 0; index < 8; index++) begin
         value[32 * index +: 32] = $urandom;
       end
@@ -327,7 +327,7 @@ module mce_tb;
     endfunction
 
     function automatic void drive_inputs();
-        if (visibility_taken) begin
+      if (visibility_taken) begin
         if (visibility_queue.size() > 0) begin
           void'(visibility_queue.pop_front());
         end
@@ -369,7 +369,7 @@ module mce_tb;
 
     // Sources drop what they offer, as after a reset of their own
     function automatic void flush_sources();
-        visibility_queue.delete();
+      visibility_queue.delete();
       visibility_offered = 1'b0;
       visibility_taken = 1'b0;
       beat_queue.delete();
@@ -382,13 +382,13 @@ module mce_tb;
     // ==========================================================================
 
     function automatic void note_transfer_event();
-        transfer_events++;
+      transfer_events++;
       transfer_event_edge = cycle;
     endfunction
 
     // Cells that a core reset leaves unknown
     function automatic void core_reset_acted();
-        foreach (residual_queue[index]) begin
+      foreach (residual_queue[index]) begin
         if (!residual_queue[index].expected.clipped) begin
           model.forget_footprint(RESIDUAL_TILE, residual_queue[index].expected.column,
                                  residual_queue[index].expected.row);
@@ -419,7 +419,7 @@ module mce_tb;
     endfunction
 
     function automatic void monitor_reset();
-        if (!rst_n && reset_edges >= 4) begin
+      if (!rst_n && reset_edges >= 4) begin
         check(vis_in_ready === 1'b0 && tile_in_ready === 1'b0 &&
               vis_out_valid === 1'b0 && tile_out_valid === 1'b0, "resets",
               $sformatf("ports not idle in core reset: vis_in_ready %b tile_in_ready %b vis_out_valid %b tile_out_valid %b",
@@ -436,11 +436,11 @@ module mce_tb;
     endfunction
 
     function automatic bit in_reset_window();
-        return !rst_n || !outputs_checked;
+      return !rst_n || !outputs_checked;
     endfunction
 
     function automatic void monitor_visibility_input();
-        int unsigned edge_number;
+      int unsigned edge_number;
       pending_residual_t entry;
       edge_number = cycle + 1;
 
@@ -475,7 +475,7 @@ module mce_tb;
     endfunction
 
     function automatic void monitor_visibility_output();
-        int unsigned edge_number;
+      int unsigned edge_number;
       edge_number = cycle + 1;
       if (in_reset_window()) begin
         previous_vis_valid = 1'b0;
@@ -540,7 +540,7 @@ module mce_tb;
     endfunction
 
     function automatic void monitor_tile_input();
-        int unsigned edge_number;
+      int unsigned edge_number;
       edge_number = cycle + 1;
       if (in_reset_window()) begin
         return;
@@ -598,7 +598,7 @@ module mce_tb;
     endfunction
 
     function automatic void monitor_tile_output();
-        int unsigned edge_number;
+      int unsigned edge_number;
       edge_number = cycle + 1;
       if (in_reset_window()) begin
         previous_tile_valid = 1'b0;
@@ -682,7 +682,7 @@ module mce_tb;
     endfunction
 
     function automatic void sample_ports();
-        if (finished) begin
+      if (finished) begin
         return;
       end
       monitor_reset();
@@ -781,7 +781,7 @@ module mce_tb;
     endtask
 
     task automatic register_slot();
-        @(posedge reg_clk);
+      @(posedge reg_clk);
       #(REGISTER_DRIVE_NS);
     endtask
 
@@ -789,7 +789,7 @@ module mce_tb;
     // acknowledged low, after the host has dropped its request.
     task automatic register_raw(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output register_result_t result);
-        int waited;
+      int waited;
       int resets_before;
       result.acknowledged = 1'b0;
       result.refused = 1'b0;
@@ -869,19 +869,19 @@ module mce_tb;
 
     // HELD and TILE_BUSY as the bench knows them: 0, 1 or 2 for unknown
     function automatic int held_state();
-        if (!model.hold) begin
+      if (!model.hold) begin
         return 0;
       end
       return held_confirmed ? 1 : 2;
     endfunction
 
     function automatic bit transfer_busy();
-        return load_requested || unload_pending;
+      return load_requested || unload_pending;
     endfunction
 
     function automatic void check_status(logic [31:0] value, int unsigned start_edge, int events_before,
                                          int busy_before, bit hold_before);
-        check(value[31:3] == 0, "registers", $sformatf("STATUS unlisted bits set: %h", value));
+      check(value[31:3] == 0, "registers", $sformatf("STATUS unlisted bits set: %h", value));
       check(!value[STATUS_HELD] || value[STATUS_DRAINED], "registers",
             $sformatf("STATUS HELD without DRAINED: %h", value));
       if (!hold_before && !model.hold) begin
@@ -903,7 +903,7 @@ module mce_tb;
     // where the core's state was changing during the access.
     task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                    output register_result_t result);
-        int unsigned start_edge;
+      int unsigned start_edge;
       int events_before;
       int held_before;
       int busy_before;
@@ -1008,19 +1008,19 @@ module mce_tb;
     endtask
 
     task automatic register_read(input logic [11:0] address, output logic [31:0] value);
-        register_result_t result;
+      register_result_t result;
       register_access(1'b0, address, 32'h0, result);
       value = result.data;
     endtask
 
     task automatic register_write(input logic [11:0] address, input logic [31:0] value);
-        register_result_t result;
+      register_result_t result;
       register_access(1'b1, address, value, result);
     endtask
 
     // Access that the bench expects to be refused
     task automatic register_refused(input bit write, input logic [11:0] address, input logic [31:0] value);
-        register_result_t result;
+      register_result_t result;
       register_access(write, address, value, result);
       check(result.acknowledged && result.refused, "registers",
             $sformatf("%s of %h was not refused", write ? "write" : "read", address));
@@ -1031,15 +1031,15 @@ module mce_tb;
     // ==========================================================================
 
     function automatic logic [31:0] ctrl_value(bit hold, bit unload, bit sel);
-        return {29'h0, sel, unload, hold};
+      return {29'h0, sel, unload, hold};
     endfunction
 
     task automatic wait_cycles(int count);
-        repeat (count) @(posedge clk);
+      repeat (count) @(posedge clk);
     endtask
 
     task automatic power_up();
-        rst_n = 1'b0;
+      rst_n = 1'b0;
       reg_rst_n = 1'b0;
       reg_req = 1'b0;
       reg_we = 1'b0;
@@ -1061,13 +1061,13 @@ module mce_tb;
     endtask
 
     task automatic check_identity();
-        logic [31:0] value;
+      logic [31:0] value;
       register_read(ADDRESS_ID, value);
       check(value[7:0] == 8'(LANES), "registers", $sformatf("ID lanes %0d, package %0d", value[7:0], LANES));
     endtask
 
     task automatic hold_engine();
-        logic [31:0] value;
+      logic [31:0] value;
       int polls;
       register_write(ADDRESS_CTRL, ctrl_value(1'b1, 1'b0, model.unload_select));
       polls = 0;
@@ -1082,11 +1082,11 @@ module mce_tb;
     endtask
 
     task automatic release_engine();
-        register_write(ADDRESS_CTRL, ctrl_value(1'b0, 1'b0, model.unload_select));
+      register_write(ADDRESS_CTRL, ctrl_value(1'b0, 1'b0, model.unload_select));
     endtask
 
     task automatic select_unload(bit sel);
-        if (model.unload_select != sel) begin
+      if (model.unload_select != sel) begin
         register_write(ADDRESS_CTRL, ctrl_value(model.hold, 1'b0, sel));
       end
     endtask
@@ -1104,7 +1104,7 @@ module mce_tb;
     int programmed_phases [$];
 
     function automatic logic signed [11:0] kernel_tap(int style, int table_index, int phase, int index);
-        real distance;
+      real distance;
       real width;
       real amplitude;
       real value;
@@ -1135,7 +1135,7 @@ module mce_tb;
 
     // Kernel word with random bits in the unused field, which must be ignored
     function automatic logic [63:0] kernel_word(int style, int table_index, int phase, int half);
-        logic [63:0] word;
+      logic [63:0] word;
       word = {16'($urandom), 48'h0};
       for (int index = 0; index < 4; index++) begin
         word[12 * index +: 12] = kernel_tap(style, table_index, phase, 4 * half + index);
@@ -1145,7 +1145,7 @@ module mce_tb;
 
     // Needs HELD
     task automatic program_phase(int table_index, int phase, int style);
-        for (int half = 0; half < 2; half++) begin
+      for (int half = 0; half < 2; half++) begin
         logic [63:0] word;
         logic [8:0] address;
         word = kernel_word(style, table_index, phase, half);
@@ -1159,7 +1159,7 @@ module mce_tb;
     endtask
 
     task automatic program_phases(int phases [$], int gather_style, int scatter_style);
-        foreach (phases[index]) begin
+      foreach (phases[index]) begin
         program_phase(GATHER_TABLE, phases[index], gather_style);
         if (!(phases[index] inside {programmed_phases})) begin
           programmed_phases.push_back(phases[index]);
@@ -1171,7 +1171,7 @@ module mce_tb;
     endtask
 
     task automatic set_geometry(int origin_u, int origin_v, int scale);
-        register_write(ADDRESS_ORIGIN, {16'(origin_v), 16'(origin_u)});
+      register_write(ADDRESS_ORIGIN, {16'(origin_v), 16'(origin_u)});
       register_write(ADDRESS_SCALE, 32'(scale));
     endtask
 
@@ -1185,7 +1185,7 @@ module mce_tb;
     localparam int PATTERN_NEAR_LIMIT = 3;
 
     function automatic logic [63:0] pattern_cell(int pattern, int magnitude_bits);
-        logic signed [31:0] re;
+      logic signed [31:0] re;
       logic signed [31:0] im;
       case (pattern)
         PATTERN_ZERO: begin
@@ -1211,7 +1211,7 @@ module mce_tb;
     endfunction
 
     function automatic logic [255:0] pattern_beat(int pattern, int magnitude_bits);
-        logic [255:0] data;
+      logic [255:0] data;
       for (int q = 0; q < 4; q++) begin
         data[64 * q +: 64] = pattern_cell(pattern, magnitude_bits);
       end
@@ -1220,7 +1220,7 @@ module mce_tb;
 
     // Queue a load of beats 0 to count-1 into one tile
     function automatic void queue_load(int sel, int count, int pattern, int magnitude_bits, int gap_percent);
-        for (int beat = 0; beat < count; beat++) begin
+      for (int beat = 0; beat < count; beat++) begin
         beat_offer_t offer;
         offer.data = pattern_beat(pattern, magnitude_bits);
         offer.sel = sel[0];
@@ -1231,7 +1231,7 @@ module mce_tb;
     endfunction
 
     task automatic wait_loads(int limit_cycles = 20000);
-        int waited;
+      int waited;
       waited = 0;
       while (beat_queue.size() > 0 || load_requested) begin
         @(posedge clk);
@@ -1245,12 +1245,12 @@ module mce_tb;
     endtask
 
     task automatic load_tile(int sel, int rows, int pattern, int magnitude_bits);
-        queue_load(sel, rows * 16, pattern, magnitude_bits, 0);
+      queue_load(sel, rows * 16, pattern, magnitude_bits, 0);
       wait_loads();
     endtask
 
     task automatic wait_unload(int limit_cycles = 40000);
-        int waited;
+      int waited;
       waited = 0;
       while (unload_pending || unload_write_in_progress) begin
         @(posedge clk);
@@ -1264,12 +1264,12 @@ module mce_tb;
     endtask
 
     task automatic request_unload(int sel);
-        select_unload(sel[0]);
+      select_unload(sel[0]);
       register_write(ADDRESS_CTRL, ctrl_value(model.hold, 1'b1, sel[0]));
     endtask
 
     task automatic unload_and_compare(int sel);
-        int done_before;
+      int done_before;
       done_before = unloads_done;
       request_unload(sel);
       wait_unload();
@@ -1287,7 +1287,7 @@ module mce_tb;
     // current origin; the ignored coordinate bit 0 is random
     function automatic logic [95:0] visibility_at(int column, int row, int phase_u, int phase_v,
                                                   int re, int im);
-        int iu;
+      int iu;
       int iv;
       logic [23:0] u;
       logic [23:0] v;
@@ -1300,22 +1300,22 @@ module mce_tb;
     endfunction
 
     function automatic int random_sample(int bits);
-        return $signed($urandom) >>> (32 - bits);
+      return $signed($urandom) >>> (32 - bits);
     endfunction
 
     function automatic int random_phase();
-        return programmed_phases[$urandom_range(programmed_phases.size() - 1)];
+      return programmed_phases[$urandom_range(programmed_phases.size() - 1)];
     endfunction
 
     function automatic void queue_visibility(logic [95:0] word, int gap);
-        visibility_offer_t offer;
+      visibility_offer_t offer;
       offer.word = word;
       offer.gap = gap;
       visibility_queue.push_back(offer);
     endfunction
 
     task automatic wait_residuals(int limit_cycles = 40000);
-        int waited;
+      int waited;
       waited = 0;
       while (visibility_queue.size() > 0 || residual_queue.size() > 0) begin
         @(posedge clk);
@@ -1330,7 +1330,7 @@ module mce_tb;
 
     // One visibility on an idle engine, returning its latency
     task automatic isolated_visibility(logic [95:0] word, output int latency);
-        queue_visibility(word, 0);
+      queue_visibility(word, 0);
       wait_residuals();
       latency = latencies.size() > 0 ? latencies[$] : -1;
       wait_cycles(48);
@@ -1339,7 +1339,7 @@ module mce_tb;
     // Common start: resets, identity, kernel phases, geometry and tiles
     task automatic start_engine(int phases [$], int gather_style, int scatter_style, int origin_u,
                                 int origin_v, int scale, int rows);
-        power_up();
+      power_up();
       check_identity();
       hold_engine();
       program_phases(phases, gather_style, scatter_style);
@@ -1351,7 +1351,7 @@ module mce_tb;
     endtask
 
     function automatic void print_figure(string name, real value, bit integer_value);
-        if (integer_value) begin
+      if (integer_value) begin
         $display("FIGURE %s %0d", name, int'(value));
       end else begin
         $display("FIGURE %s %0.3f", name, value);
@@ -1365,7 +1365,7 @@ module mce_tb;
     localparam int WORKLOAD_VISIBILITIES = 520;
 
     task automatic run_workload();
-        int phases [$];
+      int phases [$];
       int phase_count [int];
       int first;
       real angle;
@@ -1422,6 +1422,7 @@ module mce_tb;
       print_figure("load_end_ns", residual_times[residual_times.size() - 1 - skip], 1'b0);
 
       // Idle window with the engine drained and the clocks running
+      wait_cycles(200);
       register_read(ADDRESS_STATUS, value);
       check(value[STATUS_DRAINED] && !value[STATUS_TILE_BUSY], "registers",
             $sformatf("STATUS %h after the workload", value));
@@ -1443,7 +1444,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_latency();
-        int phases [$] = '{0, 37, 64, 101};
+      int phases [$] = '{0, 37, 64, 101};
       int pairs [4][2] = '{'{0, 0}, '{37, 101}, '{64, 37}, '{101, 64}};
       int latency;
       int reference;
@@ -1478,7 +1479,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_edges();
-        int phases [$] = '{0, 1, 2, 3, 64};
+      int phases [$] = '{0, 1, 2, 3, 64};
       int columns [$] = '{-8, -7, -1, 0, 1, 55, 56, 57, 63, 64};
       int rows [$] = '{-8, -1, 0, 1, 23, 24, 25, 31, 32};
       int clipped_before;
@@ -1606,13 +1607,13 @@ module mce_tb;
     // Back-to-back pairs with the given origin step, then the same with gaps
     function automatic void queue_pair(int column, int row, int step_u, int step_v, int gap, int phase_u,
                                        int phase_v);
-        queue_visibility(visibility_at(column, row, phase_u, phase_v, random_sample(16), random_sample(16)), gap);
+      queue_visibility(visibility_at(column, row, phase_u, phase_v, random_sample(16), random_sample(16)), gap);
       queue_visibility(visibility_at(column + step_u, row + step_v, phase_u, phase_v, random_sample(16),
                                      random_sample(16)), gap);
     endfunction
 
     task automatic run_bypass();
-        int phases [$] = '{0, 50, 100};
+      int phases [$] = '{0, 50, 100};
       int steps [6][2] = '{'{0, 0}, '{1, 0}, '{0, 1}, '{4, 4}, '{1, 1}, '{4, 0}};
       start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 17, 9, 26, 16);
 
@@ -1651,7 +1652,7 @@ module mce_tb;
     // ==========================================================================
 
     function automatic logic [95:0] random_visibility(int clipped_percent);
-        int column;
+      int column;
       int row;
       if ($urandom_range(99) < clipped_percent) begin
         column = $urandom_range(72) - 8;
@@ -1664,14 +1665,14 @@ module mce_tb;
     endfunction
 
     function automatic void queue_random_visibilities(int count, int gap_percent, int clipped_percent);
-        for (int index = 0; index < count; index++) begin
+      for (int index = 0; index < count; index++) begin
         queue_visibility(random_visibility(clipped_percent),
                          ($urandom_range(99) < gap_percent) ? $urandom_range(1, 24) : 0);
       end
     endfunction
 
     task automatic run_backpressure();
-        int phases [$] = '{3, 20, 45, 77, 96, 127};
+      int phases [$] = '{3, 20, 45, 77, 96, 127};
       start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 512, 256, 24, TILE_ROWS);
       for (int round = 0; round < 6; round++) begin
         vis_out_ready_percent = 20 + 15 * round;
@@ -1711,7 +1712,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_registers();
-        int phases [$] = '{0, 64, 127};
+      int phases [$] = '{0, 64, 127};
       logic [31:0] value;
       logic [11:0] unlisted [$] = '{12'h008, 12'h009, 12'h00F, 12'h010, 12'h0FF, 12'h100, 12'h7FF, 12'h800,
                                     12'hFFF};
@@ -1839,7 +1840,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_tiles();
-        int phases [$] = '{10, 60, 110};
+      int phases [$] = '{10, 60, 110};
       int taken_before;
       int loads_before;
       start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 2000, 1000, 24, TILE_ROWS);
@@ -1911,7 +1912,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_wake();
-        int phases [$] = '{32, 96};
+      int phases [$] = '{32, 96};
       int latency;
       int reference;
       logic [31:0] value;
@@ -1968,7 +1969,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic core_reset_pulse(real length_ns);
-        @(posedge clk);
+      @(posedge clk);
       #(0.3 * period_ns);
       rst_n = 1'b0;
       core_reset_count++;
@@ -1980,7 +1981,7 @@ module mce_tb;
     endtask
 
     task automatic run_reset_core();
-        int phases [$] = '{0, 42, 85};
+      int phases [$] = '{0, 42, 85};
       logic [31:0] value;
       register_result_t result;
       int taken_before;
@@ -2079,7 +2080,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic register_reset_pulse(int cycles);
-        @(posedge reg_clk);
+      @(posedge reg_clk);
       #(2.0);
       reg_rst_n = 1'b0;
       reg_reset_count++;
@@ -2090,7 +2091,7 @@ module mce_tb;
 
     // An access cut by a register reset, started on the reset's second edge
     task automatic cut_access(bit write, logic [11:0] address, logic [31:0] data);
-        register_result_t result;
+      register_result_t result;
       fork
         register_access(write, address, data, result);
         begin
@@ -2102,7 +2103,7 @@ module mce_tb;
     endtask
 
     task automatic run_reset_reg();
-        int phases [$] = '{5, 70};
+      int phases [$] = '{5, 70};
       register_result_t register_outcome;
       logic [31:0] value;
       logic [31:0] origin_before;
@@ -2160,7 +2161,7 @@ module mce_tb;
     // ==========================================================================
 
     task automatic run_random();
-        int phases [$];
+      int phases [$];
       logic [31:0] value;
       for (int index = 0; index < 6; index++) begin
         phases.push_back($urandom_range(PHASES - 1));
@@ -2239,8 +2240,11 @@ module mce_tb;
         void'($urandom(seed));
       end
       keep_going = $test$plusargs("keep_going");
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 1.0;
+      end
       if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-        watchdog_ns = 400000.0;
+        watchdog_ns = 40000.0 + 60000.0 * period_ns;
       end
       #(0.01);
       $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, LANES);
