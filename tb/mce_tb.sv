@@ -1328,8 +1328,16 @@ module mce_tb;
       end
     endtask
 
+    // An idle engine offers ready without waiting for valid
+    task automatic check_idle_ready();
+      @(posedge clk);
+      #(0.85 * period_ns);
+      check(vis_in_ready === 1'b1 && !vis_in_valid, "handshake", "vis_in_ready low on an idle engine");
+    endtask
+
     // One visibility on an idle engine, returning its latency
     task automatic isolated_visibility(logic [95:0] word, output int latency);
+      check_idle_ready();
       queue_visibility(word, 0);
       wait_residuals();
       latency = latencies.size() > 0 ? latencies[$] : -1;
@@ -1894,6 +1902,10 @@ module mce_tb;
       wait_loads();
       wait_residuals();
       check(visibilities_taken == taken_before + 2, "tiles", "visibilities beside the load");
+
+      // A load of more than 512 beats wraps to beat 0
+      queue_load(MODEL_TILE, TILE_BEATS + 40, PATTERN_RANDOM, 15, 0);
+      wait_loads();
 
       // A second load straight after the first, then both tiles out
       queue_load(RESIDUAL_TILE, TILE_BEATS, PATTERN_RANDOM, 24, 0);
