@@ -1968,6 +1968,12 @@ module mce_tb;
         wait_loads();
         wait_cycles(gap);
       end
+      for (int gap = 0; gap < 40; gap += 4) begin
+        queue_visibility(visibility_at(gap, 2, 32, 96, random_sample(15), random_sample(15)), 0);
+        wait_residuals();
+        wait_cycles(gap);
+        register_read(ADDRESS_CTRL, value);
+      end
       wait_cycles(1500);
       isolated_visibility(visibility_at(40, 7, 32, 96, random_sample(15), random_sample(15)), latency);
       check(latency == reference, "figures",
