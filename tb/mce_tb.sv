@@ -17,6 +17,8 @@ module mce_tb;
   localparam real REGISTER_PHASE_NS = 3.37;
   localparam real REGISTER_SAMPLE_NS = 0.5;
   localparam real REGISTER_DRIVE_NS = 1.0;
+  localparam real REGISTER_APPLY_NS = 1.2;
+  localparam real REGISTER_RESET_NS = 2.0;
 
   real period_ns = 1.0;
 
@@ -314,6 +316,22 @@ module mce_tb;
     // Drivers, a little after each rising edge
     // ========================================================================
 
+    // Input values that the module's processes apply to the design
+    logic         next_vis_in_valid = 1'b0;
+    logic [95:0]  next_vis_in_data = '0;
+    logic         next_vis_out_ready = 1'b0;
+    logic         next_tile_in_valid = 1'b0;
+    logic [255:0] next_tile_in_data = '0;
+    logic         next_tile_in_sel = 1'b0;
+    logic         next_tile_in_last = 1'b0;
+    logic         next_tile_out_ready = 1'b0;
+    logic         next_reg_req = 1'b0;
+    logic         next_reg_we = 1'b0;
+    logic [11:0]  next_reg_addr = '0;
+    logic [31:0]  next_reg_wdata = '0;
+    bit           core_reset_request = 1'b1;
+    bit           register_reset_request = 1'b1;
+
     function automatic logic [95:0] junk96();
       return {$urandom, $urandom, $urandom};
     endfunction
@@ -341,8 +359,8 @@ module mce_tb;
           visibility_offered = 1'b1;
         end
       end
-      vis_in_valid = visibility_offered;
-      vis_in_data = visibility_offered ? visibility_queue[0].word : junk96();
+      next_vis_in_valid = visibility_offered;
+      next_vis_in_data = visibility_offered ? visibility_queue[0].word : junk96();
 
       if (beat_taken) begin
         if (beat_queue.size() > 0) begin
@@ -358,13 +376,13 @@ module mce_tb;
           beat_offered = 1'b1;
         end
       end
-      tile_in_valid = beat_offered;
-      tile_in_data = beat_offered ? beat_queue[0].data : junk256();
-      tile_in_sel = beat_offered ? beat_queue[0].sel : 1'($urandom);
-      tile_in_last = beat_offered ? beat_queue[0].last : 1'($urandom);
+      next_tile_in_valid = beat_offered;
+      next_tile_in_data = beat_offered ? beat_queue[0].data : junk256();
+      next_tile_in_sel = beat_offered ? beat_queue[0].sel : 1'($urandom);
+      next_tile_in_last = beat_offered ? beat_queue[0].last : 1'($urandom);
 
-      vis_out_ready = $urandom_range(99) < vis_out_ready_percent;
-      tile_out_ready = $urandom_range(99) < tile_out_ready_percent;
+      next_vis_out_ready = $urandom_range(99) < vis_out_ready_percent;
+      next_tile_out_ready = $urandom_range(99) < tile_out_ready_percent;
     endfunction
 
     // Sources drop what they offer, as after a reset of their own
@@ -692,31 +710,16 @@ module mce_tb;
       monitor_tile_output();
     endfunction
 
-    task automatic core_process();
-      vis_in_valid = 1'b0;
-      vis_in_data = '0;
-      vis_out_ready = 1'b0;
-      tile_in_valid = 1'b0;
-      tile_in_data = '0;
-      tile_in_sel = 1'b0;
-      tile_in_last = 1'b0;
-      tile_out_ready = 1'b0;
-      forever begin
-        @(posedge clk);
-        cycle++;
-        if (!rst_n) begin
-          reset_edges++;
-          release_edges = 0;
-        end else begin
-          reset_edges = 0;
-          release_edges++;
-        end
-        #(0.1 * period_ns);
-        drive_inputs();
-        #(0.75 * period_ns);
-        sample_ports();
+    function automatic void count_core_edge();
+      cycle++;
+      if (!rst_n) begin
+        reset_edges++;
+        release_edges = 0;
+      end else begin
+        reset_edges = 0;
+        release_edges++;
       end
-    endtask
+    endfunction
 
     // ========================================================================
     // Register port
@@ -749,36 +752,35 @@ module mce_tb;
     int      register_accesses = 0;
     realtime register_time_total = 0.0;
 
-    // Port rules, checked at every register clock edge
-    task automatic register_monitor();
-      forever begin
-        @(posedge reg_clk);
-        if (!reg_rst_n) begin
-          reg_reset_edges++;
-        end else begin
-          reg_reset_edges = 0;
-        end
-        #(REGISTER_SAMPLE_NS);
-        if (finished) begin
-          continue;
-        end
-        if (!reg_rst_n && reg_reset_edges >= 4) begin
-          check(reg_ack === 1'b0, "resets", "reg_ack high during a register reset");
-        end
-        if (reg_rst_n && reg_reset_edges == 0 && outputs_checked) begin
-          if (reg_ack === 1'b1 && previous_ack !== 1'b1 && reg_req !== 1'b1) begin
-            fail("registers", "reg_ack raised with no request");
-          end
-          if (reg_ack === 1'b0 && previous_ack === 1'b1 && reg_req === 1'b1) begin
-            fail("registers", "reg_ack lowered before reg_req");
-          end
-          if (reg_ack === 1'b1 && reg_err === 1'b1) begin
-            check(reg_rdata === 32'h0, "registers", $sformatf("refused access returned rdata %h", reg_rdata));
-          end
-        end
-        previous_ack = reg_ack;
+    function automatic void count_register_edge();
+      if (!reg_rst_n) begin
+        reg_reset_edges++;
+      end else begin
+        reg_reset_edges = 0;
       end
-    endtask
+    endfunction
+
+    // Port rules, checked at every register clock edge
+    function automatic void monitor_register_port();
+      if (finished) begin
+        return;
+      end
+      if (!reg_rst_n && reg_reset_edges >= 4) begin
+        check(reg_ack === 1'b0, "resets", "reg_ack high during a register reset");
+      end
+      if (reg_rst_n && reg_reset_edges == 0 && outputs_checked) begin
+        if (reg_ack === 1'b1 && previous_ack !== 1'b1 && reg_req !== 1'b1) begin
+          fail("registers", "reg_ack raised with no request");
+        end
+        if (reg_ack === 1'b0 && previous_ack === 1'b1 && reg_req === 1'b1) begin
+          fail("registers", "reg_ack lowered before reg_req");
+        end
+        if (reg_ack === 1'b1 && reg_err === 1'b1) begin
+          check(reg_rdata === 32'h0, "registers", $sformatf("refused access returned rdata %h", reg_rdata));
+        end
+      end
+      previous_ack = reg_ack;
+    endfunction
 
     task automatic register_slot();
       @(posedge reg_clk);
@@ -798,10 +800,10 @@ module mce_tb;
       register_busy = 1'b1;
       register_slot();
       resets_before = reg_reset_count;
-      reg_we = write;
-      reg_addr = address;
-      reg_wdata = data;
-      reg_req = 1'b1;
+      next_reg_we = write;
+      next_reg_addr = address;
+      next_reg_wdata = data;
+      next_reg_req = 1'b1;
       request_snapshot.time_ns = $realtime;
       request_snapshot.edge_number = cycle;
       request_snapshot.core_reset = !rst_n;
@@ -825,7 +827,7 @@ module mce_tb;
         #(REGISTER_SAMPLE_NS);
         if (!reg_rst_n || reg_reset_count != resets_before) begin
           #(REGISTER_DRIVE_NS - REGISTER_SAMPLE_NS);
-          reg_req = 1'b0;
+          next_reg_req = 1'b0;
           unload_write_in_progress = 1'b0;
           register_busy = 1'b0;
           return;
@@ -836,7 +838,7 @@ module mce_tb;
         waited++;
         if (waited > 200) begin
           fail("registers", $sformatf("no acknowledge for %s of address %h", write ? "write" : "read", address));
-          reg_req = 1'b0;
+          next_reg_req = 1'b0;
           register_busy = 1'b0;
           return;
         end
@@ -845,10 +847,10 @@ module mce_tb;
       result.refused = reg_err;
       result.data = reg_rdata;
       #(REGISTER_DRIVE_NS - REGISTER_SAMPLE_NS);
-      reg_req = 1'b0;
-      reg_we = 1'($urandom);
-      reg_addr = 12'($urandom);
-      reg_wdata = $urandom;
+      next_reg_req = 1'b0;
+      next_reg_we = 1'($urandom);
+      next_reg_addr = 12'($urandom);
+      next_reg_wdata = $urandom;
 
       waited = 0;
       forever begin
@@ -1039,24 +1041,15 @@ module mce_tb;
     endtask
 
     task automatic power_up();
-      rst_n = 1'b0;
-      reg_rst_n = 1'b0;
-      reg_req = 1'b0;
-      reg_we = 1'b0;
-      reg_addr = '0;
-      reg_wdata = '0;
-      test_mode = 1'b0;
-      scan_en = 1'b0;
-      scan_in = '0;
+      core_reset_request = 1'b1;
+      register_reset_request = 1'b1;
       #(12.0 * REGISTER_PERIOD_NS);
       check(reset_acted, "resets", "core reset never acted at power-up");
-      @(posedge clk);
-      #(0.3 * period_ns);
-      rst_n = 1'b1;
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
       core_release_time = $realtime;
-      @(posedge reg_clk);
-      #(2.0);
-      reg_rst_n = 1'b1;
+      register_reset_request = 1'b0;
+      wait (reg_rst_n === 1'b1);
       wait_cycles(8);
     endtask
 
@@ -1987,14 +1980,12 @@ module mce_tb;
     // ========================================================================
 
     task automatic core_reset_pulse(real length_ns);
-      @(posedge clk);
-      #(0.3 * period_ns);
-      rst_n = 1'b0;
+      core_reset_request = 1'b1;
+      wait (rst_n === 1'b0);
       core_reset_count++;
       #(length_ns);
-      @(posedge clk);
-      #(0.3 * period_ns);
-      rst_n = 1'b1;
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
       core_release_time = $realtime;
     endtask
 
@@ -2098,13 +2089,12 @@ module mce_tb;
     // ========================================================================
 
     task automatic register_reset_pulse(int cycles);
-      @(posedge reg_clk);
-      #(2.0);
-      reg_rst_n = 1'b0;
+      register_reset_request = 1'b1;
+      wait (reg_rst_n === 1'b0);
       reg_reset_count++;
       repeat (cycles) @(posedge reg_clk);
-      #(2.0);
-      reg_rst_n = 1'b1;
+      register_reset_request = 1'b0;
+      wait (reg_rst_n === 1'b1);
     endtask
 
     // An access cut by a register reset, started on the reset's second edge
@@ -2303,13 +2293,68 @@ module mce_tb;
 
   mce_bench bench;
 
+  // ==========================================================================
+  // Input drivers and sampling points
+  // ==========================================================================
+
+  // Every input of the design is written here, by module processes, from the
+  // values that the bench prepares. The simulator does not wake logic that
+  // reads a module variable when only a class method writes it.
   initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    vis_in_valid = 1'b0;
+    vis_in_data = '0;
+    vis_out_ready = 1'b0;
+    tile_in_valid = 1'b0;
+    tile_in_data = '0;
+    tile_in_sel = 1'b0;
+    tile_in_last = 1'b0;
+    tile_out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
     bench = new();
     fork
-      bench.core_process();
-      bench.register_monitor();
+      bench.main();
+
+      // Core clock: drive, reset, sample
+      forever begin
+        @(posedge clk);
+        bench.count_core_edge();
+        #(0.1 * period_ns);
+        bench.drive_inputs();
+        vis_in_valid = bench.next_vis_in_valid;
+        vis_in_data = bench.next_vis_in_data;
+        vis_out_ready = bench.next_vis_out_ready;
+        tile_in_valid = bench.next_tile_in_valid;
+        tile_in_data = bench.next_tile_in_data;
+        tile_in_sel = bench.next_tile_in_sel;
+        tile_in_last = bench.next_tile_in_last;
+        tile_out_ready = bench.next_tile_out_ready;
+        #(0.2 * period_ns);
+        rst_n = !bench.core_reset_request;
+        #(0.55 * period_ns);
+        bench.sample_ports();
+      end
+
+      // Register clock: sample, drive, reset
+      forever begin
+        @(posedge reg_clk);
+        bench.count_register_edge();
+        #(REGISTER_SAMPLE_NS);
+        bench.monitor_register_port();
+        #(REGISTER_APPLY_NS - REGISTER_SAMPLE_NS);
+        reg_req = bench.next_reg_req;
+        reg_we = bench.next_reg_we;
+        reg_addr = bench.next_reg_addr;
+        reg_wdata = bench.next_reg_wdata;
+        #(REGISTER_RESET_NS - REGISTER_APPLY_NS);
+        reg_rst_n = !bench.register_reset_request;
+      end
     join_none
-    bench.main();
   end
 
 endmodule
