@@ -1785,6 +1785,20 @@ module mce_tb;
         register_refused(1'b0, unlisted[index], 32'h0);
         register_refused(1'b1, unlisted[index], $urandom);
       end
+
+      // Each upper address bit on a listed register, which a partial decode would alias
+      for (int bit_index = 3; bit_index < 12; bit_index++) begin
+        logic [11:0] alias_address;
+        alias_address = 12'(bit_index % 8) | (12'h1 << bit_index);
+        register_refused(1'b0, alias_address, 32'h0);
+        register_refused(1'b1, alias_address, (bit_index % 8 == 1) ? 32'h0 : $urandom);
+      end
+      register_read(ADDRESS_CTRL, value);
+      register_read(ADDRESS_ORIGIN, value);
+      register_read(ADDRESS_SCALE, value);
+      register_read(ADDRESS_KADDR, value);
+      register_read(ADDRESS_KDATA_LO, value);
+      register_read(ADDRESS_KDATA_HI, value);
       register_read(ADDRESS_ID, value);
       release_engine();
 
