@@ -87,7 +87,9 @@ $(FLOW_BUILD)/6_repair.odb: $(STAMPS)/repair
 # The placed netlist with its chains against the RTL. The check refuses
 # inputs in its own folder or behind a link, so it runs in the real folder
 # with its inputs one level down. Scan outputs come off both designs, and
-# scan_en is held at 0.
+# scan_en is held at 0. Where the reference holds x (findings), the job lets
+# an x take any value; the keys that the hints ask for (clock gates as
+# enables) are added.
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 
 .PHONY: equivalence
@@ -109,7 +111,8 @@ $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/findings.txt; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['$(CORE_CLOCK_PORT)', '$(REGISTER_CLOCK_PORT)']"; \
 	  echo "control_rule: off"; \
@@ -118,7 +121,8 @@ $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIVALENCE_DIR)/job.yaml
+	  echo "log_file: 'eqcheck.log'"; \
+	  sed -n 's/^# the job needs //p' $(EQUIVALENCE_DIR)/in/hints/hints.lec; } > $(EQUIVALENCE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log | tail -1
