@@ -51,7 +51,7 @@ set_clock_gating -cells $env(CLOCK_GATE_CELL)
 # ----------------------------------------------------------------------------
 
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
-read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
+read_sdc -read_dir $env(SDC_SOURCE_DIR) $env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
