@@ -847,6 +847,14 @@ module mce_tb;
       result.refused = reg_err;
       result.data = reg_rdata;
       #(REGISTER_DRIVE_NS - REGISTER_SAMPLE_NS);
+
+      // A slow host keeps its request up for a few cycles after the acknowledge
+      if ($urandom_range(3) == 0) begin
+        repeat ($urandom_range(1, 3)) begin
+          @(posedge reg_clk);
+          #(REGISTER_DRIVE_NS);
+        end
+      end
       next_reg_req = 1'b0;
       next_reg_we = 1'($urandom);
       next_reg_addr = 12'($urandom);
