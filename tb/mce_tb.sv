@@ -1652,6 +1652,20 @@ module mce_tb;
         end
       end
       wait_residuals();
+
+      // The same cells updated again straight after a load rewrote them, so
+      // that a forwarded value from before the load would show
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 3; index++) begin
+          queue_visibility(visibility_at(10 + 8 * round, 0, 50, 0, random_sample(16), random_sample(16)), 0);
+        end
+        wait (visibility_queue.size() == 0);
+        queue_load(RESIDUAL_TILE, 16 * (round + 1), PATTERN_RANDOM, 24, 0);
+        queue_visibility(visibility_at(10 + 8 * round, 0, 50, 0, random_sample(16), random_sample(16)), 0);
+        queue_visibility(visibility_at(10 + 8 * round, 0, 50, 0, random_sample(16), random_sample(16)), 0);
+        wait_loads();
+        wait_residuals();
+      end
       unload_and_compare(RESIDUAL_TILE);
       $display("bypass: %0d residuals, %0d cell updates", residuals_checked, model.accumulations);
     endtask
