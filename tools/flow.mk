@@ -13,7 +13,8 @@ LOGS := $(FLOW_BUILD)/logs
 # One layout stage: its script, log and the lines worth seeing.
 define layout_stage
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	@echo "layout: flow/$(1).tcl, log $(LOGS)/$(1).log"
+	@$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; tail -5 $(LOGS)/$(1).log; exit 1; }
 	@grep -E '^(outline|macro|scan|worst slack|tns|congestion)' $(LOGS)/$(1).log || true
 endef
@@ -24,7 +25,8 @@ endef
 
 $(FLOW_BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
-	SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	@echo "synthesis: tools/synth.tcl, log $(LOGS)/synth.log"
+	@SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
 	  $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(LOGS)/synth.log | tail -20; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(LOGS)/synth.log
@@ -97,14 +99,15 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 
 $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	@echo "equivalence: $(FLOW_BUILD)/5_scan_stitch.v against the RTL, in $(EQUIVALENCE_DIR)"
+	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
+	@sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
 	  -e '/^ assign scan_out\[/d' $(FLOW_BUILD)/5_scan_stitch.v > $(EQUIVALENCE_DIR)/in/net.v
-	! grep -q scan_out $(EQUIVALENCE_DIR)/in/net.v
-	cp -r $(FLOW_BUILD)/synth/hints $(EQUIVALENCE_DIR)/in/hints
-	{ echo "input_paths:"; \
+	@! grep -q scan_out $(EQUIVALENCE_DIR)/in/net.v
+	@cp -r $(FLOW_BUILD)/synth/hints $(EQUIVALENCE_DIR)/in/hints
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
@@ -123,7 +126,7 @@ $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  sed -n 's/^# the job needs //p' $(EQUIVALENCE_DIR)/in/hints/hints.lec; } > $(EQUIVALENCE_DIR)/job.yaml
-	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	@cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log | tail -1
 	@touch $@
