@@ -184,7 +184,8 @@ IMAGE_DEF ?= $(FLOW_BUILD)/5_scan_stitch.def
 .PHONY: image
 image: $(FLOW_BUILD)/layout.png
 $(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(FLOW_BUILD)/logs
+	@IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
 
@@ -203,7 +204,11 @@ endef
 
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(FLOW_BUILD)/5_scan_stitch.odb
-	$(call check_floorplan,$(CHECK_DEF),$(CHECK_FLOORPLAN_DEF))
+	@mkdir -p $(FLOW_BUILD)/logs
+	@$(call check_floorplan,$(CHECK_DEF),$(CHECK_FLOORPLAN_DEF)) > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|  |check_floorplan|Error)' $(FLOW_BUILD)/logs/check_floorplan.log; \
+	  exit $$status
 
 # The check must refuse a placement whose macros, pins and chains break the
 # plan; it passes only if the check fails.
