@@ -68,31 +68,37 @@ dict for {port flops} $domains {
 # ----------------------------------------------------------------------------
 
 # Each domain's flops are cut by height into bands of equal count, one band a
-# chain. A chain runs east along the lower half of its band and back west
-# along the upper half, so that it starts and ends near the west edge, where
-# its ports are.
+# chain. A band is cut again into an even number of rows of about 200 flops,
+# which the chain runs through east and west in turn, so that it starts and
+# ends near the west edge, where its ports are.
 proc order_chains {flops count} {
   set flops [lsort -integer -index 2 $flops]
   set chains {}
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
-    set band [lrange $flops $first $last]
-    set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    lappend chains [lmap flop [concat $outward $inward] { lindex $flop 0 }]
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set size [llength $band]
+    set rows [expr {2 * max(1, round($size / 400.0))}]
+    set order {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set members [lrange $band [expr {$row * $size / $rows}] [expr {($row + 1) * $size / $rows - 1}]]
+      if {$row % 2 == 0} {
+        lappend order {*}[lsort -integer -index 1 $members]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 1 $members]
+      }
+    }
+    lappend chains [lmap flop $order { lindex $flop 0 }]
   }
   return $chains
 }
 
+if {[lsort [dict keys $domains]] ne [lsort [list $::env(CORE_CLOCK_PORT) $::env(REGISTER_CLOCK_PORT)]]} {
+  error "scan_stitch: flops on [dict keys $domains], expected $::env(CORE_CLOCK_PORT) and $::env(REGISTER_CLOCK_PORT)"
+}
 set chains [concat \
   [order_chains [dict get $domains $::env(CORE_CLOCK_PORT)] $::env(CORE_SCAN_CHAINS)] \
   [order_chains [dict get $domains $::env(REGISTER_CLOCK_PORT)] 1]]
-if {[dict size $domains] != 2} {
-  error "scan_stitch: flops on [dict keys $domains], expected $::env(CORE_CLOCK_PORT) and $::env(REGISTER_CLOCK_PORT)"
-}
 
 # A synchronizer's first stage must feed its second stage and nothing else,
 # so it never ends a chain, where it would also drive scan_out.
@@ -142,10 +148,20 @@ foreach chain $ordered {
   }
   $scan_out connect $source
 
+  set length 0
+  set previous [[$scan_in getBBox] xMin]
+  set previous_y [[$scan_in getBBox] yMin]
+  foreach flop $chain {
+    lassign [$flop getLocation] x y
+    set length [expr {$length + abs($x - $previous) + abs($y - $previous_y)}]
+    set previous $x
+    set previous_y $y
+  }
   set first [lindex $chain 0]
   set last [lindex $chain end]
   puts $report "chain $index [clock_port [$first findITerm CLK]] [llength $chain] [$first getName] [$last getName]"
-  puts "scan: chain $index on [clock_port [$first findITerm CLK]], [llength $chain] flops"
+  puts "scan: chain $index on [clock_port [$first findITerm CLK]], [llength $chain] flops,\
+    [format %.0f [expr {$length / double([$block getDbUnitsPerMicron])}]] um from flop to flop"
   incr index
 }
 close $report
