@@ -241,9 +241,16 @@ forwarding point before its producer's result exists. That case cannot occur
 here at any legal L, so no stall is built. The scatter unit instead asserts
 that every selected forward source has its sum valid.
 
-The protocol models (model/README.rst) check the bypass and this claim at
-L = 3, 4 and 5, with four and five bank stages. Their results will be added
-here.
+The scatter pipeline model (model/README.rst) checks the bypass and this
+claim at L = 3, 4 and 5, with four and five bank stages. In every
+configuration the older sum exists when the add needs it, so the stall is
+unreachable. The least table depth that keeps every accumulation is d_max + S
+ages, where S is the number of bank stages and d_max the largest distance up
+to D at which two reads can meet one bank (11, 4 and 13 cycles at L = 3, 4 and
+5). The design depth D + S - 1 is at or above it at every L, with 3, 2 and 1
+ages to spare. A table kept only to age D + 1 loses accumulations at L = 5,
+and at L = 4 with a fifth stage (origins (0,0) then (4,4) back to back). The
+bypass run of the testbench carries both sequences.
 
 5 Clocking
 ==========
@@ -309,7 +316,8 @@ covers every lane request and every stage of its read and write paths.
 
 Every crossing between ``clk`` and ``reg_clk`` is a level through a two-stage
 synchronizer (``mce_sync``) or a word held stable by the handshake, as listed
-in the next table. The two clocks are asynchronous groups in the constraints.
+in the next table. The constraints bound every path between the two clocks
+to one core period, with no hold check, rather than cutting them.
 
 ==========================================  =========  ========  =================================
 Signal                                      From       To        Method
