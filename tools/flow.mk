@@ -16,7 +16,7 @@ define layout_stage
 	@echo "layout: flow/$(1).tcl, log $(LOGS)/$(1).log"
 	@$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; tail -5 $(LOGS)/$(1).log; exit 1; }
-	@grep -E '^(outline|macro|scan|worst slack|tns|congestion)' $(LOGS)/$(1).log || true
+	@grep -E '^(outline|macro|scan|clock:|corner|worst slack|tns|congestion|overflow|drc|antenna|gds)' $(LOGS)/$(1).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,32 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 
 $(FLOW_BUILD)/6_repair.odb: $(STAMPS)/repair
 	$(call layout_stage,repair)
+
+$(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts)
+
+$(FLOW_BUILD)/8_route.odb: $(STAMPS)/route
+	$(call layout_stage,route)
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/finish
+	$(call layout_stage,finish)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's model and SPEF come from a session of their own, from the
+# constraints without set_driving_cell.
+$(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS_BUILD) $(LOGS)
+	@sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_BUILD)/$(TOP)_views.sdc
+	@for corner in slow fast; do \
+	  echo "views: flow/views.tcl at $$corner, log $(LOGS)/views_$$corner.log"; \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+	done
+	@cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(VIEWS_BUILD)/
+	@ls $(VIEWS_BUILD)
 
 # ----------------------------------------------------------------------------
 # Equivalence
