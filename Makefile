@@ -41,6 +41,16 @@ export SLOW_LIBS := \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x64.lib
 
+# Fast corner (FF, 0.77 V, 0 C), with the same typical view of the macro.
+export FAST_LIBS := \
+  $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib
+
 export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -105,6 +115,41 @@ export PLACE_DENSITY := 0.6
 export PLACE_SEED    := 1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, where the
+# trunks run.
+export CLOCK_WIRE_LAYER := M5
+export CLOCK_BUFFER     := BUFx12_ASAP7_75t_L
+export CLOCK_MAX_SKEW   := 30
+
+# Margins of timing repair after the tree and at global route (ps).
+export SETUP_MARGIN := 10
+export HOLD_MARGIN  := 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only with setup and hold within this much (ps) of
+# met at global route.
+export ROUTE_SLACK_LIMIT := 20
+
+# ----------------------------------------------------------------------------
+# Finish and GDS
+# ----------------------------------------------------------------------------
+
+export FINISH_INPUT := 8_route
+export FILL_CELLS   := $(foreach vt,$(VT_SUFFIXES),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+export GDS_CELL_FILES  := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fakeram
+GDS_TECHNOLOGY         := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+export VIEWS_BUILD := build/views
+
+# ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
 
@@ -128,6 +173,10 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT DIE_MA
 SCAN_SETTINGS := SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT CORE_SCAN_CHAINS \
   CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN
 PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
+CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW \
+  CLOCK_GATE_PATTERN SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_SLACK_LIMIT
+FINISH_SETTINGS := FAST_LIBS FINISH_INPUT FILL_CELLS
 
 STAMPS := $(FLOW_BUILD)/stamps
 
@@ -145,6 +194,16 @@ $(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_place.od
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
 $(STAMPS)/repair: flow/repair.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
+$(STAMPS)/cts: flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+$(STAMPS)/route: flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS))
+$(STAMPS)/finish: flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))
+$(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
+	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
+$(STAMPS)/views: flow/views.tcl $(FUNC_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -161,7 +220,7 @@ model:
 # Flow
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed
+.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed cts route finish gds final views
 
 synth: $(FLOW_BUILD)/synth/$(TOP).v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -170,10 +229,40 @@ scan-insert: $(FLOW_BUILD)/3_scan_insert.odb
 place: $(FLOW_BUILD)/4_place.odb
 scan-stitch: $(FLOW_BUILD)/5_scan_stitch.odb
 repair: $(FLOW_BUILD)/6_repair.odb
+cts: $(FLOW_BUILD)/7_cts.odb
+route: $(FLOW_BUILD)/8_route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(VIEWS_BUILD)/$(TOP)_fast.lib
+
+# The routed, filled layout and its GDS, which sign-off reads.
+final: gds
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # The placed design with its chains, as CI judges it.
 placed: scan-stitch
 flow: repair
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout reads the technology from a copy in the build folder whose LEF
+# paths are absolute, since relative ones count from the DEF's folder.
+GDS_BUILD := $(FLOW_BUILD)/gds
+
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(GDS_BUILD) $(FLOW_BUILD)/logs
+	@echo "gds: flow/gds.py, log $(FLOW_BUILD)/logs/gds.log"
+	@sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),<lef-files>$(lef)</lef-files>)|' \
+	  -e "s|<base-path>[^<]*</base-path>|<base-path>$$(realpath $(GDS_BUILD))</base-path>|" \
+	  $(GDS_TECHNOLOGY) > $(GDS_BUILD)/technology.lyt
+	@GDS_DEF=$(FLOW_BUILD)/final.def GDS_TECHNOLOGY=$(GDS_BUILD)/technology.lyt GDS_OUT=$@.new GDS_TOP=$(TOP) \
+	  klayout -zz -r flow/gds.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^gds' $(FLOW_BUILD)/logs/gds.log | tail -3
 
 # ----------------------------------------------------------------------------
 # Picture
