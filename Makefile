@@ -317,7 +317,7 @@ check-floorplan-bad: $(CHECK_BAD_DEF)
 
 .PHONY: signoff-bench signoff-early signoff
 signoff-bench:
-	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
 
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
