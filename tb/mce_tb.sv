@@ -2025,6 +2025,18 @@ module mce_tb;
       core_release_time = $realtime;
     endtask
 
+    // Reset in force for a single edge, which the engine must still act on
+    task automatic short_core_reset();
+      core_reset_request = 1'b1;
+      wait (rst_n === 1'b0);
+      core_reset_count++;
+      @(posedge clk);
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
+      core_release_time = $realtime;
+      core_reset_acted();
+    endtask
+
     task automatic run_reset_core();
       int phases [$] = '{0, 42, 85};
       logic [31:0] value;
@@ -2107,6 +2119,24 @@ module mce_tb;
       join
       wait_loads();
       wait_residuals();
+
+      // One-edge resets at every scatter step and pointer phase
+      // Each footprint covers rows 2 to 9 or 18 to 25, so the cells just
+      // above and below it stay known and show any write that a reset let
+      // through to another bank.
+      load_tile(RESIDUAL_TILE, TILE_ROWS, PATTERN_RANDOM, 24);
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int step = 8; step < 32; step++) begin
+          wait_cycles(8 + phase);
+          queue_visibility(visibility_at(8 * (step % 8), (step % 16 < 8) ? 2 : 18, 42, 85,
+                                         random_sample(15), random_sample(15)), 0);
+          wait_residuals();
+          wait_cycles(step);
+          short_core_reset();
+        end
+      end
+      wait_cycles(8);
+      unload_and_compare(RESIDUAL_TILE);
 
       // Reload and normal traffic
       load_tile(RESIDUAL_TILE, TILE_ROWS, PATTERN_RANDOM, 24);
