@@ -123,10 +123,17 @@ export PLACE_SEED    := 1
 export CLOCK_WIRE_LAYER := M5
 export CLOCK_BUFFER     := BUFx12_ASAP7_75t_L
 export CLOCK_MAX_SKEW   := 30
+# The resets' bound leaves about 90 ps after the mean clock arrival that the
+# input delay counts from, and a BUFx4 in RVT took 61 of it.
+export PORT_BUFFER      := BUFx2_ASAP7_75t_SL
 
 # Margins of timing repair after the tree and at global route (ps).
 export SETUP_MARGIN := 10
 export HOLD_MARGIN  := 10
+
+# Slew kept in hand below the Liberty limits (%), since sign-off's extracted
+# wires read slower than the estimates.
+export SLEW_MARGIN  := 10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -173,8 +180,8 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT DIE_MA
 SCAN_SETTINGS := SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT CORE_SCAN_CHAINS \
   CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN
 PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
-CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW \
-  CLOCK_GATE_PATTERN SETUP_MARGIN HOLD_MARGIN
+CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW PORT_BUFFER \
+  CORE_CLOCK_PORT REGISTER_CLOCK_PORT CLOCK_GATE_PATTERN SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_SLACK_LIMIT
 FINISH_SETTINGS := FAST_LIBS FINISH_INPUT FILL_CELLS
 

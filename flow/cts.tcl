@@ -26,6 +26,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -62,6 +63,52 @@ report_clock_skew -hold
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The scan_en tree is held constant by case analysis, so only -case_ports
+# sees the cells that timing repair shrank on it.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every input port that still meets logic after repair, and every output
+# port still driven by logic, gets a buffer of its own beside the pin. They
+# are kept from later repair, which would take them out again. Clock ports
+# are left to the tree.
+proc is_buffer {master} {
+  regexp {^(BUF|INV)} [$master getName]
+}
+
+set clock_ports [list $::env(CORE_CLOCK_PORT) $::env(REGISTER_CLOCK_PORT)]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "INPUT" && ![is_buffer $master]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![is_buffer $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_$name -net_name port_net_$name]
+  set_dont_touch $buffer
+  incr buffered
+}
+puts "ports: $buffered given a buffer of their own"
+
 detailed_placement
 check_placement -verbose
 

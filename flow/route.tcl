@@ -60,6 +60,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
 
