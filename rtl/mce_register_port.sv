@@ -118,9 +118,18 @@ module mce_register_port
   always_ff @(posedge reg_clk) begin
     if (answer_local) begin
       reg_rdata <= '0;
-      reg_err <= 1'b1;
     end else if (answer_core) begin
       reg_rdata <= response_data;
+    end
+  end
+
+  // The error flag is a control output, so it is known from reset on
+  always_ff @(posedge reg_clk) begin
+    if (reset_early || reset) begin
+      reg_err <= 1'b0;
+    end else if (answer_local) begin
+      reg_err <= 1'b1;
+    end else if (answer_core) begin
       reg_err <= response_error;
     end
   end

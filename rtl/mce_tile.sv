@@ -262,6 +262,14 @@ module mce_tile
   always_ff @(posedge clk) begin
     if (output_load && (!buffer_empty || tile_read_valid)) begin
       tile_out_data <= buffer_empty ? tile_read_data : buffer[buffer_head];
+    end
+  end
+
+  // The last flag is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_out_last <= 1'b0;
+    end else if (output_load && (!buffer_empty || tile_read_valid)) begin
       tile_out_last <= output_beat == FINAL_BEAT;
     end
   end
