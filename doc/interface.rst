@@ -292,9 +292,11 @@ bits read 0 and are ignored on writes.
 7.1 Power-up
 ------------
 
-Both resets must be low together at power-up, each for at least 8 cycles of
-its own clock with both clocks running. The contents of the tiles and the
-kernel tables are unknown until they are loaded.
+Both resets must be low together at power-up for at least 8 cycles of
+``reg_clk``, with both clocks running, and may then be released in either
+order. The core samples the register side's request level as soon as it
+leaves reset, so the register side must have been reset first. The contents
+of the tiles and the kernel tables are unknown until they are loaded.
 
 7.2 Core reset
 --------------

@@ -88,10 +88,11 @@ module xprop_tb;
     end
   end
 
-  // Both resets are asserted together from the start, each for its own
-  // clock's cycles, and released away from their clock's rising edge.
+  // Both resets are asserted together from the start for RESET_CYCLES of the
+  // register clock, as the power-up rule asks, and released away from their
+  // clock's rising edge.
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES) @(posedge reg_clk);
     #(0.25 * CORE_PERIOD_NS);
     rst_n = 1'b1;
     core_released = 1'b1;
