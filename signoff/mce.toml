@@ -82,12 +82,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both reset synchronizers released while shifting"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
@@ -108,3 +102,12 @@ reason = "words held stable while the synchronized level that qualifies them is 
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "tester inputs, held constant in each mode"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["vis_in_data[32]", "vis_in_data[56]"]
+reason = "the lowest fraction bits of u and v lie below the kernel's 128 phases, which are u[7:1] and v[7:1] (interface specification, section Footprint)"
