@@ -294,7 +294,9 @@ Config          Core side of the register block
 ==============  ================================================================
 
 The bank macros are on the crossbar's branch, so the gate's insertion delay is
-common to each macro and its bank-side registers.
+common to each macro and its bank-side registers. The clock check of the
+layout holds each macro's clock arrival within 50 ps (5% of the period) of
+every bank-side register of its bank.
 
 A few registers stay on the ungated clock. The port capture and ready
 registers and the synchronizer stages are ungated, so an idle engine takes a

@@ -4,8 +4,6 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-set skew_limit_ps $::env(CLOCK_MAX_SKEW)
-
 set failures 0
 proc result {ok text} {
   global failures
@@ -65,8 +63,9 @@ report_clock_skew -hold
 
 # The bank macros hang on the crossbar gate's branch, so that the gate's
 # insertion delay is common to each macro and its bank-side registers. Each
-# macro's clock must arrive within the tree's skew target of every one of
-# its bank's registers.
+# macro's clock must arrive within 5% of the core period of every one of its
+# bank's registers, the window that sign-off gives port registers on ASAP7.
+set window_ps [expr {0.05 * [get_property [get_clocks $::env(CORE_CLOCK_PORT)] period]}]
 set banks 0
 foreach macro [lsort -dictionary [lmap cell [get_cells -quiet u_crossbar.g_bank*.u_bank.u_sram.u_macro] { get_full_name $cell }]] {
   if {![regexp {g_bank\[(\d+)\]} $macro -> bank]} {
@@ -83,9 +82,9 @@ foreach macro [lsort -dictionary [lmap cell [get_cells -quiet u_crossbar.g_bank*
   set earliest [tcl::mathfunc::min {*}$latencies]
   set latest [tcl::mathfunc::max {*}$latencies]
   set spread [expr {max(abs($macro_latency - $earliest), abs($macro_latency - $latest))}]
-  result [expr {$spread <= $skew_limit_ps}] [format \
-    "bank %2d: macro clock at %6.1f ps, its %3d registers at %6.1f to %6.1f ps, %5.1f ps apart, limit %s ps" \
-    $bank $macro_latency [llength $registers] $earliest $latest $spread $skew_limit_ps]
+  result [expr {$spread <= $window_ps}] [format \
+    "bank %2d: macro clock at %6.1f ps, its %3d registers at %6.1f to %6.1f ps, %5.1f ps apart, limit %.1f ps" \
+    $bank $macro_latency [llength $registers] $earliest $latest $spread $window_ps]
 }
 result [expr {$banks == $::env(CHECK_BANKS)}] "$banks bank macros found, $::env(CHECK_BANKS) expected"
 
