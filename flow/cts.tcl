@@ -64,9 +64,14 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# The scan_en tree is held constant by case analysis, so only -case_ports
-# sees the cells that timing repair shrank on it.
+# Design repair does not see slews on the scan enable tree, which case
+# analysis holds constant, and sign-off checks them. The case analysis is
+# lifted for one more repair, and the constraints are read again.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+report_check_types -max_slew -max_capacitance -violators
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Port buffers
