@@ -8,7 +8,9 @@ Runs
 
 Each run that decided something has a short record in this folder. The next
 table lists every run, newest last. Slacks are in ps at the slow corner (SS,
-0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Area is the
+0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, and hold is the
+worst of the corners, which is the fast one (FF, 0.77 V, 0 C). From run 004
+on the figures are sign-off's, on extracted wires. Area is the
 standard-cell area without macros, in um2. A dash marks a figure that the
 stage does not give.
 
@@ -19,4 +21,10 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 001  LANES trial, 4 lanes               synthesis           -182         -40,499      --        --        --     10,180
 001  LANES trial, 5 lanes               synthesis           -415         -59,041      --        --        --     14,229
 002  First placement, 4 lanes           placement repair    +31.6        0            --        0         --     10,181
+003  Macros hung on the nearest leaves  clock tree          +27.4        0            +10.0     --        --     --
+003  Macros with buffers of their own   clock tree          +27.5        0            +10.0     --        --     --
+003  Macros as sinks of their branch    clock tree          +23.2        0            +10.0     --        --     12,229
+004  First routed layout                sign-off            +38.1        0            +4.1      0         0      12,324
+005  Port buffers                       sign-off            +35.9        0            +3.5      0         0      12,312
+006  Scan enable slew, new RTL          sign-off            +30.3        0            +3.9      0         0      12,517
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
