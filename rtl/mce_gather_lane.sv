@@ -67,7 +67,6 @@ module mce_gather_lane
   for (genvar p = 0; p < 2; p++) begin : g_part
     logic signed [CHUNK_BITS:0]          chunk [CHUNKS];
     logic signed [WEIGHT_HALF_BITS:0]    weight_half [2];
-    logic signed [PARTIAL_BITS-1:0]      partial [CHUNKS][2];
     logic signed [HALF_SUM_BITS-1:0]     half_sum [2];
     logic signed [PRODUCT_BITS-1:0]      product;
     logic [ACCUMULATOR_BITS-1:0]         accumulator;
@@ -79,22 +78,23 @@ module mce_gather_lane
     assign weight_half[0] = {1'b0, weight_delay[1][WEIGHT_HALF_BITS-1:0]};
     assign weight_half[1] = (WEIGHT_HALF_BITS + 1)'($signed(weight_delay[1][WEIGHT_BITS-1:WEIGHT_HALF_BITS]));
 
-    // Partial products
-    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
-      for (genvar h = 0; h < 2; h++) begin : g_half
+    // Partial products and their sum by weight half, zero for an empty slot.
+    // Each half keeps its own one-dimensional array of partial products, so
+    // that the registers are named alike in the RTL and the netlist.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic signed [PARTIAL_BITS-1:0] partial [CHUNKS];
+
+      for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
         always_ff @(posedge clk) begin
-          partial[c][h] <= chunk[c] * weight_half[h];
+          partial[c] <= chunk[c] * weight_half[h];
         end
       end
-    end
 
-    // Sums by weight half, zero for an empty slot
-    for (genvar h = 0; h < 2; h++) begin : g_half_sum
       always_ff @(posedge clk) begin
         if (partial_valid) begin
-          half_sum[h] <= HALF_SUM_BITS'(partial[0][h])
-                         + (HALF_SUM_BITS'(partial[1][h]) <<< CHUNK_BITS)
-                         + (HALF_SUM_BITS'(partial[2][h]) <<< (2 * CHUNK_BITS));
+          half_sum[h] <= HALF_SUM_BITS'(partial[0])
+                         + (HALF_SUM_BITS'(partial[1]) <<< CHUNK_BITS)
+                         + (HALF_SUM_BITS'(partial[2]) <<< (2 * CHUNK_BITS));
         end else begin
           half_sum[h] <= '0;
         end
