@@ -127,9 +127,12 @@ export CLOCK_MAX_SKEW   := 30
 # input delay counts from, and a BUFx4 in RVT took 61 of it.
 export PORT_BUFFER      := BUFx2_ASAP7_75t_SL
 
-# Margins of timing repair after the tree and at global route (ps).
+# Margins of timing repair after the tree and at global route (ps). Hold
+# keeps 20 in hand because routing and extraction took 15 of the first
+# 10-ps margin, and flat timing at the chip top reads a block's hold a few
+# ps worse than the block alone.
 export SETUP_MARGIN := 10
-export HOLD_MARGIN  := 10
+export HOLD_MARGIN  := 20
 
 # Slew kept in hand below the Liberty limits (%), since sign-off's extracted
 # wires read slower than the estimates.
@@ -324,13 +327,18 @@ check-floorplan-bad: $(CHECK_BAD_DEF)
 
 .PHONY: signoff-bench signoff-early signoff
 signoff-bench:
-	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
-signoff:
-	signoff run signoff/mce.toml -j $(THREADS)
+# The whole sign-off: the routed layout and its views, the command, and the
+# project's own checks, which run even when the command fails.
+signoff: final views
+	@status=0; \
+	signoff run signoff/mce.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # CI
