@@ -2,13 +2,12 @@
 # checks.mk  The project's own checks beside sign-off
 # ============================================================================
 
-# The netlist and layout default to the placed design; the routed one is
-# checked with CHECK_NETLIST=$(FLOW_BUILD)/final.v and
-# CHECK_LAYOUT_DEF=$(FLOW_BUILD)/final.def.
+# The netlist and layout default to the routed design; an earlier stage is
+# checked with CHECK_NETLIST and CHECK_LAYOUT_DEF set to its files.
 CHECK_BUILD             := build/checks
-CHECK_NETLIST           ?= $(FLOW_BUILD)/5_scan_stitch.v
+CHECK_NETLIST           ?= $(FLOW_BUILD)/final.v
 CHECK_CHAINS            ?= $(FLOW_BUILD)/scan_chains.txt
-export CHECK_LAYOUT_DEF ?= $(FLOW_BUILD)/6_repair.def
+export CHECK_LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
 export CHECK_SPEF       ?=
 export CHECK_SDC        ?= $(FUNC_SDC)
 export CHECK_BANKS      ?= 16
@@ -162,7 +161,7 @@ check-idle-bad: $(SIM_NETLIST)
 
 LAYOUT_CHECK := openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-check-slvt:
+check-slvt: $(CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECK_BUILD)
 	@echo "check-slvt: $(CHECK_LAYOUT_DEF)"
 	@$(LAYOUT_CHECK) scripts/check_slvt.tcl > $(CHECK_BUILD)/slvt.log 2>&1; \
@@ -175,7 +174,7 @@ check-slvt-bad:
 	  $(LAYOUT_CHECK) scripts/check_slvt.tcl > $(CHECK_BUILD)/slvt_bad.log 2>&1; \
 	  $(call refusal,SLVT,$(CHECK_BUILD)/slvt_bad.log)
 
-check-clocks:
+check-clocks: $(CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECK_BUILD)
 	@echo "check-clocks: $(CHECK_LAYOUT_DEF)"
 	@$(LAYOUT_CHECK) scripts/check_clocks.tcl > $(CHECK_BUILD)/clocks.log 2>&1; \
@@ -189,7 +188,7 @@ check-clocks-bad:
 	  CHECK_BANKS=1 $(LAYOUT_CHECK) scripts/check_clocks.tcl > $(CHECK_BUILD)/clocks_bad.log 2>&1; \
 	  $(call refusal,CLOCKS,$(CHECK_BUILD)/clocks_bad.log)
 
-check-bank-path:
+check-bank-path: $(CHECK_LAYOUT_DEF)
 	@mkdir -p $(CHECK_BUILD)
 	@echo "check-bank-path: $(CHECK_LAYOUT_DEF)"
 	@$(LAYOUT_CHECK) scripts/check_bank_path.tcl > $(CHECK_BUILD)/bank_path.log 2>&1; \
