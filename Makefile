@@ -333,10 +333,11 @@ signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
 # The whole sign-off: the routed layout and its views, the command, and the
-# project's own checks, which run even when the command fails.
+# project's own checks, which run even when the command fails. The command
+# writes its figures to runs/signoff.csv.
 signoff: final views
 	@status=0; \
-	signoff run signoff/mce.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mce.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
