@@ -96,16 +96,23 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 # ----------------------------------------------------------------------------
 
 # Each corner's model and SPEF come from a session of their own, from the
-# constraints without set_driving_cell.
+# constraints without set_driving_cell, and the shift constraints from a
+# third.
 $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
-	@mkdir -p $(VIEWS_BUILD) $(LOGS)
-	@sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_BUILD)/$(TOP)_views.sdc
-	@for corner in slow fast; do \
-	  echo "views: flow/views.tcl at $$corner, log $(LOGS)/views_$$corner.log"; \
-	  VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { grep -E 'ERROR|Error' $(LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+	@rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD) $(LOGS)
+	@for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  grep -q '^set_driving_cell' $$sdc || { echo "views: no set_driving_cell in $$sdc"; exit 1; }; \
+	  sed '/^set_driving_cell/d' $$sdc > $(VIEWS_BUILD)/$(TOP)_$${mode}_views.sdc; \
 	done
-	@cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(VIEWS_BUILD)/
+	@for session in func:slow func:fast shift:slow; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "views: flow/views.tcl, $$mode mode at $$corner, log $(LOGS)/views_$${mode}_$$corner.log"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(LOGS)/views_$${mode}_$$corner.log | tail -20; exit 1; }; \
+	done
+	@cp $(FLOW_BUILD)/final.gds $(VIEWS_BUILD)/$(TOP).gds
+	@cp $(FLOW_BUILD)/final.v $(VIEWS_BUILD)/$(TOP).v
 	@ls $(VIEWS_BUILD)
 
 # ----------------------------------------------------------------------------
