@@ -212,7 +212,7 @@ $(STAMPS)/finish: flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb 
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))
 $(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
-$(STAMPS)/views: flow/views.tcl $(FUNC_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
+$(STAMPS)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
 
 # ----------------------------------------------------------------------------

@@ -1,10 +1,11 @@
 # ============================================================================
-# views.tcl  Hand-off views of one corner
+# views.tcl  Hand-off views of one corner or mode
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
 set views $::env(VIEWS_BUILD)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -24,8 +25,17 @@ read_db $build/final.odb
 # The constraints without their input drivers, which the model would count
 # into every arc.
 set ::clock_tree_built 1
-read_sdc $views/$::env(TOP)_views.sdc
+read_sdc $views/$::env(TOP)_${mode}_views.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Shift mode constraints
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  write_sdc $views/$::env(TOP)_shift.sdc
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing model
@@ -39,10 +49,10 @@ report_worst_slack -min
 write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
 
 # ----------------------------------------------------------------------------
-# Abstract and constraints
+# Abstract and functional constraints
 # ----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
-  write_sdc $views/$::env(TOP).sdc
+  write_sdc $views/$::env(TOP)_func.sdc
 }
