@@ -2037,12 +2037,34 @@ module mce_tb;
       core_reset_acted();
     endtask
 
+    // Release placed so that the core leaves reset, on the third core edge
+    // after rst_n rises, in the last core cycle before a register clock edge
+    task automatic release_before_register_edge(output realtime exit_time);
+      realtime register_edge;
+      int periods;
+      @(posedge reg_clk);
+      periods = 1;
+      while (REGISTER_PERIOD_NS * periods <= 4.0 * period_ns) begin
+        periods++;
+      end
+      register_edge = $realtime + REGISTER_PERIOD_NS * periods;
+      do begin
+        @(posedge clk);
+      end while ($realtime <= register_edge - 4.0 * period_ns);
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
+      core_release_time = $realtime;
+      repeat (3) @(posedge clk);
+      exit_time = $realtime;
+    endtask
+
     task automatic run_reset_core();
       int phases [$] = '{0, 42, 85};
       logic [31:0] value;
       register_result_t result;
       int taken_before;
       int loads_before;
+      realtime exit_time;
       start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 0, 0, 30, TILE_ROWS);
       queue_random_visibilities(10, 0, 0);
       wait_residuals();
@@ -2119,6 +2141,35 @@ module mce_tb;
       join
       wait_loads();
       wait_residuals();
+
+      // Access raised as the core leaves a reset that cut the access before it
+      // The cut access still holds its request to the core, and the core's
+      // refusal of it reaches the register port one register cycle after the
+      // released reset does. The new access must wait until that refusal has
+      // cleared and then be served, since its request is sampled two register
+      // cycles after the core left reset.
+      fork
+        begin
+          register_access(1'b0, ADDRESS_ORIGIN, 32'h0, result);
+          check(result.acknowledged && result.refused, "resets",
+                "register access cut by a core reset was not refused");
+        end
+        begin
+          @(posedge reg_clk);
+          #(REGISTER_DRIVE_NS + 1.5);
+          core_reset_request = 1'b1;
+          wait (rst_n === 1'b0);
+          core_reset_count++;
+        end
+      join
+      release_before_register_edge(exit_time);
+      @(posedge reg_clk);
+      check($realtime - exit_time < period_ns, "resets",
+            $sformatf("core left reset %0.2f ns before the register clock edge", $realtime - exit_time));
+      register_access(1'b0, ADDRESS_ID, 32'h0, result);
+      check(result.acknowledged && !result.refused && result.data === ID_VALUE, "resets",
+            $sformatf("read of ID raised %0.2f ns after rst_n rose: reg_err %b, reg_rdata %h",
+                      request_snapshot.time_ns - core_release_time, result.refused, result.data));
 
       // One-edge resets at every scatter step and pointer phase
       // Each footprint covers rows 2 to 9 or 18 to 25, so the cells just
