@@ -69,11 +69,13 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DL
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline follows from the netlist; CORE_WIDTH and CORE_HEIGHT (um) fix it.
+# The outline was derived from the netlist at RTL freeze and is fixed since
+# (doc/spec.rst, section 11). With CORE_WIDTH and CORE_HEIGHT empty the
+# floorplan derives it again from utilization and aspect.
 export CORE_UTILIZATION := 52
 export CORE_ASPECT      := 2
-export CORE_WIDTH       ?=
-export CORE_HEIGHT      ?=
+export CORE_WIDTH       ?= 296.568
+export CORE_HEIGHT      ?= 149.040
 export DIE_MARGIN       := 2.16
 
 export MACRO_CHANNEL      := 6.48
@@ -278,13 +280,13 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds
 # Picture
 # ----------------------------------------------------------------------------
 
-IMAGE_DEF ?= $(FLOW_BUILD)/5_scan_stitch.def
+IMAGE_DEF ?= $(FLOW_BUILD)/final.def
 
 .PHONY: image
 image: $(FLOW_BUILD)/layout.png
 $(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
-	@IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	@IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
 

@@ -411,8 +411,8 @@ at that current, which leaves about 2.1% for the mesh and the cell rails. The
 
 The core is a 2:1 rectangle, wider than tall, at 52% starting utilization,
 counting standard cells, taps and macro footprints over the core. The outline
-is to be fixed at RTL freeze (section 11). The first estimate is in the next
-table.
+is fixed at RTL freeze, and section 11 gives the frozen figures. The first
+estimate, made before synthesis, is in the next table.
 
 ====================================  ==============
 Item                                  Area
@@ -594,6 +594,33 @@ and bypass. They are run by ``make model``, outside CI, at L = 3, 4 and 5.
 11 RTL freeze
 =============
 
-RTL freeze has not been declared. At freeze the outline is recomputed from the
-synthesized netlist as section 8.1 describes, written here with its
-derivation, and added to the locked limits.
+RTL freeze is declared on the RTL of run 007 (runs/007-rtl-freeze.rst). Its
+synthesized netlist has 64,913 cells and 14,979 registers, before scan and
+layout repair. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in runs/ with that reason.
+
+The outline is derived from the frozen netlist as section 8.1 describes. The
+core height is rounded to a grid of 2.16 um, on which both the 0.27 um rows
+and the macros' 0.048 um pin pitch fall, and the width to the 0.054 um site.
+The figures are given in the next table.
+
+======================================  ==========================
+Item                                    Value
+======================================  ==========================
+Standard cells, LEF footprints          10,150.8 um2
+Macros, 18 x 16.72 x 42.00 um           12,640.3 um2
+Tap cells                               77.8 um2
+Total                                   22,868.9 um2
+Core at 52%                             43,978.7 um2
+Core height, (43,978.7 / 2)^0.5         148.29 um, 149.040 um on the grid
+Core width, twice the height            296.58 um, 296.568 um on the site
+Core                                    296.568 x 149.040 um
+Core area                               44,200.5 um2
+Starting utilization                    51.74%
+Die, 2.16 um margin on every side       300.888 x 153.360 um
+Die area                                46,144.2 um2
+======================================  ==========================
+
+The flow holds the core at these dimensions (CORE_WIDTH and CORE_HEIGHT in the
+Makefile), so that a later netlist moves neither the outline nor the pin
+edges. The outline is a limit of the specification from freeze on.
