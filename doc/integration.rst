@@ -18,22 +18,39 @@ specification.
 2 Hand-off views
 ================
 
-The Makefile builds the views in the next table from the routed database.
-Until sign-off every view is built from the best routed database, and the
-README states whether the block is signed off.
+``make views`` builds the views in the next table under ``build/views/``
+from the routed database. Each timing model and its SPEF come from a session
+with one corner loaded, and from the constraints without their
+``set_driving_cell`` lines, so that neither the other corner's delays nor the
+input driver are counted into the arcs. The README states whether the
+database that they come from is signed off.
 
-=======================  ==========================================================
-View                     Content
-=======================  ==========================================================
-GDS                      Layout with the macros and cells merged
-LEF abstract             Outline, pin shapes, supply straps and routing
-                         obstructions
-Liberty                  Timing model of the block, one file per corner (SS and
-                         FF)
-Netlist                  Gate-level Verilog with scan, macros as instances
-SPEF                     Extracted parasitics for each corner
-SDC                      The block's constraints in functional and shift mode
-=======================  ==========================================================
+============================  ============  ==================================================
+File                          View          Content
+============================  ============  ==================================================
+``mce.gds``                   GDS           Layout with the cells and macros merged
+``mce.lef``                   LEF abstract  Outline, pin shapes, supply straps and routing
+                                            obstructions
+``mce_slow.lib``              Liberty       Timing model at SS, 0.63 V, 100 C
+``mce_fast.lib``              Liberty       Timing model at FF, 0.77 V, 0 C
+``mce.v``                     Netlist       Gate-level Verilog with the scan chains, macros
+                                            as instances
+``mce_slow.spef``             SPEF          Parasitics extracted for the SS model
+``mce_fast.spef``             SPEF          Parasitics extracted for the FF model
+``mce_func.sdc``              SDC           Functional mode constraints, without drivers
+``mce_shift.sdc``             SDC           Scan shift constraints, without drivers
+============================  ============  ==================================================
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the models' setup and hold arcs carry the clock insertion
+delay. At FF, for example, the hold requirement at ``tile_in_valid`` is about
+112 ps after the ``clk`` edge at the port.
+
+The register port's inputs need the specified driver (``BUFx4_ASAP7_75t_R``)
+or a slower one. With an ideal input edge their hold at FF reads -1.5 ps in
+the view session, while sign-off with the driver meets it. The models leave
+out the maximum-delay exceptions between ``clk`` and ``reg_clk``, which bound
+crossings inside the block and have no port arc.
 
 Timing that passes through the bank macros rests on their typical-only view
 with a 10% derate, so those figures in the Liberty views are estimates.
@@ -87,19 +104,50 @@ those straps adds to it and must be budgeted at the chip level.
 6 Floorplan record
 ==================
 
-The next table is the record handed over with the views. Its figures are
-filled from the layout runs, and none has been measured yet.
+The record in the next table comes from the routed layout of run 007 (the
+project's bank path and idle checks). The block's outline is 300.888 x
+153.360 um (die) with a 296.568 x 149.040 um core, fixed at RTL freeze.
 
-====================================  ===============================
+====================================  ==========================================
 Item                                  Value
-====================================  ===============================
-Core outline                          To be fixed at RTL freeze
-                                      (estimate 282 x 141 um)
-Bank positions                        To be filled from the layout
-Farthest bank and its read path       To be filled from the layout
-Farthest-bank path slack              To be filled from the layout
-Idle ratio (idle over full load)      To be measured, limit 15%
-====================================  ===============================
+====================================  ==========================================
+Farthest bank from the core centre    Bank 13, 193.4 um, read path 4 cycles
+                                      (limit 5), worst setup slack +590.3 ps
+Least read path slack                 Bank 5, 169.0 um, 4 cycles, +585.8 ps
+Idle ratio (idle over full load)      7.78% (2.471 / 31.742 mW of standard-cell
+                                      power), limit 15%
+====================================  ==========================================
+
+The bank positions are given in the next table, as macro centres from the die
+origin, with the worst setup slack of each bank's read path at SS. Each path
+runs from the lane request register through the bank-side registers and the
+macro to the lane data register (block specification, sections 3.3 and 8.5).
+
+======  ====  ========  =======  ======  ========  ===========
+Bank    Band  x (um)    y (um)   Orient  From      Read path
+                                         centre    slack (ps)
+                                         (um)
+======  ====  ========  =======  ======  ========  ===========
+0       West  50.44     129.00   MY      152.3     +612.3
+1       West  50.44     75.00    MY      101.7     +590.3
+2       East  250.43    129.00   R0      152.3     +591.9
+3       East  250.43    75.00    R0      101.7     +596.3
+4       West  50.44     23.16    MY      153.5     +613.4
+5       West  33.72     129.00   R0      169.0     +585.8
+6       East  250.43    23.16    R0      153.5     +592.1
+7       East  267.15    129.00   MY      169.0     +596.3
+8       West  33.72     75.00    R0      118.4     +613.1
+9       West  33.72     23.16    R0      170.2     +590.2
+10      East  267.15    75.00    MY      118.4     +592.1
+11      East  267.15    23.16    MY      170.2     +596.3
+12      West  10.52     75.00    MY      141.6     +613.3
+13      West  10.52     23.16    MY      193.4     +590.3
+14      East  290.35    129.00   R0      192.2     +591.9
+15      East  290.35    75.00    R0      141.6     +596.3
+======  ====  ========  =======  ======  ========  ===========
+
+The kernel tables stand at the north end of the west band (gather) and the
+south end of the east band (scatter).
 
 7 Host software sequence
 ========================
@@ -143,4 +191,3 @@ to a tile that holds its whole footprint.
 - Throughput is one visibility every ceil(64/L) cycles (16 at L = 4), and a
   stalled ``vis_out`` stalls the engine.
 - Figures that rest on the bank macros' typical-only view are estimates.
-- The block is not yet signed off, and RTL freeze has not been declared.
