@@ -35,7 +35,9 @@ Open, and listed here as weaknesses rather than misses:
 
 - The mutant check passed in run 007 with five survivors (90% of all
   mutants and of control mutants caught). The bench then gained a reset_core
-  step that catches one of them (commit a7d7136). Of the four left, three are
+  step that catches one of them (commit a7d7136), and CI's mutant check now
+  catches 27 of 30 mutants (90%) and 19 of 20 control mutants (95%), with one
+  more of each proved equivalent by the check. Of the four left, three are
   equivalent at the ports (the crossbar's clock enable held on, the tile
   stage's `tile_access` term, and extra reads of bank 10 when it is free).
   The fourth (`u_subtract.clipped` inverted) changes only `vis_out_data`
