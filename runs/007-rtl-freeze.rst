@@ -85,8 +85,29 @@ die 300.888 x 153.360 um, 46,144.2 um2). The flow now takes the core size
 from CORE_WIDTH and CORE_HEIGHT, and a rebuild with them set gave the same
 DEF as the run above.
 
-Left open: the mutant check of this run passed with five survivors. A new
-step of the reset_core bench run catches one of them (the register port
-starting a read while a refused access still holds its request), and the
-other four are listed in the README. The hand-off views were built, but
-nothing in this project reads them back.
+The mutant check of this run passed with five survivors. Each was applied
+by hand to a copy of the RTL and run beside the real RTL through the twelve
+bench runs, with every output compared in every cycle, valid or not.
+
+- ``'!request_level' stuck at 1`` in the register port's idle term starts a
+  read while an access that a core reset refused still holds its request,
+  and answers it with that refusal. A new step of the reset_core run now
+  catches it.
+- ``u_crossbar.request_staged`` stuck at 1 only holds the crossbar's clock
+  gate open. Its enable already covers every cycle in which a crossbar or
+  bank register changes, so the extra edges reload the same values. No
+  output differed.
+- ``tile_access`` stuck at 1 in ``tile_access && tile_request_valid``: a
+  tile request is raised only while the tile engine runs, and a load or
+  unload ends only after its last request, so the term equals
+  ``tile_request_valid``. No output differed.
+- Bank 10's ``next_valid`` stuck at 1 reads word 0 whenever no requester
+  addresses the bank. A read register is used only in the cycle after its
+  requester's own read, before such a read can overwrite it. No output
+  differed.
+- ``u_subtract.clipped`` inverted changes only bit 48 of ``vis_out_data``
+  while ``vis_out_valid`` is low, which the interface specification leaves
+  undefined, so it stays a survivor.
+
+Left open: the four survivors above, and the hand-off views, which were
+built but which nothing in this project reads back.

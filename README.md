@@ -22,8 +22,8 @@ The block is **signed off**: the full sign-off run 007 (`make signoff`, see
 and fast corners on the routed layout, and the project's own checks passed.
 That layout is built by commit 6544b5a. No later commit changes the RTL or
 the flow's settings, and a rebuild at the freeze commit 525b51e gave the same
-DEF. RTL freeze is declared, and the outline is
-fixed (doc/spec.rst, section 11).
+DEF. RTL freeze is declared, and the outline is fixed (doc/spec.rst,
+section 11).
 
 Closed: the RTL and its twelve-run testbench (all pass, with coverage and
 mutants in CI), the protocol models, the flow to a routed GDS, the hand-off
@@ -38,9 +38,10 @@ Open, and listed here as weaknesses rather than misses:
   step that catches one of them (commit a7d7136), and CI's mutant check now
   catches 27 of 30 mutants (90%) and 19 of 20 control mutants (95%), with one
   more of each proved equivalent by the check. Of the four left, three are
-  equivalent at the ports (the crossbar's clock enable held on, the tile
-  stage's `tile_access` term, and extra reads of bank 10 when it is free).
-  The fourth (`u_subtract.clipped` inverted) changes only `vis_out_data`
+  argued equivalent at the ports (the crossbar's clock enable held on, the
+  tile stage's `tile_access` term, and extra reads of bank 10 when it is
+  free). Run beside the real RTL through the twelve bench runs, none changed
+  any output, and the reasoning is in runs/007-rtl-freeze.rst. The fourth (`u_subtract.clipped` inverted) changes only `vis_out_data`
   while `vis_out_valid` is low, which the interface specification leaves
   undefined, so no test from the specification can catch it.
 - The equivalence job lets an X of the reference take any value, because the
