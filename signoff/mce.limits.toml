@@ -66,3 +66,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_vis_cycles"
 max = 16.0
+
+# Outline, fixed at RTL freeze: die 300.888 x 153.360 um (core 296.568 x 149.040 um at 51.74%)
+
+[[goal]]
+figure = "die_area_um2"
+min = 46143.0
+max = 46145.0
