@@ -78,6 +78,8 @@ module mce_tile
   logic                              output_load;
   logic                              buffer_push;
   logic                              buffer_pop;
+  logic [2**BUFFER_INDEX_BITS-1:0][BEAT_WIDTH-1:0] buffer_padded;
+  logic [BEAT_WIDTH-1:0]             buffer_read;
   logic                              load_request_next;
   logic                              unload_pending_next;
   logic                              running_next;
@@ -259,9 +261,20 @@ module mce_tile
     end
   end
 
+  // The head is read from a copy of the buffer padded to a power of two,
+  // whose extra entries repeat the last one, so that no read leaves the
+  // buffer. The head wraps at BUFFER_DEPTH - 1 and never selects them.
+  always_comb begin
+    for (int entry = 0; entry < 2 ** BUFFER_INDEX_BITS; entry++) begin
+      buffer_padded[entry] = buffer[entry < BUFFER_DEPTH ? entry : BUFFER_DEPTH - 1];
+    end
+  end
+
+  assign buffer_read = buffer_padded[buffer_head];
+
   always_ff @(posedge clk) begin
     if (output_load && (!buffer_empty || tile_read_valid)) begin
-      tile_out_data <= buffer_empty ? tile_read_data : buffer[buffer_head];
+      tile_out_data <= buffer_empty ? tile_read_data : buffer_read;
     end
   end
 
