@@ -147,8 +147,7 @@ $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/findings.txt; \
-	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['$(CORE_CLOCK_PORT)', '$(REGISTER_CLOCK_PORT)']"; \
 	  echo "control_rule: off"; \
