@@ -2,7 +2,7 @@
 # Makefile  Model checks of the bank protocol and scatter pipeline
 # ============================================================================
 
-BUILD   ?= /var/cache/mce-build/model
+BUILD   ?= ../build/model
 RUMUR   ?= rumur
 CC      := cc
 CFLAGS  := -O2 -mcx16
