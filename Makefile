@@ -149,10 +149,18 @@ export SLEW_MARGIN  := 10
 export ROUTE_SLACK_LIMIT := 20
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold margin of the repair on extracted wires (ps), with ideal edges at the
+# data inputs.
+export ECO_HOLD_MARGIN := 10
+
+# ----------------------------------------------------------------------------
 # Finish and GDS
 # ----------------------------------------------------------------------------
 
-export FINISH_INPUT := 8_route
+export FINISH_INPUT := 9_eco
 export FILL_CELLS   := $(foreach vt,$(VT_SUFFIXES),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 export GDS_CELL_FILES  := $(foreach vt,$(VT_SUFFIXES),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -210,6 +218,8 @@ $(STAMPS)/cts: flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
 $(STAMPS)/route: flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS))
+$(STAMPS)/eco: flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/8_route.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
 $(STAMPS)/finish: flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))
 $(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
@@ -232,7 +242,7 @@ model:
 # Flow
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed cts route finish gds final views
+.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed cts route eco finish gds final views
 
 synth: $(FLOW_BUILD)/synth/$(TOP).v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -243,6 +253,7 @@ scan-stitch: $(FLOW_BUILD)/5_scan_stitch.odb
 repair: $(FLOW_BUILD)/6_repair.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 route: $(FLOW_BUILD)/8_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(VIEWS_BUILD)/$(TOP)_fast.lib
@@ -334,12 +345,14 @@ signoff-bench:
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
-# The whole sign-off: the routed layout and its views, the command, and the
-# project's own checks, which run even when the command fails. The command
-# writes its figures to runs/signoff.csv.
+# The whole sign-off: the routed layout and its views, the command, the
+# equivalence of the final netlist and the project's own checks, which run
+# even when the command fails. The command writes its figures to
+# runs/signoff.csv.
 signoff: final views
 	@status=0; \
 	signoff run signoff/mce.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 

@@ -37,7 +37,6 @@ check_placement -verbose
 # Final database
 # ----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
