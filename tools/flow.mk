@@ -16,7 +16,7 @@ define layout_stage
 	@echo "layout: flow/$(1).tcl, log $(LOGS)/$(1).log"
 	@$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; tail -5 $(LOGS)/$(1).log; exit 1; }
-	@grep -E '^(outline|macro|scan|clock:|corner|worst slack|tns|congestion|overflow|drc|antenna|gds)' $(LOGS)/$(1).log || true
+	@grep -E '^(outline|macro|scan|clock:|corner|worst slack|tns|congestion|overflow|drc|antenna|gds|eco)' $(LOGS)/$(1).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -88,6 +88,10 @@ $(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts
 $(FLOW_BUILD)/8_route.odb: $(STAMPS)/route
 	$(call layout_stage,route)
 
+$(FLOW_BUILD)/9_eco.odb: $(STAMPS)/eco
+	$(call layout_stage,eco)
+	@cat $(FLOW_BUILD)/9_eco_record.txt | head -12
+
 $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 	$(call layout_stage,finish)
 
@@ -119,27 +123,23 @@ $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The placed netlist with its chains against the RTL. The check refuses
-# inputs in its own folder or behind a link, so it runs in the real folder
-# with its inputs one level down. Scan outputs come off both designs, and
-# scan_en is held at 0. Where the reference holds x (findings), the job lets
-# an x take any value; the keys that the hints ask for (clock gates as
-# enables) are added.
-EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
-
-.PHONY: equivalence
-equivalence: $(EQUIVALENCE_DIR)/passed
-
-$(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
-	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	@echo "equivalence: $(FLOW_BUILD)/5_scan_stitch.v against the RTL, in $(EQUIVALENCE_DIR)"
+# A netlist with its chains against the RTL: the placed one in CI, the
+# final one in sign-off. The check refuses inputs in its own folder or behind
+# a link, so it runs in the real folder with its inputs one level down. Scan
+# outputs come off both designs, fillers off the netlist, and scan_en is held
+# at 0. An x of the reference is free, so the netlist must agree whatever it
+# holds. The keys that the hints ask for (clock gates as enables) are added.
+define equivalence_job
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@echo "equivalence: $(1) against the RTL, in $(2)"
 	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) \
+	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	@sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
-	  -e '/^ assign scan_out\[/d' $(FLOW_BUILD)/5_scan_stitch.v > $(EQUIVALENCE_DIR)/in/net.v
-	@! grep -q scan_out $(EQUIVALENCE_DIR)/in/net.v
-	@cp -r $(FLOW_BUILD)/synth/hints $(EQUIVALENCE_DIR)/in/hints
+	  -e '/^ assign scan_out\[/d' -e '/^ FILLER[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$/d' \
+	  $(1) > $(2)/in/net.v
+	@! grep -q scan_out $(2)/in/net.v
+	@cp -r $(FLOW_BUILD)/synth/hints $(2)/in/hints
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -157,8 +157,19 @@ $(EQUIVALENCE_DIR)/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	  sed -n 's/^# the job needs //p' $(EQUIVALENCE_DIR)/in/hints/hints.lec; } > $(EQUIVALENCE_DIR)/job.yaml
-	@cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	  sed -n 's/^# the job needs //p' $(2)/in/hints/hints.lec; } > $(2)/job.yaml
+	@cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
-	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log | tail -1
-	@touch $@
+	@grep -h 'Verdict' $(2)/run.log | tail -1
+	@touch $(2)/passed
+endef
+
+.PHONY: equivalence equivalence-final
+equivalence: $(FLOW_BUILD)/equivalence/passed
+equivalence-final: $(FLOW_BUILD)/equivalence_final/passed
+
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
+	$(call equivalence_job,$(FLOW_BUILD)/5_scan_stitch.v,$(FLOW_BUILD)/equivalence)
+
+$(FLOW_BUILD)/equivalence_final/passed: $(FLOW_BUILD)/final.odb $(RTL_FILES)
+	$(call equivalence_job,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/equivalence_final)
