@@ -357,10 +357,45 @@ signoff: final views
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Every result from the committed files, the views, sign-off under the
+# release bars, the final netlist's equivalence and the own checks, each run
+# even when an earlier one failed, and the record of all of them. A
+# checkout with changes is built, but its record says so and fails.
+RELEASE_BUILD := build/release
+
+.PHONY: release
+release:
+	@rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
+	@echo "$$(git rev-parse HEAD) $$(test -z "$$(git status --porcelain)" && echo clean || echo changed)" \
+	  > $(RELEASE_BUILD)/commit.txt
+	@cat $(RELEASE_BUILD)/commit.txt
+	$(MAKE) --no-print-directory final views
+	@cp $(FLOW_BUILD)/9_eco_record.txt $(RELEASE_BUILD)/eco_record.txt
+	-signoff run signoff/mce.toml -j $(THREADS) --release 2>&1 | tee $(RELEASE_BUILD)/signoff.log
+	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
+	-$(MAKE) --no-print-directory equivalence-final 2>&1 | tee $(RELEASE_BUILD)/equivalence.log
+	-$(MAKE) --no-print-directory check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
+	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
+	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
+
+# The record must fail a run whose sign-off failed.
+.PHONY: release-record-bad
+release-record-bad:
+	@if python3 scripts/release_record.py tests/cases/bad_release > /dev/null; then \
+	  echo "release_record passed a failed sign-off"; exit 1; \
+	else \
+	  echo "release_record refused the failed sign-off, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad \
+            release-record-bad
 
 # Each step runs even when an earlier one failed, and the last line counts them.
 .PHONY: ci
