@@ -34,6 +34,18 @@ $(FLOW_BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	  printf 'cells_%s %s\n' $$vt $$(grep -cE '^  [A-Za-z0-9]+_ASAP7_75t_'$$vt' ' $@); \
 	done
 
+# The same synthesis with every module kept, whose cell names carry their
+# module's path. The unit size table uses it as a second count.
+KEPT_BUILD := $(FLOW_BUILD)/kept
+
+$(KEPT_BUILD)/$(TOP)_flat.v: $(STAMPS)/synth tools/synth_kept.tcl
+	@mkdir -p $(LOGS)
+	@echo "synthesis with modules kept: tools/synth_kept.tcl, log $(LOGS)/synth_kept.log"
+	@SYNTH_OUT=$(KEPT_BUILD) SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	  $(SYNTHESIS) tools/synth_kept.tcl > $(LOGS)/synth_kept.log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(LOGS)/synth_kept.log | tail -20; exit 1; }
+	@grep -E '^(cells|registers|area)' $(LOGS)/synth_kept.log
+
 # Cell counts at LANES 3, 4 and 5, each from a copy of the RTL in the build
 # folder with mce_pkg.sv changed.
 LANES_BUILD := $(FLOW_BUILD)/lanes
