@@ -302,6 +302,52 @@ $(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
 	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Unit size
+# ----------------------------------------------------------------------------
+
+# Cells, registers and area of each unit of the flow's netlist, with the run
+# that keeps every module as a second count. The totals must equal those of
+# the synthesis report.
+UNIT_SIZE_BUILD := build/unit_size
+UNIT_ROWS       := scripts/unit_rows.txt
+SYNTH_RESULTS   := $(FLOW_BUILD)/synth/results.txt
+UNIT_SIZE       := python3 scripts/unit_size.py --rows $(UNIT_ROWS) --liberty $(SLOW_LIBS)
+
+.PHONY: unit-size unit-size-bad
+unit-size: $(FLOW_BUILD)/synth/$(TOP).v $(KEPT_BUILD)/$(TOP)_flat.v scripts/unit_size.py $(UNIT_ROWS)
+	@mkdir -p $(UNIT_SIZE_BUILD)
+	@cells=$$(awk '$$1 == "cells" {print $$2}' $(SYNTH_RESULTS)); \
+	registers=$$(awk '$$1 == "registers" {print $$2}' $(SYNTH_RESULTS)); \
+	if [ -z "$$cells" ] || [ -z "$$registers" ]; then \
+	  echo "SIZE FAIL: no cell or register count in $(SYNTH_RESULTS)"; exit 1; \
+	fi; \
+	commit=$$(git rev-parse --short HEAD) || exit 1; \
+	git diff --quiet HEAD -- $(RTL_FILES) $(FUNC_SDC) tools Makefile || commit="$$commit with uncommitted changes"; \
+	$(UNIT_SIZE) --netlist $(FLOW_BUILD)/synth/$(TOP).v --label "make synth at commit $$commit" \
+	  --compare $(KEPT_BUILD)/$(TOP)_flat.v --compare-label "every module kept, make unit-size at commit $$commit" \
+	  --expect-cells $$cells --expect-registers $$registers \
+	  --rst $(UNIT_SIZE_BUILD)/unit_size.rst --markdown $(UNIT_SIZE_BUILD)/unit_size.md \
+	  --assignments $(UNIT_SIZE_BUILD)/cells.txt > $(UNIT_SIZE_BUILD)/unit_size.log 2>&1; \
+	status=$$?; \
+	cat $(UNIT_SIZE_BUILD)/unit_size.log; \
+	exit $$status
+
+# A netlist with a register that no row claims. The target passes only if
+# the table is refused for that register.
+unit-size-bad:
+	@mkdir -p $(UNIT_SIZE_BUILD)
+	@$(UNIT_SIZE) --netlist tests/cases/bad_unit_netlist.v --label "bad case" \
+	  > $(UNIT_SIZE_BUILD)/bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^SIZE FAIL: register u_spare\..* matches no row' $(UNIT_SIZE_BUILD)/bad.log; then \
+	  grep '^SIZE FAIL' $(UNIT_SIZE_BUILD)/bad.log; echo "unit size refused the bad netlist, as it must"; \
+	elif [ $$status -eq 0 ]; then \
+	  tail -5 $(UNIT_SIZE_BUILD)/bad.log; echo "unit size passed a bad netlist"; exit 1; \
+	else \
+	  tail -20 $(UNIT_SIZE_BUILD)/bad.log; echo "unit size failed for another reason, log $(UNIT_SIZE_BUILD)/bad.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
