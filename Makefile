@@ -441,7 +441,7 @@ release-record-bad:
 # ----------------------------------------------------------------------------
 
 CI_STEPS := signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad \
-            release-record-bad
+            release-record-bad unit-size unit-size-bad
 
 # Each step runs even when an earlier one failed, and the last line counts them.
 .PHONY: ci
