@@ -181,6 +181,9 @@ puts $record "cells resized: [llength $resized]"
 puts $record "cells moved: [llength $moved]"
 puts $record "cells removed: $removed"
 puts $record "nets routed again: [dict size $touched_nets]"
+if {[dict size $touched_nets] == 0 && $removed == 0} {
+  puts $record "nothing changed: the routed database is written again as it was"
+}
 foreach line $added {
   puts $record "added $line"
 }
