@@ -298,9 +298,22 @@ module mce_config
   assign kernel_write_address = kernel_address[7:0];
   assign kernel_write_data = {16'd0, kernel_high, kernel_low};
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake invariants
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(stage != STAGE_IDLE && acknowledge_level))
         else $error("access decided while acknowledged");
       assert (!(gather_kernel_write_valid && scatter_kernel_write_valid))

@@ -250,8 +250,21 @@ module mce_crossbar
   // Assertions
   // ==========================================================================
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(tile_access && (|source_valid)))
         else $error("lane request while the tile engine owns the banks");
       assert (pointer_next == pointer + 4'(LANES))
@@ -273,7 +286,7 @@ module mce_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert ((bank_sources & (bank_sources - 1'b1)) == '0)
           else $error("bank %0d has more than one requester", bank);
         if (!$past(reset) && $past(bank_read_sampled[bank])) begin
@@ -291,7 +304,7 @@ module mce_crossbar
   for (genvar source = 0; source < READ_SOURCES; source++) begin : g_return_check
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       always_ff @(posedge clk) begin
-        if (!reset && read_stage[2][source] && return_select[source][bank]) begin
+        if (reset_seen && !reset && read_stage[2][source] && return_select[source][bank]) begin
           assert ($past(bank_read_sampled[bank]) && $past(request_active[bank][source], 3))
             else $error("read of requester %0d at bank %0d not returned after %0d cycles", source, bank, BANK_LATENCY);
         end
@@ -299,7 +312,7 @@ module mce_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (!reset && read_stage[2][source]) begin
+      if (reset_seen && !reset && read_stage[2][source]) begin
         assert (return_select[source] != '0 && (return_select[source] & (return_select[source] - 1'b1)) == '0)
           else $error("requester %0d returns from no single bank", source);
       end

@@ -137,9 +137,22 @@ module mce_footprint
     end
   end
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!start || ready)
         else $error("mce_footprint: start while not ready");
     end

@@ -286,6 +286,19 @@ module mce_gather
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read data must return BANK_LATENCY cycles after its request, on the bank
   // that the pointer gave the lane in the request cycle.
   logic [BANK_LATENCY-1:0][LANES-1:0] expected_read_valid;
@@ -301,7 +314,7 @@ module mce_gather
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (gather_read_valid == expected_read_valid[BANK_LATENCY-1])
         else $error("mce_gather: read valid out of step with the requests");
       assert (!(age_active[ACCUMULATE_AGE] && age_first[ACCUMULATE_AGE] && accumulators_complete && !hand_over))
@@ -315,7 +328,7 @@ module mce_gather
 
   for (genvar k = 0; k < LANES; k++) begin : g_bank_check
     always_ff @(posedge clk) begin
-      if (!reset && footprint_busy) begin
+      if (reset_seen && !reset && footprint_busy) begin
         assert (request_bank[k] == pointer + 4'(k))
           else $error("mce_gather: lane %0d off the bank schedule", k);
       end

@@ -171,6 +171,19 @@ module mce_inflight
     end
   end
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Compare, youngest-match select and operand
   // ==========================================================================
@@ -202,7 +215,7 @@ module mce_inflight
 
         // Late-result check in place of a stall
         always_ff @(posedge clk) begin
-          if (!reset && entry_valid[ADD_AGE][lane] && select[index]) begin
+          if (reset_seen && !reset && entry_valid[ADD_AGE][lane] && select[index]) begin
             assert (ADD_AGE + DISTANCE >= SUM_AGE && ADD_AGE + DISTANCE <= INFLIGHT_AGES)
               else $error("forward from lane %0d age %0d has no sum yet", SOURCE, ADD_AGE + DISTANCE);
           end
@@ -237,7 +250,7 @@ module mce_inflight
 
     // Read data arrives exactly BANK_LATENCY after the request
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (read_valid[lane] == entry_valid[ADD_AGE][lane])
           else $error("lane %0d read data out of step with its request", lane);
       end
@@ -251,7 +264,7 @@ module mce_inflight
   // Every stored older operation on the same cell inside the forward window
   // must be one of the compared candidates.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int age = COMPARE_AGE + 1; age <= ADDRESS_DEPTH; age++) begin
           for (int source = 0; source < LANES; source++) begin

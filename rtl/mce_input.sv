@@ -166,9 +166,22 @@ module mce_input
   assign empty = !head_valid && !offset_valid && !decoded_valid;
   assign clock_enable = reset || head_valid || offset_valid || decoded_valid;
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_free) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Buffer checks
   always_ff @(posedge clk_free) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!tail_valid || head_valid)
         else $error("mce_input: tail entry without a head entry");
       assert (!(push && tail_valid && !pop))

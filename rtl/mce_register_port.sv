@@ -134,9 +134,22 @@ module mce_register_port
     end
   end
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake invariants
   always_ff @(posedge reg_clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(pending && reg_ack))
         else $error("access pending while acknowledged");
       assert (!(pending && !request_level))

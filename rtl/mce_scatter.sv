@@ -273,8 +273,21 @@ module mce_scatter
   // Checks
   // ==========================================================================
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (head_fetched == taps_busy)
         else $error("tap set out of step with the queue head");
       assert (!start || !footprint_busy || footprint_last)

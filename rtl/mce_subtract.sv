@@ -296,15 +296,28 @@ module mce_subtract
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_free) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_free) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && vis_tail_valid && !(vis_out_valid && vis_out_ready)))
         else $error("mce_subtract: residual word pushed into a full buffer");
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(push && residual_tail_valid && !(residual_valid && residual_ready)))
         else $error("mce_subtract: residual record pushed into a full buffer");
       assert ((stage_valid & (stage_valid - 1'b1)) == '0)

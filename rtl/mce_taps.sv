@@ -157,9 +157,22 @@ module mce_taps
     end
   end
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!take || next_valid)
         else $error("mce_taps: take without a complete next set");
       assert (!kernel_write_valid || !(fetching || fetch_transfer))

@@ -293,8 +293,21 @@ module mce_tile
   // Assertions
   // ==========================================================================
 
+  // Registers power up unknown, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!(buffer_push && !buffer_pop && buffer_count == COUNT_BITS'(BUFFER_DEPTH)))
         else $error("unload buffer overflow");
       assert (!tile_read_valid || (running && unloading))
