@@ -2352,6 +2352,27 @@ module mce_tb;
     endtask
 
     // ========================================================================
+    // Run: cold start
+    // ========================================================================
+
+    // The simulator starts this run with random register and memory contents
+    // (tools/sim.mk), so the power-up reset and the RTL's assertions are seen
+    // from an arbitrary state rather than from zeros.
+    task automatic run_cold_start();
+      int phases [$] = '{9, 66, 121};
+      logic [31:0] value;
+      start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 4000, 2500, 27, TILE_ROWS);
+      register_read(ADDRESS_STATUS, value);
+      check(value[STATUS_DRAINED] && !value[STATUS_TILE_BUSY], "registers",
+            $sformatf("STATUS %h after the power-up", value));
+      queue_random_visibilities(60, 20, 10);
+      wait_residuals();
+      unload_and_compare(RESIDUAL_TILE);
+      unload_and_compare(MODEL_TILE);
+      $display("cold_start: %0d residuals, %0d cells compared", residuals_checked, unload_cells_compared);
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -2393,6 +2414,7 @@ module mce_tb;
         "reset_core":   run_reset_core();
         "reset_reg":    run_reset_reg();
         "random":       run_random();
+        "cold_start":   run_cold_start();
         default:        fail("model", $sformatf("unknown test %s", test_name));
       endcase
 
