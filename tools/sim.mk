@@ -13,7 +13,11 @@ BENCH_JOBS      ?= 8
 
 # Runs: NAME or NAME-SEED
 BENCH_RUNS ?= workload reset_core reset_reg edges backpressure registers tiles latency bypass wake \
-              random-1 random-2
+              random-1 random-2 cold_start-1 cold_start-2
+
+# Tests that start from Verilator's random register and memory contents,
+# drawn from the run's seed
+BENCH_RANDOM_STATE_TESTS ?= cold_start
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -31,9 +35,12 @@ $(BENCH_BINARY): $(BENCH_SOURCES)
 # simulator's report must be BENCH PASS, with no failure anywhere in its log
 define bench_run
 case $$name in \
-  *-*) arguments="+test=$${name%-*} +seed=$${name##*-}" ;; \
-  *)   arguments="+test=$$name" ;; \
+  *-*) test=$${name%-*}; arguments="+test=$$test +seed=$${name##*-}" ;; \
+  *)   test=$$name; arguments="+test=$$name" ;; \
 esac; \
+if [ "$$test" != "$$name" ] && [[ " $(BENCH_RANDOM_STATE_TESTS) " == *" $$test "* ]]; then \
+  arguments="$$arguments +verilator+rand+reset+2 +verilator+seed+$${name##*-}"; \
+fi; \
 log=$(BENCH_DIR)/$$name.log; \
 start=$$(date +%s.%N); \
 $(BENCH_BINARY) $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
