@@ -440,7 +440,7 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad \
+CI_STEPS := bench signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad \
             release-record-bad unit-size unit-size-bad
 
 # Each step runs even when an earlier one failed, and the last line counts them.
