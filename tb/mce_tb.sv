@@ -22,6 +22,10 @@ module mce_tb;
 
   real period_ns = 1.0;
 
+  // Phase of reg_clk behind a clk rising edge that the bench asks for; the
+  // clock generator takes it and sets it back to -1
+  real register_phase_request_ns = -1.0;
+
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -101,6 +105,8 @@ module mce_tb;
     end
   end
 
+  // A new phase starts after the low half, at the given delay behind the
+  // next clk rising edge, so the clock never has a short pulse.
   initial begin
     #(REGISTER_PHASE_NS);
     forever begin
@@ -108,6 +114,11 @@ module mce_tb;
       #(REGISTER_PERIOD_NS / 2.0);
       reg_clk = 1'b0;
       #(REGISTER_PERIOD_NS / 2.0);
+      if (register_phase_request_ns >= 0.0) begin
+        @(posedge clk);
+        #(register_phase_request_ns);
+        register_phase_request_ns = -1.0;
+      end
     end
   end
 
@@ -2352,6 +2363,85 @@ module mce_tb;
     endtask
 
     // ========================================================================
+    // Run: phases
+    // ========================================================================
+
+    localparam int PHASE_STEPS = 20;
+
+    // Both resets are held while reg_clk stops and restarts at the new phase,
+    // then released as at power-up. Every reg_clk edge after the move must
+    // lie exactly phase_ns behind a clk rising edge.
+    task automatic move_register_clock(real phase_ns);
+      real offset_ns;
+      core_reset_request = 1'b1;
+      register_reset_request = 1'b1;
+      wait (rst_n === 1'b0 && reg_rst_n === 1'b0);
+      core_reset_count++;
+      register_phase_request_ns = phase_ns;
+      while (register_phase_request_ns >= 0.0) begin
+        @(posedge clk);
+      end
+      power_up();
+      @(posedge reg_clk);
+      offset_ns = $realtime - period_ns / 2.0;
+      offset_ns = offset_ns - period_ns * $floor((offset_ns + 0.0005) / period_ns);
+      check(offset_ns > phase_ns - 0.0005 && offset_ns < phase_ns + 0.0005, "figures",
+            $sformatf("reg_clk edge %0.3f ns behind clk, expected %0.3f ns", offset_ns, phase_ns));
+    endtask
+
+    // Accesses that the interface allows while visibilities stream
+    task automatic register_traffic(int step, real phase_ns);
+      logic [31:0] value;
+      register_read(ADDRESS_ID, value);
+      check(value == ID_VALUE, "registers", $sformatf("ID %h", value));
+      register_read(ADDRESS_STATUS, value);
+      register_refused(1'b1, ADDRESS_SCALE, 32'(20 + step));
+      register_write(ADDRESS_CTRL, ctrl_value(1'b0, 1'b0, step[0]));
+      register_read(ADDRESS_CTRL, value);
+      register_refused(1'b1, ADDRESS_ID, 32'h0);
+      register_refused(1'b0, 12'h00C + 12'(step), 32'h0);
+      register_read(ADDRESS_KADDR, value);
+      register_read(ADDRESS_KDATA_LO, value);
+      register_read(ADDRESS_KDATA_HI, value);
+      check(visibility_queue.size() > 0, "figures",
+            $sformatf("visibilities ran out before the register accesses at phase %0.3f ns", phase_ns));
+
+      // HOLD with visibilities queued, a geometry write while held, then on
+      hold_engine();
+      set_geometry(int'(model.origin_u) + (step % 3) - 1, int'(model.origin_v) + (step % 2), 24 + step % 8);
+      register_read(ADDRESS_ORIGIN, value);
+      register_read(ADDRESS_SCALE, value);
+      release_engine();
+      if (step % 4 == 1) begin
+        unload_and_compare(step % 8 == 1 ? RESIDUAL_TILE : MODEL_TILE);
+      end
+      register_read(ADDRESS_STATUS, value);
+    endtask
+
+    task automatic run_phases();
+      int phases [$] = '{17, 58, 100};
+      start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 6000, 800, 26, TILE_ROWS);
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        real phase_ns;
+        int accesses_before;
+        phase_ns = period_ns * real'(step) / real'(PHASE_STEPS);
+        move_register_clock(phase_ns);
+        accesses_before = register_accesses;
+        queue_random_visibilities(80, 5, 5);
+        wait (visibilities_taken > 0 && visibility_queue.size() < 78);
+        register_traffic(step, phase_ns);
+        wait_residuals();
+
+        // Scatter writes land before the next reset, so the tiles stay known
+        wait_cycles(420);
+        $display("phases: reg_clk %0.3f ns behind clk, %0d accesses, %0d residuals so far", phase_ns,
+                 register_accesses - accesses_before, residuals_checked);
+      end
+      unload_and_compare(RESIDUAL_TILE);
+      unload_and_compare(MODEL_TILE);
+    endtask
+
+    // ========================================================================
     // Run: cold start
     // ========================================================================
 
@@ -2415,6 +2505,7 @@ module mce_tb;
         "reset_reg":    run_reset_reg();
         "random":       run_random();
         "cold_start":   run_cold_start();
+        "phases":       run_phases();
         default:        fail("model", $sformatf("unknown test %s", test_name));
       endcase
 
