@@ -13,7 +13,7 @@ BENCH_JOBS      ?= 8
 
 # Runs: NAME or NAME-SEED
 BENCH_RUNS ?= workload reset_core reset_reg edges backpressure registers tiles latency bypass wake \
-              random-1 random-2 cold_start-1 cold_start-2
+              random-1 random-2 cold_start-1 cold_start-2 phases
 
 # Tests that start from Verilator's random register and memory contents,
 # drawn from the run's seed
