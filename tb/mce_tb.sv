@@ -220,6 +220,12 @@ module mce_tb;
     int          core_reset_count = 0;
     realtime     core_release_time = 0.0;
 
+    // Engine reset windows, the latest and the one before it
+    realtime     core_entry_time = 0.0;
+    realtime     core_exit_time = 0.0;
+    realtime     previous_entry_time = 0.0;
+    realtime     previous_exit_time = 0.0;
+
     // ------------------------------------------------------------------------
     // Source queues
     // ------------------------------------------------------------------------
@@ -721,15 +727,34 @@ module mce_tb;
       monitor_tile_output();
     endfunction
 
+    // The engine enters and leaves reset on the third clk edge after rst_n
+    // changes (block specification, section 6). The bench changes rst_n 0.7
+    // cycle before an edge, where no synchronizer can just miss it.
     function automatic void count_core_edge();
       cycle++;
       if (!rst_n) begin
         reset_edges++;
+        if (reset_edges == 1) begin
+          previous_entry_time = core_entry_time;
+          previous_exit_time = core_exit_time;
+          core_entry_time = $realtime + 2.0 * period_ns;
+          core_exit_time = 1.0e15;
+        end
         release_edges = 0;
       end else begin
         reset_edges = 0;
         release_edges++;
+        if (release_edges == 1) begin
+          core_exit_time = $realtime + 2.0 * period_ns;
+        end
       end
+    endfunction
+
+    function automatic bit engine_in_reset(realtime time_ns);
+      if (time_ns >= core_entry_time) begin
+        return time_ns < core_exit_time;
+      end
+      return time_ns >= previous_entry_time && time_ns < previous_exit_time;
     endfunction
 
     // ========================================================================
@@ -745,6 +770,7 @@ module mce_tb;
     // State when the pending request was raised
     typedef struct {
       realtime     time_ns;
+      realtime     edge_ns;
       int unsigned edge_number;
       bit          core_reset;
       int          core_resets;
@@ -757,17 +783,26 @@ module mce_tb;
     request_snapshot_t request_snapshot;
 
     int      reg_reset_edges = 0;
+    int      reg_release_edges = 0;
+    realtime register_active_time = 0.0;
     int      reg_reset_count = 0;
     bit      register_busy = 1'b0;
     logic    previous_ack = 1'b0;
     int      register_accesses = 0;
     realtime register_time_total = 0.0;
 
+    // The port's own reset ends on the third reg_clk edge after reg_rst_n
+    // rises, so it takes a request again from the fourth
     function automatic void count_register_edge();
       if (!reg_rst_n) begin
         reg_reset_edges++;
+        reg_release_edges = 0;
       end else begin
         reg_reset_edges = 0;
+        reg_release_edges++;
+        if (reg_release_edges == 4) begin
+          register_active_time = $realtime;
+        end
       end
     endfunction
 
@@ -816,6 +851,7 @@ module mce_tb;
       next_reg_wdata = data;
       next_reg_req = 1'b1;
       request_snapshot.time_ns = $realtime;
+      request_snapshot.edge_ns = $realtime - REGISTER_DRIVE_NS;
       request_snapshot.edge_number = cycle;
       request_snapshot.core_reset = !rst_n;
       request_snapshot.core_resets = core_reset_count;
@@ -929,7 +965,7 @@ module mce_tb;
       int held_before;
       int busy_before;
       bit hold_before;
-      bit release_window;
+      realtime sample_ns;
       bit core_reset;
       bit can_refuse;
       bit can_accept;
@@ -951,8 +987,25 @@ module mce_tb;
       hold_before = request_snapshot.hold;
       busy_before = request_snapshot.busy;
       core_reset = request_snapshot.core_reset || core_reset_count != request_snapshot.core_resets;
-      release_window = !request_snapshot.core_reset &&
-                       request_snapshot.time_ns < core_release_time + 8.0 * period_ns + REGISTER_PERIOD_NS;
+
+      // Accesses are refused while the core reset is in force (interface
+      // specification, section 7.2), and the register port learns of it only
+      // through the two reg_clk stages of the core_in_reset synchronizer
+      // (block specification, sections 5.3 and 6). A request that the port
+      // first samples on reg_clk edge S, out of its own reset, is therefore
+      // refused exactly when the engine was in reset at edge S-2, and served
+      // when it was not. At the end of a reset this makes the request sampled
+      // on the second reg_clk edge after the engine has left reset the last one
+      // refused, and the one sampled on the third the first one served. The
+      // specification leaves one edge more open where a change just misses a
+      // synchronizer edge. The bench changes rst_n 0.7 cycle before a clk edge,
+      // and outside the phases run reg_clk edges lie 130 ps before clk edges,
+      // so no cycle is left open here.
+      sample_ns = request_snapshot.edge_ns + REGISTER_PERIOD_NS;
+      if (sample_ns < register_active_time) begin
+        sample_ns = register_active_time;
+      end
+      core_reset = core_reset || engine_in_reset(sample_ns - 2.0 * REGISTER_PERIOD_NS);
       if (events_before != transfer_events) begin
         busy_before = 2;
       end
@@ -972,8 +1025,6 @@ module mce_tb;
       if (core_reset) begin
         can_refuse = 1'b1;
         can_accept = 1'b0;
-      end else if (release_window) begin
-        can_refuse = 1'b1;
       end
 
       if (result.refused) begin
@@ -2069,6 +2120,42 @@ module mce_tb;
       exit_time = $realtime;
     endtask
 
+    // Access on one side of the refusal window at the end of a core reset.
+    // The engine leaves reset on clk edge offset + 4 after a reg_clk edge. A
+    // request sampled on the second reg_clk edge after the exit is the last
+    // one refused; with served set, the request is sampled on the third and
+    // is the first one served.
+    task automatic window_access(int offset, bit served);
+      register_result_t result;
+      realtime exit_time;
+      core_reset_request = 1'b1;
+      wait (rst_n === 1'b0);
+      core_reset_count++;
+      repeat (4) @(posedge reg_clk);
+      repeat (offset + 1) @(posedge clk);
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
+      core_release_time = $realtime;
+      repeat (3) @(posedge clk);
+      exit_time = $realtime;
+      if (served) begin
+        @(posedge reg_clk);
+        register_access(1'b0, ADDRESS_ID, 32'h0, result);
+        check(result.acknowledged && !result.refused && result.data === ID_VALUE, "resets",
+              $sformatf("read of ID sampled on the third reg_clk edge after the exit at %0.3f ns: reg_err %b, reg_rdata %h",
+                        exit_time, result.refused, result.data));
+      end else begin
+        register_access(1'b1, ADDRESS_CTRL, ctrl_value(1'b1, 1'b0, 1'b1), result);
+        check(result.acknowledged && result.refused, "resets",
+              $sformatf("CTRL write sampled on the second reg_clk edge after the exit at %0.3f ns was not refused",
+                        exit_time));
+      end
+      check(request_snapshot.edge_ns > exit_time + (served ? REGISTER_PERIOD_NS : 0.0) &&
+            request_snapshot.edge_ns < exit_time + (served ? 2.0 : 1.0) * REGISTER_PERIOD_NS, "resets",
+            $sformatf("request raised after the reg_clk edge at %0.3f ns, not the %s after the exit at %0.3f ns",
+                      request_snapshot.edge_ns, served ? "second" : "first", exit_time));
+    endtask
+
     task automatic run_reset_core();
       int phases [$] = '{0, 42, 85};
       logic [31:0] value;
@@ -2181,6 +2268,14 @@ module mce_tb;
       check(result.acknowledged && !result.refused && result.data === ID_VALUE, "resets",
             $sformatf("read of ID raised %0.2f ns after rst_n rose: reg_err %b, reg_rdata %h",
                       request_snapshot.time_ns - core_release_time, result.refused, result.data));
+
+      // Both ends of the refusal window, with the engine leaving reset on
+      // each clk edge of a register period in turn
+      for (int offset = 0; offset < int'(REGISTER_PERIOD_NS / period_ns); offset++) begin
+        window_access(offset, 1'b0);
+        window_access(offset, 1'b1);
+      end
+      register_read(ADDRESS_CTRL, value);
 
       // One-edge resets at every scatter step and pointer phase
       // Each footprint covers rows 2 to 9 or 18 to 25, so the cells just
