@@ -628,7 +628,8 @@ simulation runs through every chain.
 The self-checking testbench is written from the interface specification
 against a bit-exact reference model, by someone other than the RTL's author.
 It runs on the RTL and on the netlists, in the simulator and in Verilator. Its
-runs are in the next table.
+runs are in the next table. Sign-off's bench check takes the first twelve,
+which is its limit, and ``make bench`` and CI run all fifteen.
 
 ===============  ==================================================================
 Run              Content
@@ -636,7 +637,8 @@ Run              Content
 workload         At least 500 back-to-back visibilities. Prints FIGURE vis_cycles
                  and FIGURE lanes, and gives the activity for power
 reset_core       Core reset alone in mid-traffic, then an access in the first cycle
-                 after it ends
+                 after it ends, and both ends of the register refusal window with
+                 the engine leaving reset on each clk edge of a register period
 reset_reg        Register reset alone in mid-traffic, then an access in the first
                  cycle after it ends
 edges            Clipped visibilities at every tile edge, and isolated visibilities
@@ -653,13 +655,18 @@ bypass           Repeated and overlapping footprints, one-cell origin steps, ori
 wake             A visibility, a tile beat and a register access offered in the
                  first idle cycle, with every gate closed
 random 1, 2      Mixed random traffic with seeds 1 and 2
+cold_start 1, 2  Power-up from random register and memory contents drawn from
+                 seeds 1 and 2, then a short workload
+phases           Register accesses in mid-traffic with ``reg_clk`` 0 to 950 ps
+                 behind ``clk`` in steps of 50 ps, both resets between steps
 ===============  ==================================================================
 
 The runs check the assertions of the RTL throughout, including the bank
-latency and the forward source. A short four-state simulation checks that no
-control output is unknown after reset. Mutants are run from the first landing
-whose testbench passes, and survivors get better tests. Coverage is collected
-from RTL freeze on.
+latency and the forward source. Each assertion is judged from the first reset
+of its own clock domain on, so that a random start state does not trip it. A
+short four-state simulation checks that no control output is unknown after
+reset. Mutants are run from the first landing whose testbench passes, and
+survivors get better tests. Coverage is collected from RTL freeze on.
 
 The protocol is checked in two models before the scatter and crossbar RTL is
 written (model/README.rst): the bank request and response messages with the

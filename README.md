@@ -20,12 +20,15 @@ the lanes and the crossbar between them.
 The block is **signed off**: the full sign-off run 007 (`make signoff`, see
 [runs/](runs/README.rst)) gave SIGNOFF PASS in both modes at the slow, typical
 and fast corners on the routed layout, and the project's own checks passed.
-That layout is built by commit 6544b5a. No later commit changes the RTL or
-the flow's settings, and a rebuild at the freeze commit 525b51e gave the same
-DEF. RTL freeze is declared, and the outline is fixed (doc/spec.rst,
-section 11).
+That layout is built by commit 6544b5a. No later commit changes the flow's
+settings, and a rebuild at the freeze commit 525b51e gave the same DEF. Later
+RTL commits change the unload buffer's read (c6410b9) and make each assertion
+wait for the first reset of its clock domain (c590258), which leaves the
+synthesized netlist identical (65,063 cells and 14,979 registers in
+`make synth` before and after it). RTL freeze is declared, and the outline is
+fixed (doc/spec.rst, section 11).
 
-Closed: the RTL and its twelve-run testbench (all pass, with coverage and
+Closed: the RTL and its fifteen-run testbench (all pass, with coverage and
 mutants in CI), the protocol models, the flow to a routed GDS, the hand-off
 views (`make views`), the full sign-off, and the project's own checks of scan
 shift, reset four-state outputs, idle ratio, SLVT share, clock trees and the
@@ -37,17 +40,18 @@ Open, and listed here as weaknesses rather than misses:
   mutants and of control mutants caught). The bench then gained a reset_core
   step that catches one of them (commit a7d7136), and CI's mutant check now
   catches 27 of 30 mutants (90%) and 19 of 20 control mutants (95%), with one
-  more of each proved equivalent by the check. Of the four left, three are
-  argued equivalent at the ports (the crossbar's clock enable held on, the
-  tile stage's `tile_access` term, and extra reads of bank 10 when it is
-  free). Run beside the real RTL through the twelve bench runs, none changed
-  any output, and the reasoning is in runs/007-rtl-freeze.rst. The fourth (`u_subtract.clipped` inverted) changes only `vis_out_data`
-  while `vis_out_valid` is low, which the interface specification leaves
-  undefined, so no test from the specification can catch it.
+  more of each proved equivalent by the check. The same four survive on the
+  current RTL and bench. Three are argued equivalent at the ports (the
+  crossbar's clock enable held on, the tile stage's `tile_access` term, and
+  extra reads of bank 10 when it is free). Run beside the real RTL through
+  the bench runs, phases included, none changed any output, and the
+  reasoning is in runs/007-rtl-freeze.rst. The fourth (`u_subtract.clipped`
+  inverted) changes only `vis_out_data` while `vis_out_valid` is low, which
+  the interface specification leaves undefined, so no test from the
+  specification can catch it.
 - The equivalence job lets an X of the reference take any value, because the
   RTL can read past the end of the 5-entry unload buffer (`rtl/mce_tile.sv`,
   the read of `buffer[buffer_head]`) where the head never goes.
-- With random start states, some RTL assertions fire before reset acts.
 - Sign-off measures its core between the macro bands and reports 97%
   utilization; the layout's measure over the whole core is 57% at the end.
 - Timing, power and IR drop through the macros rest on their typical-only
@@ -108,14 +112,15 @@ SIGNOFF PASS mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, f
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-sign-off command's lock, design, bench, mutant and coverage checks, the flow through
-global placement and scan stitching, the equivalence check of that netlist
-against the RTL, the early sign-off on the placed layout, and the floorplan
-check, and ends with a line `N passed, M failed`.
+fifteen testbench runs, the sign-off command's lock, design, bench, mutant
+and coverage checks, the flow through global placement and scan stitching,
+the equivalence check of that netlist against the RTL, the early sign-off on
+the placed layout, and the floorplan check, and ends with a line
+`N passed, M failed`.
 
 | Command | Result |
 |---|---|
-| `make bench` | The twelve testbench runs on the simulator |
+| `make bench` | The fifteen testbench runs on the simulator |
 | `make model` | The protocol models (needs the `rumur` package; outside CI) |
 | `make` | Synthesis and layout through placement repair |
 | `make final` | Clock tree, routing, finish and the merged GDS |
