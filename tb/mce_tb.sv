@@ -22,8 +22,7 @@ module mce_tb;
 
   real period_ns = 1.0;
 
-  // Phase of reg_clk behind a clk rising edge that the bench asks for; the
-  // clock generator takes it and sets it back to -1
+  // Phase of reg_clk behind clk that the bench asks for, -1 once taken
   real register_phase_request_ns = -1.0;
 
   logic clk = 1'b0;
@@ -2123,7 +2122,7 @@ module mce_tb;
     // Access on one side of the refusal window at the end of a core reset.
     // The engine leaves reset on clk edge offset + 4 after a reg_clk edge. A
     // request sampled on the second reg_clk edge after the exit is the last
-    // one refused; with served set, the request is sampled on the third and
+    // one refused. With served set, the request is sampled on the third and
     // is the first one served.
     task automatic window_access(int offset, bit served);
       register_result_t result;
@@ -2464,8 +2463,9 @@ module mce_tb;
     localparam int PHASE_STEPS = 20;
 
     // Both resets are held while reg_clk stops and restarts at the new phase,
-    // then released as at power-up. Every reg_clk edge after the move must
-    // lie exactly phase_ns behind a clk rising edge.
+    // then released as at power-up. The first reg_clk edge after the release
+    // must lie exactly phase_ns behind a clk rising edge, and the later ones
+    // keep that phase since the register period is a whole number of cycles.
     task automatic move_register_clock(real phase_ns);
       real offset_ns;
       core_reset_request = 1'b1;
