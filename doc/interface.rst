@@ -316,11 +316,19 @@ does the following while it is in force.
   cells of that load's beats are unknown afterwards.
 - The core's registers (CTRL, ORIGIN, SCALE, KADDR, KDATA_LO, KDATA_HI)
   return to their reset values.
-- Every register access is refused (``reg_err``), including one in progress
-  when the reset started. The register port itself keeps working.
+- The register port sees the reset through a two-stage synchronizer on
+  ``reg_clk``, and refuses (``reg_err``) every request that it samples while
+  the synchronized level is high. An access already passed to the core ends
+  with the core's answer if the core answered it before the reset acted, and
+  is refused otherwise. The register port itself keeps working.
 
 When ``rst_n`` rises, the engine leaves reset within 4 ``clk`` cycles. The
-ready outputs rise only after the logic behind them is out of reset.
+register port keeps refusing until the release has passed its synchronizer.
+A request sampled on a ``reg_clk`` edge is refused if the engine was still in
+reset at the second ``reg_clk`` edge before it, and is served otherwise. Where
+the release falls next to a ``reg_clk`` edge, the synchronizer may take it
+one edge later. The ready outputs rise only after the logic behind them is
+out of reset.
 
 7.3 Register reset
 ------------------
