@@ -288,6 +288,20 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds
 	@grep -E '^gds' $(FLOW_BUILD)/logs/gds.log | tail -3
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the two timing models are committed in views/ as copies of
+# the last build, which sign-off compares with each rebuild.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+
+.PHONY: views-copy
+views-copy: views
+	@mkdir -p views
+	@cp $(addprefix $(VIEWS_BUILD)/,$(COMMITTED_VIEWS)) views/
+	@ls -l $(addprefix views/,$(COMMITTED_VIEWS))
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 

@@ -68,6 +68,22 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/mce.lef"
+built = "build/views/mce.lef"
+
+[[rebuilt]]
+committed = "views/mce_slow.lib"
+built = "build/views/mce_slow.lib"
+
+[[rebuilt]]
+committed = "views/mce_fast.lib"
+built = "build/views/mce_fast.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
