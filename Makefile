@@ -295,11 +295,67 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds
 # the last build, which sign-off compares with each rebuild.
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 
-.PHONY: views-copy
+.PHONY: views-copy views-check views-check-bad
 views-copy: views
 	@mkdir -p views
 	@cp $(addprefix $(VIEWS_BUILD)/,$(COMMITTED_VIEWS)) views/
 	@ls -l $(addprefix views/,$(COMMITTED_VIEWS))
+
+# The views are read back as the chip top reads them: the abstract against
+# the specified edges and layers, then a top that holds the block as a black
+# box under the block's own constraints, at each corner, with the input
+# drivers and with ideal input edges. Its port slacks are compared with the
+# block's routed netlist and parasitics under the same constraints. The top
+# may read a slack better than the block by VIEWS_TOLERANCE (ps) with ideal
+# edges, and by VIEWS_DRIVEN_TOLERANCE with the drivers, which see each
+# input's wire lumped into one pin capacitance.
+VIEWS_CHECK_BUILD := build/checks/views
+VIEWS_CHECK       := openroad -exit -no_splash -threads 4
+VIEWS_SESSIONS    := abstract \
+                     $(foreach corner,slow fast,$(foreach pass,driven ideal,block:$(corner):$(pass) top:$(corner):$(pass)))
+export VIEWS_TOLERANCE        := 3
+export VIEWS_DRIVEN_TOLERANCE := 10
+
+# $(1) LEF abstract, $(2) sessions, $(3) 1 to run the timing sessions,
+# $(4) folder, $(5) report
+define views_check
+rm -rf $(4) && mkdir -p $(4); \
+export VIEWS_WORK=$(4) VIEWS_DIR=$(VIEWS_BUILD) VIEWS_LEF=$(1) \
+  VIEWS_NETLIST=$(FLOW_BUILD)/final.v VIEWS_TIMING=$(3) VIEWS_REPORT=$(5); \
+for session in $(2); do \
+  IFS=: read -r step corner pass <<< "$$session"; \
+  log=$(4)/$$(echo $$session | tr : _).log; \
+  echo "views-check: $$step $$corner $$pass, log $$log"; \
+  VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_PASS=$$pass \
+    $(VIEWS_CHECK) scripts/check_views.tcl > $$log 2>&1 || true; \
+done; \
+VIEWS_STEP=summary $(VIEWS_CHECK) scripts/check_views.tcl > $(4)/summary.log 2>&1
+endef
+
+views-check: $(VIEWS_BUILD)/$(TOP)_fast.lib $(FLOW_BUILD)/final.v
+	@mkdir -p build/checks
+	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),1,$(VIEWS_CHECK_BUILD),build/checks/views_check.txt); \
+	  status=$$?; \
+	  grep -E '^(FAIL|VIEWS|(slow|fast) +(driven|ideal) +(tile|visibility|register|scan|resets) |[0-9]+ entries)' \
+	    build/checks/views_check.txt; \
+	  if [ $$status -eq 0 ] && grep -q '^VIEWS PASS' build/checks/views_check.txt; then true; \
+	  elif grep -q '^VIEWS FAIL' build/checks/views_check.txt; then false; \
+	  else tail -20 $(VIEWS_CHECK_BUILD)/summary.log; echo "views-check did not run to its verdict"; false; fi
+
+# An abstract with tile_out_last moved to the north edge. This passes only
+# if every step ran and the check refused the pin.
+VIEWS_BAD_LEF := tests/cases/bad_views.lef
+
+views-check-bad: $(VIEWS_BAD_LEF) $(VIEWS_BUILD)/$(TOP)_fast.lib
+	@mkdir -p build/checks
+	@$(call views_check,$(VIEWS_BAD_LEF),abstract,0,$(VIEWS_CHECK_BUILD)_bad,build/checks/views_check_bad.txt); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL [0-9]* signal pins off their edge' build/checks/views_check_bad.txt \
+	     && ! grep -q '^FAIL step' build/checks/views_check_bad.txt; then \
+	    grep '^FAIL' build/checks/views_check_bad.txt; echo "views-check refused the bad abstract, as it must"; \
+	  elif [ $$status -eq 0 ]; then \
+	    cat build/checks/views_check_bad.txt; echo "views-check passed a bad abstract"; false; \
+	  else tail -20 $(VIEWS_CHECK_BUILD)_bad/summary.log; echo "views-check did not run to its verdict"; false; fi
 
 # ----------------------------------------------------------------------------
 # Picture
