@@ -11,152 +11,315 @@ Ormskirk-MCE integration notes
 
 ``mce`` is one flat ASAP7 hard block, the major-cycle engine of the imaging
 accelerator, and the chip carries 32 of them. It runs on ``clk`` at 1.0 GHz
-and on ``reg_clk`` at 100 MHz. Its ports and registers are given in the
-interface specification, and its floorplan, clocking and budgets in the block
-specification.
+and on ``reg_clk`` at 100 MHz. Its ports, registers and reset behaviour are
+given in the interface specification, and its floorplan, clocking and port
+budgets in the block specification. These notes give what the chip needs
+beyond them. Figures marked run 008 come from the layout that is handed off.
 
 2 Hand-off views
 ================
 
-``make views`` builds the views in the next table under ``build/views/``
-from the routed database. Each timing model and its SPEF come from a session
-with one corner loaded, and from the constraints without their
-``set_driving_cell`` lines, so that neither the other corner's delays nor the
-input driver are counted into the arcs. The README states whether the
-database that they come from is signed off.
+``make views`` writes the views in the next table into ``build/views/`` from
+the routed database. The abstract and the two timing models are also
+committed under ``views/``, and sign-off checks that they equal each rebuild
+(``[[rebuilt]]`` in ``signoff/mce.toml``). Two builds from one database give
+the same bytes.
 
 ============================  ============  ==================================================
 File                          View          Content
 ============================  ============  ==================================================
+``mce.lef``                   LEF abstract  Outline, pin shapes, supply straps, obstructions
+``mce_slow.lib``              Liberty       Functional mode at SS, 0.63 V, 100 C
+``mce_fast.lib``              Liberty       Functional mode at FF, 0.77 V, 0 C
 ``mce.gds``                   GDS           Layout with the cells and macros merged
-``mce.lef``                   LEF abstract  Outline, pin shapes, supply straps and routing
-                                            obstructions
-``mce_slow.lib``              Liberty       Timing model at SS, 0.63 V, 100 C
-``mce_fast.lib``              Liberty       Timing model at FF, 0.77 V, 0 C
-``mce.v``                     Netlist       Gate-level Verilog with the scan chains, macros
-                                            as instances
-``mce_slow.spef``             SPEF          Parasitics extracted for the SS model
-``mce_fast.spef``             SPEF          Parasitics extracted for the FF model
-``mce_func.sdc``              SDC           Functional mode constraints, without drivers
-``mce_shift.sdc``             SDC           Scan shift constraints, without drivers
+``mce.v``                     Netlist       Gate-level Verilog with the scan chains
+``mce_slow.spef``             SPEF          Parasitics of the SS model's session
+``mce_fast.spef``             SPEF          Parasitics of the FF model's session
+``mce_func.sdc``              SDC           Functional constraints, without input drivers
+``mce_shift.sdc``             SDC           Scan shift constraints, without input drivers
 ============================  ============  ==================================================
 
-The port budgets count from the mean arrival of each clock at the block's
-registers, so the models' setup and hold arcs carry the clock insertion
-delay. At FF, for example, the hold requirement at ``tile_in_valid`` is about
-112 ps after the ``clk`` edge at the port.
+Each timing model comes from a session with its own corner alone, under the
+functional constraints with their ``set_driving_cell`` lines removed, so the
+chip's drivers are counted once, at the chip. The shift mode has constraints
+but no timing model. The models carry no arc for the bounds between ``clk``
+and ``reg_clk``, which lie wholly inside the block.
 
-The register port's inputs need the specified driver (``BUFx4_ASAP7_75t_R``)
-or a slower one. With an ideal input edge their hold at FF reads -1.5 ps in
-the view session, while sign-off with the driver meets it. The models leave
-out the maximum-delay exceptions between ``clk`` and ``reg_clk``, which bound
-crossings inside the block and have no port arc.
+3 Pins
+======
 
-Timing that passes through the bank macros rests on their typical-only view
-with a 10% derate, so those figures in the Liberty views are estimates.
+The pins are on the edges and layers in the next table. Every input is
+timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load.
+Exact positions are in the abstract, and the outline and pin edges are fixed
+since RTL freeze.
 
-3 Pins and layers
-=================
+======  ====================================  ====  =====  ====================  ================  ======================  =========
+Edge    Ports                                 Pins  Layer  Extent along edge     Shape (um)        Input driver            Load
+======  ====================================  ====  =====  ====================  ================  ======================  =========
+North   ``vis_in_*``, ``vis_out_*``           164   M5     x 67.488 to 154.368   0.024 x 0.084     ``BUFx4_ASAP7_75t_R``   5 fF
+South   ``tile_in_*``, ``tile_out_*``         519   M5     x 67.488 to 233.376   0.024 x 0.084     ``BUFx4_ASAP7_75t_R``   5 fF
+West    ``reg_*``, clocks, resets,            102   M6     y 1.024 to 152.192    0.069 x 0.032     ``BUFx4_ASAP7_75t_R``   5 fF
+        ``test_mode``, ``scan_*``
+======  ====================================  ====  =====  ====================  ================  ======================  =========
 
-The pins are on fixed edges, as the next table shows. Exact positions are in
-the LEF abstract, and the outline and pin edges do not change after RTL
-freeze.
+The input capacitances of the models include the block's wire from each pin
+to its first cell, and they span the ranges in the next table (run 008, SS).
 
-======  ================================================  ========
-Edge    Ports                                             Layer
-======  ================================================  ========
-North   ``vis_in_*``, ``vis_out_*``                       M5 or M7
-South   ``tile_in_*``, ``tile_out_*``                     M5 or M7
-West    ``reg_*``, clocks, resets, ``test_mode``,         M6
-        ``scan_en``, ``scan_in``, ``scan_out``
-======  ================================================  ========
+====================  ==================
+Inputs                Capacitance (fF)
+====================  ==================
+``clk``               8.70
+``reg_clk``           11.00
+``tile_in_*``         0.70 to 22.09
+``vis_in_*``          up to 1.67
+``reg_*``             9.70 to 16.76
+``scan_in``           6.89 to 15.92
+``rst_n``             8.10
+``reg_rst_n``         10.61
+====================  ==================
 
-The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, which
-leaves no routing layer free over it. The port budgets
-assume that the tile DMA sits beside the south edge (400 ps outside the block)
-and that the visibility distribution network reaches the north edge with
-550 ps outside the block. Each input must be driven no weaker than
-``BUFx4_ASAP7_75t_R`` and each output sees at most 5 fF.
+``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional use.
+``vis_in_data[32]`` and ``vis_in_data[56]`` are not read (the lowest fraction
+bits of u and v), so they have no timing arc.
 
-4 Clocks and resets
-===================
+4 Keep-outs and layers
+======================
 
-``clk`` (1.0 GHz) and ``reg_clk`` (100 MHz) are independent and asynchronous
-to each other, and every crossing between them is inside the block. Both must
-run during reset. In scan shift both run at 100 MHz.
-
-``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the boundary,
-and each is synchronized inside the block. Both must be asserted together at
-power-up, for at least 8 cycles of their own clocks. Either may later be
-asserted alone, with the effects given in the interface specification
-(section Resets). ``test_mode`` and ``scan_en`` must be tied or driven to 0 in
-functional use.
+The block uses M1 to M7 for signals, M4 to M7 for its clock trees and M1, M2,
+M8 and M9 for power. The abstract obstructs M1 to M9 and the threshold
+implant layers over the whole outline, so the chip may place and route
+nothing inside it. Pins are reached from outside the outline only, on M5 at
+the north and south edges and on M6 at the west edge. The east edge has no
+pins. The core stands 2.16 um inside the outline on every side.
 
 5 Power
 =======
 
-VDD and VSS are brought up as straps on M8 and M9, which the chip grid must
-join over their length. The block's static IR drop is within 2.5% of the
-supply on each rail, measured from its M9 straps with 2.5 mW for each of its
-18 macros. That is the block's share only. The drop of the chip grid down to
-those straps adds to it and must be budgeted at the chip level.
+VDD and VSS are pins on M9 only, as straps that run north to south. Their
+positions are in the next table, as centre lines from the block's origin.
 
-6 Floorplan record
+======  ======  ======  ==========  ===========================  ====================
+Net     Layer   Straps  Width (um)  Centre lines x (um)          Extent y (um)
+======  ======  ======  ==========  ===========================  ====================
+VSS     M9      35      0.48        4.32 + 8.64 k, k = 0 to 34   2.120 to 151.240
+VDD     M9      34      0.48        8.64 + 8.64 k, k = 0 to 33   2.151 to 151.209
+======  ======  ======  ==========  ===========================  ====================
+
+Each net's straps are 8.64 um apart, and a VDD strap stands 4.32 um east of
+each VSS strap. Inside the block two pairs of M8 straps, 0.48 um wide, cross
+the core from west to east between the macro rows (VSS at y = 48.36 and
+101.28 um, VDD at y = 49.32 and 102.24 um). Each is joined to every M9 strap
+of its net that crosses it, and none is a pin. The cell rails on M1 and M2 reach
+M9 through via stacks (``flow/pdn.tcl``).
+
+The chip grid meets the block on its M9 straps only, and the chip's M9
+straps over the block are the block's own. Each strap stops about 2.15 um
+inside the outline, and the chip joins it by continuing it on M9 across the
+north or south edge at the same x and width. Only these straps stand on M9
+inside the block, so the continuation meets no other metal, although the
+abstract obstructs all of M8 and M9 over the outline. Every strap of both
+nets must be joined, since the block's share of the drop is measured from
+all its M9 pins.
+
+The specification gives the block a static IR drop of 2.5% of the supply on
+each rail, measured from its M9 straps with 2.5 mW for each of its 18 macros.
+The routed block reads 0.83% on VDD (run 008). The drop of the chip grid down
+to the straps comes on top and must be budgeted at the chip level.
+
+6 Clocks
+========
+
+``clk`` and ``reg_clk`` are asynchronous to each other, and every crossing
+between them is inside the block. The port budgets count from the mean clock
+arrival at the block's registers, so the insertion delay in the next table is
+part of every port's timing (run 008, views check).
+
+======  ===========  ====================  ====================  ====================
+Corner  Clock        Model arcs,           Mean arrival,         Mean arrival,
+                     ideal edge (ps)       ideal edge (ps)       BUFx4 driver (ps)
+======  ===========  ====================  ====================  ====================
+SS      ``clk``      264.0 to 316.4        290.6                 317.7
+SS      ``reg_clk``  84.3 to 106.8         91.8                  123.2
+FF      ``clk``      165.2 to 194.8        177.6                 187.9
+FF      ``reg_clk``  53.7 to 66.7          58.0                  69.4
+======  ===========  ====================  ====================  ====================
+
+The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
+groups of each model's clock pins. They give the early and late arrival, and
+their midpoint lies within 4 ps of the mean. Sign-off reads a mean of 314 ps
+for ``clk`` at SS on its own extraction (run 008). The project's clock
+check (``scripts/check_clocks.tcl``) reads 236.0 ps for ``clk`` and 86.5 ps
+for ``reg_clk`` at SS on OpenROAD's own extraction (run 008), which runs
+lower, so its figures are used for skew inside the block only.
+
+The chip's tree must clock the registers that face ``mce`` at the block's
+mean arrival. It must therefore reach the ``clk`` pin earlier than those
+registers by the block's insertion delay, and the same holds for
+``reg_clk``. A tree builder that reads the models' clock tree arcs balances
+the pin as a sink with that delay. Any skew that remains counts against the
+external delay of each port for setup. For hold the minimum external delay is
+0, so a chip register clocked later than the block's mean arrival must make
+up the difference with its own clock-to-output and wire.
+
+7 Resets
+========
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. The chip's reset
+and clock control must follow the power-up sequence of the interface
+specification (section 7.1), and the effect of each reset is given there
+too.
+
+Inside the block each reset goes from its pin to a two-flop synchronizer.
+The block bounds that path to 500 ps from the mean clock arrival, and it met
+the bound with 83.5 ps to spare for ``rst_n`` at SS (run 008). The chip
+should time its reset distribution as asynchronous up to the pins. The
+models carry a setup arc for each reset with the synchronizer's clock
+insertion delay inside it, so a chip top that repeats the block's bound
+reads it about 270 ps (SS) and 170 ps (FF) looser than the block does
+(section 9), and the arc is no check of that path.
+
+8 Floorplan record
 ==================
 
-The record in the next table comes from the routed layout of run 007 (the
-project's bank path and idle checks). The block's outline is 300.888 x
-153.360 um (die) with a 296.568 x 149.040 um core, fixed at RTL freeze.
-
-====================================  ==========================================
-Item                                  Value
-====================================  ==========================================
-Farthest bank from the core centre    Bank 13, 193.4 um, read path 4 cycles
-                                      (limit 5), worst setup slack +590.3 ps
-Least read path slack                 Bank 5, 169.0 um, 4 cycles, +585.8 ps
-Idle ratio (idle over full load)      7.78% (2.471 / 31.742 mW of standard-cell
-                                      power), limit 15%
-====================================  ==========================================
-
-The bank positions are given in the next table, as macro centres from the die
-origin, with the worst setup slack of each bank's read path at SS. Each path
+The banks stand in two bands of macros against the west and east core edges,
+with the kernel tables at the north end of the west band (gather) and the
+south end of the east band (scatter). Their positions are in the next table,
+as macro centres from the die origin, with the worst setup slack of each
+bank's read path at SS (``scripts/check_bank_path.tcl``, run 008). Each path
 runs from the lane request register through the bank-side registers and the
-macro to the lane data register (block specification, sections 3.3 and 8.5).
+macro to the lane data register (block specification, sections 3.3 and 8.5),
+and every bank's read takes 4 cycles.
 
 ======  ====  ========  =======  ======  ========  ===========
 Bank    Band  x (um)    y (um)   Orient  From      Read path
                                          centre    slack (ps)
                                          (um)
 ======  ====  ========  =======  ======  ========  ===========
-0       West  50.44     129.00   MY      152.3     +612.3
-1       West  50.44     75.00    MY      101.7     +590.3
-2       East  250.43    129.00   R0      152.3     +591.9
-3       East  250.43    75.00    R0      101.7     +596.3
-4       West  50.44     23.16    MY      153.5     +613.4
-5       West  33.72     129.00   R0      169.0     +585.8
-6       East  250.43    23.16    R0      153.5     +592.1
-7       East  267.15    129.00   MY      169.0     +596.3
-8       West  33.72     75.00    R0      118.4     +613.1
-9       West  33.72     23.16    R0      170.2     +590.2
-10      East  267.15    75.00    MY      118.4     +592.1
-11      East  267.15    23.16    MY      170.2     +596.3
-12      West  10.52     75.00    MY      141.6     +613.3
-13      West  10.52     23.16    MY      193.4     +590.3
-14      East  290.35    129.00   R0      192.2     +591.9
-15      East  290.35    75.00    R0      141.6     +596.3
+0       West  50.44     129.00   MY      152.3     +621.9
+1       West  50.44     75.00    MY      101.7     +652.1
+2       East  250.43    129.00   R0      152.3     +609.5
+3       East  250.43    75.00    R0      101.7     +596.0
+4       West  50.44     23.16    MY      153.5     +629.8
+5       West  33.72     129.00   R0      169.0     +644.5
+6       East  250.43    23.16    R0      153.5     +609.5
+7       East  267.15    129.00   MY      169.0     +588.5
+8       West  33.72     75.00    R0      118.4     +622.2
+9       West  33.72     23.16    R0      170.2     +653.6
+10      East  267.15    75.00    MY      118.4     +609.3
+11      East  267.15    23.16    MY      170.2     +591.4
+12      West  10.52     75.00    MY      141.6     +622.2
+13      West  10.52     23.16    MY      193.4     +652.1
+14      East  290.35    129.00   R0      192.2     +609.5
+15      East  290.35    75.00    R0      141.6     +591.5
 ======  ====  ========  =======  ======  ========  ===========
 
-The kernel tables stand at the north end of the west band (gather) and the
-south end of the east band (scatter).
+The record's summary is in the next table.
 
-7 Host software sequence
-========================
+====================================  ==========================================
+Item                                  Value
+====================================  ==========================================
+Outline (die)                         300.888 x 153.360 um, core 296.568 x
+                                      149.040 um, fixed at RTL freeze
+Farthest bank from the core centre    Bank 13, 193.4 um, read path 4 cycles
+                                      (limit 5), +652.1 ps (run 008)
+Least read path slack                 Bank 7, 169.0 um, 4 cycles, +588.5 ps
+                                      (run 008)
+Idle ratio (idle over full load)      7.78% of standard-cell power, limit 15%
+                                      (``scripts/check_idle.tcl``, run 008)
+====================================  ==========================================
+
+9 Views read back
+=================
+
+``make views-check`` reads the views back as the chip top does. The abstract
+is loaded with the technology LEF, and its size, pin edges, pin layers and
+supply layers are checked against the specification. A small top then holds
+``mce`` as one black box from the abstract and the model of one corner, under
+the block's own functional constraints applied at the top's ports. Inside the
+block those constraints count each port delay from a reference register's
+clock arrival, which the model lacks, so the top adds that arrival, late for
+setup and early for hold, to each input delay and takes it off each output
+delay. The top's slack at each port is compared with the block's own, from
+the routed netlist with the views' SPEF under the same constraints, at each
+corner, with the ``BUFx4_ASAP7_75t_R`` drivers and again with ideal input
+edges. The report is ``build/checks/views_check.txt``.
+
+The top may read a port group's worst slack, or with ideal edges any port's
+slack, at most 3 ps better than the block. ``write_timing_model`` builds each
+check arc as a table over the input's slew and the clock's slew, eight points
+each from 0 to about 310 ps, and each output arc over the clock's slew and
+the load, whose first point is the pin's own wire capacitance. At every
+point the arc is the worst of the block's paths through that pin with that
+slew at the pin. With ideal edges the top reads the check
+arcs at their first point, where they were computed, so only the load axis
+of the output arcs (the 5 fF load falls between its first two points),
+rounding to 0.01 ps and the two timers separate the top from the block. The
+largest difference seen on the unsafe side was 0.8 ps (run 008). With the
+drivers the group bound is 10 ps. The model gives each input's wire as one
+lumped pin capacitance, so the driver at the top sees a lumped load where the
+block's driver sees the wire's resistance, and both the driver's delay and
+the slew that it hands on differ.
+
+The worst slack of each group with the drivers is in the next table (run 008,
+ps). The top reads better where the difference is positive.
+
+==========  ======  =========  ========  ========  ==========
+Group       Check   Corner     Block     Top       Top-block
+==========  ======  =========  ========  ========  ==========
+Tile        setup   SS         111.67    112.72    +1.05
+Tile        hold    SS         39.53     45.87     +6.34
+Tile        setup   FF         328.93    329.92    +0.99
+Tile        hold    FF         16.26     20.44     +4.18
+Visibility  setup   SS         93.51     78.66     -14.85
+Visibility  hold    SS         71.01     67.59     -3.42
+Visibility  setup   FF         245.23    237.41    -7.82
+Visibility  hold    FF         27.05     25.96     -1.09
+Register    setup   SS         4486.22   4486.05   -0.17
+Register    hold    SS         33.05     34.17     +1.12
+Register    setup   FF         4726.92   4727.04   +0.12
+Register    hold    FF         9.23      10.10     +0.87
+Scan        setup   SS         254.31    249.69    -4.62
+Scan        hold    SS         67.83     67.37     -0.46
+Scan        setup   FF         418.84    416.27    -2.57
+Scan        hold    FF         26.81     26.75     -0.06
+Resets      setup   SS         83.50     356.43    not compared
+Resets      setup   FF         257.17    422.97    not compared
+==========  ======  =========  ========  ========  ==========
+
+With ideal input edges (run 008) every group agrees within 1 ps but the
+visibility group, whose setup reads 18.4 ps (SS) and 8.8 ps (FF) worse at the
+top. The register port's worst hold at FF is then -1.08 ps in the block and
+-1.09 ps at the top (``reg_wdata[27]``). The ports that differ by more than
+3 ps are of the following kinds.
+
+- ``rst_n`` and ``reg_rst_n``. The block bounds them with
+  ``-ignore_clock_latency``, while the model's setup arc holds the
+  synchronizer's clock insertion delay, which no top constraint can take out.
+  They are reported but not compared.
+- ``vis_out_ready`` setup, 22 ps (SS) and 9 ps (FF) worse at the top with or
+  without drivers. The model's arc lies above the worst path that the block's
+  own session reports, on the safe side. ``vis_in_valid`` setup is 3 ps worse
+  for the same reason. Both pins feed unit clock-gate enables.
+- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 57
+  ``vis_in_data`` bits, 3 to 14 ps worse at the top, mostly in hold. The
+  layout tool's own timing of the database agrees with the model within 1 ps
+  at these inputs, so the difference lies between that tool and OpenROAD,
+  which times the block in the check.
+- ``tile_in_data``, ``scan_in``, ``reg_wdata`` and ``reg_addr`` bits with 8
+  to 22 fF of wire behind the pin, with the drivers only. The top reads setup
+  up to 10.2 ps worse and hold up to 7.9 ps better (``tile_in_data[187]`` at
+  SS). These pins agree within 3 ps with ideal edges.
+
+10 Host software sequence
+=========================
 
 The host grids its visibilities tile by tile. The tiles overlap by seven
 cells, so the tile origins step by 57 columns and 25 rows, and each visibility
 is sent to the one tile that holds its whole 8 x 8 footprint (iu - 3 - ou from
 0 to 56 and iv - 3 - ov from 0 to 24). The residual grid is then the sum of
-the residual tiles over their overlaps. For each tile the host does the
+the residual tiles over their overlaps. ORIGIN is unsigned, so a visibility
+less than 3 cells from u = 0 or v = 0 is always clipped, and the host must
+keep visibilities at least 3 cells in. For each tile the host does the
 following.
 
 1. Write CTRL with HOLD set and poll STATUS until HELD is high.
@@ -176,18 +339,22 @@ A residual with ``clipped`` set has a partial prediction, and its visibility
 added nothing to the residual tile. The host should send that visibility again
 to a tile that holds its whole footprint.
 
-8 Known limitations
-===================
+11 Known limitations
+====================
 
-- Kernel, origin and scale writes are refused unless the engine is held and
-  drained, so they cost a drain.
-- A tile transfer stops the visibility stream while the engine drains and the
-  transfer runs, which takes at least 512 cycles for each tile moved.
-- A core reset during traffic leaves the residual cells of the footprints in
-  flight, and the cells of a load in progress, unknown.
-- ORIGIN is unsigned, so a visibility with iu or iv below 3 is always
-  clipped. The host must keep visibilities at least 3 cells in from u = 0 and
-  v = 0.
-- Throughput is one visibility every ceil(64/L) cycles (16 at L = 4), and a
-  stalled ``vis_out`` stalls the engine.
-- Figures that rest on the bank macros' typical-only view are estimates.
+- Hold read from the models at the ``tile_in_data`` pins can be up to 8 ps
+  better than the block's own with the specified driver (section 9). The chip
+  should keep that much hold margin there, or time those pins from the
+  netlist and SPEF.
+- The register port's inputs need the specified driver or a slower one. With
+  an ideal input edge their hold at FF is -1.1 ps (run 008).
+- The models' reset arcs are no check of the path to the synchronizers
+  (section 7).
+- There is no timing model of the shift mode. Scan shift at the chip is timed
+  from the netlist, the SPEF and ``mce_shift.sdc``.
+- The abstract obstructs every metal layer over the whole outline, M8 and M9
+  too, although only the supply straps stand there. The chip can route
+  nothing over the block, and a tool that honours the obstruction cannot
+  reach the M9 straps from outside (section 5).
+- Timing that passes through the bank macros rests on their typical-only view
+  with a 10% derate, so those figures in the models are estimates.
