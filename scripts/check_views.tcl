@@ -381,7 +381,9 @@ if {$step eq "top"} {
   set channel [open $reference_file]
   while {[gets $channel line] >= 0} {
     if {[lindex $line 0] eq "reference"} {
-      lassign $line - clock late($clock) early($clock)
+      set clock [lindex $line 1]
+      set late($clock) [lindex $line 2]
+      set early($clock) [lindex $line 3]
     }
   }
   close $channel
@@ -399,7 +401,6 @@ if {$step eq "top"} {
     shift_port_delay block_set_output_delay -1 $args
   }
   proc shift_port_delay {command sign arguments} {
-    set options {}
     set values {}
     set sides {}
     for {set index 0} {$index < [llength $arguments]} {incr index} {
