@@ -451,6 +451,59 @@ check-floorplan-bad: $(CHECK_BAD_DEF)
 	fi
 
 # ----------------------------------------------------------------------------
+# Timing by path class
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, each in a session of its own, since a session
+# with both corners loaded mixes their figures. A corner takes its SPEF from
+# TIMING_SPEF_SLOW or TIMING_SPEF_FAST (sign-off writes them under
+# build/signoff/mce/parasitics), and without one the routed wires are
+# extracted. The targets read the layout as it stands and build none.
+TIMING_DEF              ?= $(FLOW_BUILD)/final.def
+TIMING_BUILD            := build/checks
+TIMING_THREADS          := 4
+export TIMING_CLASSES   ?= scripts/path_classes.txt
+export TIMING_SPEF_SLOW ?=
+export TIMING_SPEF_FAST ?=
+TIMING_BAD_CLASSES      := tests/cases/bad_path_classes.txt
+
+# $(1) corner, $(2) class table, $(3) record, $(4) log
+define timing_classes
+CHECK_LAYOUT_DEF=$(TIMING_DEF) CHECK_SDC=$(FUNC_SDC) TIMING_CORNER=$(1) TIMING_CLASSES=$(2) TIMING_RECORD=$(3) \
+  openroad -exit -no_splash -threads $(TIMING_THREADS) scripts/timing_classes.tcl > $(4) 2>&1
+endef
+
+.PHONY: timing-classes timing-classes-bad
+timing-classes:
+	@mkdir -p $(TIMING_BUILD)
+	@for corner in slow fast; do \
+	  log=$(TIMING_BUILD)/timing_classes_$$corner.log; \
+	  echo "timing-classes: $(TIMING_DEF) at the $$corner corner, log $$log"; \
+	  $(call timing_classes,$$corner,$(TIMING_CLASSES),$(TIMING_BUILD)/timing_classes_$$corner.txt,$$log); \
+	  status=$$?; \
+	  grep -E '^(FAIL|parasitics:|clocks:|farthest bank:)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^TIMING CLASSES DONE' $$log; then \
+	    grep -q '^TIMING CLASSES FAIL' $$log || { tail -20 $$log; echo "timing-classes did not run to its end"; }; \
+	    exit 1; \
+	  fi; \
+	done
+	@cat $(TIMING_BUILD)/timing_classes_slow.txt $(TIMING_BUILD)/timing_classes_fast.txt > $(TIMING_BUILD)/timing_classes.txt
+	@cat $(TIMING_BUILD)/timing_classes.txt
+
+# A class table whose scatter loop names in-flight registers that the layout
+# lacks. It passes only if the script refuses it.
+timing-classes-bad: $(TIMING_BAD_CLASSES)
+	@mkdir -p $(TIMING_BUILD)
+	@log=$(TIMING_BUILD)/timing_classes_bad.log; \
+	if $(call timing_classes,slow,$(TIMING_BAD_CLASSES),$(TIMING_BUILD)/timing_classes_bad.txt,$$log); then \
+	  echo "timing_classes.tcl passed a bad class table"; exit 1; \
+	elif ! grep -q '^TIMING CLASSES FAIL' $$log; then \
+	  tail -20 $$log; echo "timing_classes.tcl did not run to its verdict"; exit 1; \
+	else \
+	  grep '^FAIL' $$log; echo "timing_classes.tcl refused the bad class table, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
