@@ -34,7 +34,13 @@ proc read_timing {block} {
     read_spef $::env(CHECK_SPEF)
     set ::parasitics_note "read from $::env(CHECK_SPEF)"
   } elseif {[routed $block]} {
+    # The timer sees extracted wires only once they are read back as SPEF.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    file mkdir build/checks
+    set spef build/checks/extracted_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set ::parasitics_note "extracted from the routed wires"
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
