@@ -644,6 +644,8 @@ if {$::env(VIEWS_TIMING)} {
             $block_slack $top_slack $difference $block_name $top_name]
           if {$group eq "resets"} {
             say "$line  (not compared)"
+          } elseif {$block_slack < 0 || $top_slack < 0} {
+            result 0 "$line  (negative slack)"
           } elseif {$difference > $tolerance($pass)} {
             result 0 "$line  (top reads better by more than [format %.1f $tolerance($pass)] ps)"
           } else {
