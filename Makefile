@@ -530,7 +530,8 @@ signoff: final views
 # ----------------------------------------------------------------------------
 
 # Every result from the committed files, the views, sign-off under the
-# release bars, the final netlist's equivalence and the own checks, each run
+# release bars, the final netlist's equivalence, the own checks, the timing
+# record by path class on sign-off's parasitics and the picture, each run
 # even when an earlier one failed, and the record of all of them. A
 # checkout with changes is built, but its record says so and fails.
 RELEASE_BUILD := build/release
@@ -547,6 +548,9 @@ release:
 	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
 	-$(MAKE) --no-print-directory equivalence-final 2>&1 | tee $(RELEASE_BUILD)/equivalence.log
 	-$(MAKE) --no-print-directory check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
+	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
+	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
+	-$(MAKE) --no-print-directory image
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
 

@@ -55,6 +55,14 @@ def main():
 
     eco = read(folder / "eco_record.txt").splitlines()[:13]
 
+    timing_log = read(folder / "timing.log")
+    timing = {}
+    for check in ("setup", "hold"):
+        found = re.search(rf"^Worst {check} slack by class.*?\n\n(.*?)\n\n", timing_log, re.M | re.S)
+        if not found:
+            fail(f"no {check} table by class in timing.log")
+        timing[check] = found.group(1).splitlines()
+
     # Record
     lines = [
         "Release record of mce",
@@ -73,6 +81,9 @@ def main():
     lines += ["", "Own checks"]
     lines += [f"  {name:22} {status}" for name, status in own_lines]
     lines += [f"  {status} {text}" for status, text in own_figures]
+    for check, corner in (("setup", "SS"), ("hold", "FF")):
+        lines += ["", f"Worst {check} slack by path class at {corner}"]
+        lines += [f"  {line}" for line in timing[check]]
     lines += ["", "ECO stage"]
     lines += [f"  {line}" for line in eco]
     print("\n".join(lines))
