@@ -679,7 +679,20 @@ and bypass. They are run by ``make model``, outside CI, at L = 3, 4 and 5.
 RTL freeze is declared on the RTL of run 007 (runs/007-rtl-freeze.rst). Its
 synthesized netlist has 64,913 cells and 14,979 registers, before scan and
 layout repair. From freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and is recorded in runs/ with that reason.
+review or a failing test, and is recorded in runs/ with that reason. The
+changes since freeze are in the next table.
+
+=========  ===================================  ===================================  =============================
+Commit     Change                               Reason                               Netlist
+=========  ===================================  ===================================  =============================
+c6410b9    Tile engine reads its unload         Synthesis's reference: the read of   65,063 cells (+150)
+           buffer's head from a padded copy     ``buffer`` can pass the end of [4:0]
+d2fde63    Assertions judged only after the     ``cold_start`` bench run from a      unchanged
+           first reset of their own domain      random state failed on assertions
+=========  ===================================  ===================================  =============================
+
+Both are recorded in runs/008-closure.rst. The outline below was kept, and
+the new netlist starts at 51.75% of the core.
 
 The outline is derived from the frozen netlist as section 8.1 describes. The
 core height is rounded to a grid of 2.16 um, on which both the 0.27 um rows
