@@ -682,14 +682,14 @@ layout repair. From freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and is recorded in runs/ with that reason. The
 changes since freeze are in the next table.
 
-=========  ===================================  ===================================  =============================
-Commit     Change                               Reason                               Netlist
-=========  ===================================  ===================================  =============================
-c6410b9    Tile engine reads its unload         Synthesis's reference: the read of   65,063 cells (+150)
+=========  ===================================  ========================================  ====================
+Commit     Change                               Reason                                    Netlist
+=========  ===================================  ========================================  ====================
+c6410b9    Tile engine reads its unload         Synthesis's reference: the read of        65,063 cells (+150)
            buffer's head from a padded copy     ``buffer`` can pass the end of [4:0]
-d2fde63    Assertions judged only after the     ``cold_start`` bench run from a      unchanged
-           first reset of their own domain      random state failed on assertions
-=========  ===================================  ===================================  =============================
+d2fde63    Assertions judged only after the     ``cold_start`` bench run from a random    unchanged
+           first reset of their own domain      state failed on assertions
+=========  ===================================  ========================================  ====================
 
 Both are recorded in runs/008-closure.rst. The outline below was kept, and
 the new netlist starts at 51.75% of the core.

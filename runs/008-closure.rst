@@ -153,15 +153,15 @@ The worst hold endpoint of each class at FF is in the next table.
 =============  ==========  ===================================================  ==========================================
 Class          Slack (ps)  Worst endpoint                                       What limits it
 =============  ==========  ===================================================  ==========================================
-Rest           +17.3       scan input of a gather partial-product register     A 40 ps scan hop against 10 ps of
+Rest           +17.3       scan input of a gather partial-product register      A 40 ps scan hop against 10 ps of
                                                                                 uncertainty and 6.5 ps of hold time
-Scatter loop   +19.9       ``u_crossbar.g_bank[5]...u_macro/wd_in[60]``        An 86 ps path against the macro's 50 ps
+Scatter loop   +19.9       ``u_crossbar.g_bank[5]...u_macro/wd_in[60]``         An 86 ps path against the macro's 50 ps
                                                                                 hold time
-Crossbar       +21.5       ``u_crossbar.g_bank[0]...u_macro/ce_in``            A 95 ps path against the macro's hold time
-Ports          +23.6       ``u_register_port.request_address[7]``              The 0 ps minimum input delay, with 10.6 ps
+Crossbar       +21.5       ``u_crossbar.g_bank[0]...u_macro/ce_in``             A 95 ps path against the macro's hold time
+Ports          +23.6       ``u_register_port.request_address[7]``               The 0 ps minimum input delay, with 10.6 ps
                                                                                 of skew and 10 ps of uncertainty
-Farthest bank  +28.7       ``u_crossbar.g_bank[6]...u_macro/we_in``            A 98 ps path against the macro's hold time
-Clock gates    +63.2       an inferred clock gate's ``ENA``                    A 55 ps path against the uncertainty
+Farthest bank  +28.7       ``u_crossbar.g_bank[6]...u_macro/we_in``             A 98 ps path against the macro's hold time
+Clock gates    +63.2       an inferred clock gate's ``ENA``                     A 55 ps path against the uncertainty
 Crossings      none                                                             Hold is cut between the clocks
 =============  ==========  ===================================================  ==========================================
 

@@ -27,7 +27,7 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 004  First routed layout                sign-off            +38.1        0            +4.1      0         0      12,324
 005  Port buffers                       sign-off            +35.9        0            +3.5      0         0      12,312
 006  Scan enable slew, new RTL          sign-off            +30.3        0            +3.9      0         0      12,517
-007  Register pairing, hold margin     sign-off            +26.0        0            +8.4      0         0      12,650
-008  ECO stage, clean checkout        sign-off            +39.9        0            +17.3     0         0      12,690
-009  Release 1.0, clean checkout      release sign-off    +39.9        0            +17.3     0         0      12,690
+007  Register pairing, hold margin      sign-off            +26.0        0            +8.4      0         0      12,650
+008  ECO stage, clean checkout          sign-off            +39.9        0            +17.3     0         0      12,690
+009  Release 1.0, clean checkout        release sign-off    +39.9        0            +17.3     0         0      12,690
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
