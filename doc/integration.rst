@@ -14,7 +14,8 @@ accelerator, and the chip carries 32 of them. It runs on ``clk`` at 1.0 GHz
 and on ``reg_clk`` at 100 MHz. Its ports, registers and reset behaviour are
 given in the interface specification, and its floorplan, clocking and port
 budgets in the block specification. These notes give what the chip needs
-beyond them. Figures marked run 008 come from the layout that is handed off.
+beyond them. Figures marked run 009 come from the release run, whose layout
+is the one handed off.
 
 2 Hand-off views
 ================
@@ -63,7 +64,7 @@ West    ``reg_*``, clocks, resets,            102   M6     y 1.024 to 152.192   
 ======  ====================================  ====  =====  ====================  ================  ======================  =========
 
 The input capacitances of the models include the block's wire from each pin
-to its first cell, and they span the ranges in the next table (run 008, SS).
+to its first cell, and they span the ranges in the next table (run 009, SS).
 
 ====================  ==================
 Inputs                Capacitance (fF)
@@ -123,7 +124,7 @@ all its M9 pins.
 
 The specification gives the block a static IR drop of 2.5% of the supply on
 each rail, measured from its M9 straps with 2.5 mW for each of its 18 macros.
-The routed block reads 0.83% on VDD (run 008). The drop of the chip grid down
+The routed block reads 0.72% on VDD (run 009, sign-off). The drop of the chip grid down
 to the straps comes on top and must be budgeted at the chip level.
 
 6 Clocks
@@ -132,25 +133,25 @@ to the straps comes on top and must be budgeted at the chip level.
 ``clk`` and ``reg_clk`` are asynchronous to each other, and every crossing
 between them is inside the block. The port budgets count from the mean clock
 arrival at the block's registers, so the insertion delay in the next table is
-part of every port's timing (run 008, views check).
+part of every port's timing (run 009, views check).
 
 ======  ===========  ====================  ====================  ====================
 Corner  Clock        Model arcs,           Mean arrival,         Mean arrival,
                      ideal edge (ps)       ideal edge (ps)       BUFx4 driver (ps)
 ======  ===========  ====================  ====================  ====================
-SS      ``clk``      264.0 to 316.4        290.6                 317.7
-SS      ``reg_clk``  84.3 to 106.8         91.8                  123.2
-FF      ``clk``      165.2 to 194.8        177.6                 187.9
-FF      ``reg_clk``  53.7 to 66.7          58.0                  69.4
+SS      ``clk``      264.0 to 316.6        290.6                 317.7
+SS      ``reg_clk``  84.5 to 106.8         91.9                  123.3
+FF      ``clk``      165.2 to 194.9        177.6                 188.0
+FF      ``reg_clk``  53.7 to 66.7          58.0                  69.5
 ======  ===========  ====================  ====================  ====================
 
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 groups of each model's clock pins. They give the early and late arrival, and
-their midpoint lies within 4 ps of the mean. Sign-off reads a mean of 314 ps
-for ``clk`` at SS on its own extraction (run 008). The project's clock
-check (``scripts/check_clocks.tcl``) reads 236.0 ps for ``clk`` and 86.5 ps
-for ``reg_clk`` at SS on OpenROAD's own extraction (run 008), which runs
-lower, so its figures are used for skew inside the block only.
+their midpoint lies within 4 ps of the mean. Sign-off reads a clock arrival
+of 321.7 ps for ``clk`` and 122.4 ps for ``reg_clk`` at SS with its derates
+(run 009). The project's clock check (``scripts/check_clocks.tcl``) reads a
+mean of 336.7 ps for ``clk`` and 130.0 ps for ``reg_clk`` at SS, and a global
+skew of 49.2 ps and 17.2 ps, on OpenROAD's extraction (run 009).
 
 The chip's tree must clock the registers that face ``mce`` at the block's
 mean arrival. It must therefore reach the ``clk`` pin earlier than those
@@ -171,7 +172,7 @@ too.
 
 Inside the block each reset goes from its pin to a two-flop synchronizer.
 The block bounds that path to 500 ps from the mean clock arrival, and it met
-the bound with 83.5 ps to spare for ``rst_n`` at SS (run 008). The chip
+the bound with 82.9 ps to spare for ``rst_n`` at SS (run 009, views check). The chip
 should time its reset distribution as asynchronous up to the pins. The
 models carry a setup arc for each reset with the synchronizer's clock
 insertion delay inside it, so a chip top that repeats the block's bound
@@ -185,7 +186,7 @@ The banks stand in two bands of macros against the west and east core edges,
 with the kernel tables at the north end of the west band (gather) and the
 south end of the east band (scatter). Their positions are in the next table,
 as macro centres from the die origin, with the worst setup slack of each
-bank's read path at SS (``scripts/check_bank_path.tcl``, run 008). Each path
+bank's read path at SS (``scripts/check_bank_path.tcl``, run 009). Each path
 runs from the lane request register through the bank-side registers and the
 macro to the lane data register (block specification, sections 3.3 and 8.5),
 and every bank's read takes 4 cycles.
@@ -195,22 +196,22 @@ Bank    Band  x (um)    y (um)   Orient  From      Read path
                                          centre    slack (ps)
                                          (um)
 ======  ====  ========  =======  ======  ========  ===========
-0       West  50.44     129.00   MY      152.3     +621.9
-1       West  50.44     75.00    MY      101.7     +652.1
-2       East  250.43    129.00   R0      152.3     +609.5
-3       East  250.43    75.00    R0      101.7     +596.0
-4       West  50.44     23.16    MY      153.5     +629.8
-5       West  33.72     129.00   R0      169.0     +644.5
-6       East  250.43    23.16    R0      153.5     +609.5
-7       East  267.15    129.00   MY      169.0     +588.5
-8       West  33.72     75.00    R0      118.4     +622.2
-9       West  33.72     23.16    R0      170.2     +653.6
-10      East  267.15    75.00    MY      118.4     +609.3
-11      East  267.15    23.16    MY      170.2     +591.4
-12      West  10.52     75.00    MY      141.6     +622.2
-13      West  10.52     23.16    MY      193.4     +652.1
-14      East  290.35    129.00   R0      192.2     +609.5
-15      East  290.35    75.00    R0      141.6     +591.5
+0       West  50.44     129.00   MY      152.3     +404.9
+1       West  50.44     75.00    MY      101.7     +520.1
+2       East  250.43    129.00   R0      152.3     +469.4
+3       East  250.43    75.00    R0      101.7     +376.4
+4       West  50.44     23.16    MY      153.5     +334.1
+5       West  33.72     129.00   R0      169.0     +523.6
+6       East  250.43    23.16    R0      153.5     +479.6
+7       East  267.15    129.00   MY      169.0     +389.1
+8       West  33.72     75.00    R0      118.4     +391.0
+9       West  33.72     23.16    R0      170.2     +508.6
+10      East  267.15    75.00    MY      118.4     +480.4
+11      East  267.15    23.16    MY      170.2     +343.8
+12      West  10.52     75.00    MY      141.6     +392.5
+13      West  10.52     23.16    MY      193.4     +507.3
+14      East  290.35    129.00   R0      192.2     +474.6
+15      East  290.35    75.00    R0      141.6     +382.6
 ======  ====  ========  =======  ======  ========  ===========
 
 The record's summary is in the next table.
@@ -221,11 +222,11 @@ Item                                  Value
 Outline (die)                         300.888 x 153.360 um, core 296.568 x
                                       149.040 um, fixed at RTL freeze
 Farthest bank from the core centre    Bank 13, 193.4 um, read path 4 cycles
-                                      (limit 5), +652.1 ps (run 008)
-Least read path slack                 Bank 7, 169.0 um, 4 cycles, +588.5 ps
-                                      (run 008)
-Idle ratio (idle over full load)      7.78% of standard-cell power, limit 15%
-                                      (``scripts/check_idle.tcl``, run 008)
+                                      (limit 5), +507.3 ps (run 009)
+Least read path slack                 Bank 4, 153.5 um, 4 cycles, +334.1 ps
+                                      (run 009)
+Idle ratio (idle over full load)      7.05% of standard-cell power, limit 15%
+                                      (``scripts/check_idle.tcl``, run 009)
 ====================================  ==========================================
 
 9 Views read back
@@ -253,43 +254,47 @@ point the arc is the worst of the block's paths through that pin with that
 slew at the pin. With ideal edges the top reads the check
 arcs at their first point, where they were computed, so only the load axis
 of the output arcs (the 5 fF load falls between its first two points),
-rounding to 0.01 ps and the two timers separate the top from the block. The
-largest difference seen on the unsafe side was 0.8 ps (run 008). With the
+rounding to 0.01 ps and the two timers separate the top from the block. With
+ideal edges no group reads more than 0.1 ps better at the top (run 009). With
+the
 drivers the group bound is 10 ps. The model gives each input's wire as one
 lumped pin capacitance, so the driver at the top sees a lumped load where the
 block's driver sees the wire's resistance, and both the driver's delay and
 the slew that it hands on differ.
 
-The worst slack of each group with the drivers is in the next table (run 008,
+The worst slack of each group with the drivers is in the next table (run 009,
 ps). The top reads better where the difference is positive.
 
 ==========  ======  =========  ========  ========  ==========
 Group       Check   Corner     Block     Top       Top-block
 ==========  ======  =========  ========  ========  ==========
-Tile        setup   SS         111.67    112.72    +1.05
-Tile        hold    SS         39.53     45.87     +6.34
-Tile        setup   FF         328.93    329.92    +0.99
-Tile        hold    FF         16.26     20.44     +4.18
-Visibility  setup   SS         93.51     78.66     -14.85
-Visibility  hold    SS         71.01     67.59     -3.42
-Visibility  setup   FF         245.23    237.41    -7.82
-Visibility  hold    FF         27.05     25.96     -1.09
-Register    setup   SS         4486.22   4486.05   -0.17
-Register    hold    SS         33.05     34.17     +1.12
-Register    setup   FF         4726.92   4727.04   +0.12
-Register    hold    FF         9.23      10.10     +0.87
-Scan        setup   SS         254.31    249.69    -4.62
-Scan        hold    SS         67.83     67.37     -0.46
-Scan        setup   FF         418.84    416.27    -2.57
-Scan        hold    FF         26.81     26.75     -0.06
-Resets      setup   SS         83.50     356.43    not compared
-Resets      setup   FF         257.17    422.97    not compared
+Tile        setup   SS         82.56     83.56     +1.00
+Tile        hold    SS         75.48     74.27     -1.21
+Tile        setup   FF         315.64    316.61    +0.97
+Tile        hold    FF         30.10     29.28     -0.82
+Visibility  setup   SS         92.90     77.74     -15.16
+Visibility  hold    SS         70.37     67.09     -3.28
+Visibility  setup   FF         244.78    236.97    -7.81
+Visibility  hold    FF         28.38     27.22     -1.16
+Register    setup   SS         4485.25   4484.96   -0.29
+Register    hold    SS         58.61     60.17     +1.56
+Register    setup   FF         4726.52   4726.52   +0.00
+Register    hold    FF         21.78     22.87     +1.09
+Scan        setup   SS         237.17    235.84    -1.33
+Scan        hold    SS         113.08    112.55    -0.53
+Scan        setup   FF         412.40    408.62    -3.78
+Scan        hold    FF         41.76     41.80     +0.04
+Resets      setup   SS         82.87     355.90    not compared
+Resets      setup   FF         256.86    422.72    not compared
 ==========  ======  =========  ========  ========  ==========
 
-With ideal input edges (run 008) every group agrees within 1 ps but the
-visibility group, whose setup reads 18.4 ps (SS) and 8.8 ps (FF) worse at the
-top. The register port's worst hold at FF is then -1.08 ps in the block and
--1.09 ps at the top (``reg_wdata[27]``). The ports that differ by more than
+With ideal input edges (run 009) every group agrees within 1 ps but the
+visibility group, whose setup reads 18.7 ps (SS) and 8.8 ps (FF) worse at the
+top, and no port reads more than 3 ps better at the top. The register port's
+worst hold at FF is then +11.51 ps in the block and at the top
+(``reg_wdata[26]``), and every group's hold is positive at both corners with
+and without the drivers. Before the ECO stage the same check read -1.08 ps
+there and failed. The ports that differ by more than
 3 ps are of the following kinds.
 
 - ``rst_n`` and ``reg_rst_n``. The block bounds them with
@@ -300,8 +305,8 @@ top. The register port's worst hold at FF is then -1.08 ps in the block and
   without drivers. The model's arc lies above the worst path that the block's
   own session reports, on the safe side. ``vis_in_valid`` setup is 3 ps worse
   for the same reason. Both pins feed unit clock-gate enables.
-- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 57
-  ``vis_in_data`` bits, 3 to 14 ps worse at the top, mostly in hold. The
+- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 51
+  ``vis_in_data`` bits, 3 to 10 ps worse at the top, mostly in hold. The
   layout tool's own timing of the database agrees with the model within 1 ps
   at these inputs, so the difference lies between that tool and OpenROAD,
   which times the block in the check.
@@ -346,8 +351,6 @@ to a tile that holds its whole footprint.
   better than the block's own with the specified driver (section 9). The chip
   should keep that much hold margin there, or time those pins from the
   netlist and SPEF.
-- The register port's inputs need the specified driver or a slower one. With
-  an ideal input edge their hold at FF is -1.1 ps (run 008).
 - The models' reset arcs are no check of the path to the synchronizers
   (section 7).
 - There is no timing model of the shift mode. Scan shift at the chip is timed
