@@ -1,0 +1,115 @@
+# ============================================================================
+# mce_1200.toml  Sign-off configuration of the 1.2 GHz speed grade
+# ============================================================================
+
+include = "signoff/mce_1200.limits.toml"
+design = "design_1200.json"
+
+# The grade has no layout of its own yet. These are the 1.0 GHz layout's
+# files, so a run beyond the sources judges that layout at 833 ps.
+[files]
+synth = "build/flow/synth/mce.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ----------------------------------------------------------------------------
+
+# Scan ports: the specification's 2.0 ns against the shift clock, and the
+# tile ports' 400 ps in functional use, where they are idle.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Functional ports keep their functional budgets in shift mode.
+[[timing.port]]
+name = "tile_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "vis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, each into mce_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_config.acknowledge_level", "u_core_reset.late_stage"]
+reason = "request, acknowledge and core reset levels, each through mce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data",
+        "u_config.response_data", "u_config.response_error"]
+reason = "words held stable while the synchronized level that qualifies them is high"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "tester inputs, held constant in each mode"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["vis_in_data[32]", "vis_in_data[56]"]
+reason = "the lowest fraction bits of u and v lie below the kernel's 128 phases, which are u[7:1] and v[7:1] (interface specification, section Footprint)"
