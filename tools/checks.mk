@@ -209,7 +209,7 @@ check-bank-path-bad:
 
 OWN_CHECKS := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path views-check \
               check-scan-bad check-xprop-bad check-idle-bad check-slvt-bad check-clocks-bad check-bank-path-bad \
-              views-check-bad
+              views-check-bad equivalence-bad
 
 # Each check runs even when an earlier one failed, and the last line counts them.
 check-own:

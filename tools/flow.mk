@@ -170,10 +170,36 @@ define equivalence_job
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  sed -n 's/^# the job needs //p' $(2)/in/hints/hints.lec; } > $(2)/job.yaml
-	@cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
-	  || { tail -5 run.log; exit 1; }
-	@grep -h 'Verdict' $(2)/run.log | tail -1
+	@cd "$$(realpath $(2))" && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit.txt; }
+	@$(call equivalence_verdict,$(2),$(3))
 	@touch $(2)/passed
+endef
+
+# The tool's exit code and its last verdict line, which must agree, give the
+# project's own line in verdict.txt: EQUIVALENCE PASS for exit 0 alone, else
+# EQUIVALENCE FAIL with the reason. $(1) folder, $(2) what was compared
+define equivalence_verdict
+exit_code=$$(cat $(1)/exit.txt); \
+verdict=$$(sed -n 's/.*\[eqcheck\] Verdict: \([A-Z_-]*\) (exit \([0-9]*\)).*/\1 \2/p' $(1)/run.log | tail -1); \
+case $$exit_code in \
+  0) reason="equivalent" word=EQUIVALENT ;; \
+  1) reason="not equivalent" word=NOT-EQUIVALENT ;; \
+  2) reason="no answer" word= ;; \
+  3) reason="the netlist was refused" word= ;; \
+  4) reason="the job, a library or the reference was refused" word= ;; \
+  *) reason="the check could not run" word= ;; \
+esac; \
+if [ "$$exit_code" = 0 ] && [ "$$verdict" = "EQUIVALENT 0" ]; then \
+  echo "EQUIVALENCE PASS $(2): equivalent to the RTL" | tee $(1)/verdict.txt; \
+else \
+  if [ -z "$$verdict" ]; then reason="$$reason, and the log holds no verdict"; \
+  elif [ "$${verdict##* }" != "$$exit_code" ] || { [ -n "$$word" ] && [ "$${verdict% *}" != "$$word" ]; }; then \
+    reason="$$reason, and the log's verdict disagrees with the exit code"; \
+  fi; \
+  echo "EQUIVALENCE FAIL $(2): $$reason (exit $$exit_code)" | tee $(1)/verdict.txt; \
+  tail -5 $(1)/run.log; \
+  false; \
+fi
 endef
 
 .PHONY: equivalence equivalence-final
@@ -181,7 +207,38 @@ equivalence: $(FLOW_BUILD)/equivalence/passed
 equivalence-final: $(FLOW_BUILD)/equivalence_final/passed
 
 $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/5_scan_stitch.odb $(RTL_FILES)
-	$(call equivalence_job,$(FLOW_BUILD)/5_scan_stitch.v,$(FLOW_BUILD)/equivalence)
+	$(call equivalence_job,$(FLOW_BUILD)/5_scan_stitch.v,$(FLOW_BUILD)/equivalence,placed netlist)
 
 $(FLOW_BUILD)/equivalence_final/passed: $(FLOW_BUILD)/final.odb $(RTL_FILES)
-	$(call equivalence_job,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/equivalence_final)
+	$(call equivalence_job,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/equivalence_final,final netlist)
+
+# The placed netlist with the inverter or buffer that drives vis_in_ready
+# swapped for the other. The target passes only if the job ends with the
+# verdict not equivalent.
+EQUIVALENCE_BAD_BUILD := $(FLOW_BUILD)/equivalence_bad
+
+$(EQUIVALENCE_BAD_BUILD)/netlist.v: $(FLOW_BUILD)/5_scan_stitch.odb
+	@mkdir -p $(@D)
+	@awk '{ lines[NR] = $$0 } \
+	  /^ *\.Y\(vis_in_ready\)\);$$/ && lines[NR - 1] ~ /^ (INV|BUF)x/ { driver = NR - 1 } \
+	  END { \
+	    if (!driver) exit 1; \
+	    line = lines[driver]; \
+	    if (line ~ /^ INV/) sub(/^ INV/, " BUF", line); else sub(/^ BUF/, " INV", line); \
+	    lines[driver] = line; \
+	    for (number = 1; number <= NR; number++) print lines[number] }' \
+	  $(FLOW_BUILD)/5_scan_stitch.v > $@ || { rm -f $@; echo "no inverter or buffer drives vis_in_ready"; exit 1; }
+	@! cmp -s $(FLOW_BUILD)/5_scan_stitch.v $@
+
+.PHONY: equivalence-bad equivalence-bad-job
+equivalence-bad-job: $(EQUIVALENCE_BAD_BUILD)/netlist.v
+	$(call equivalence_job,$(EQUIVALENCE_BAD_BUILD)/netlist.v,$(EQUIVALENCE_BAD_BUILD)/job,bad netlist)
+
+equivalence-bad: $(EQUIVALENCE_BAD_BUILD)/netlist.v
+	@if $(MAKE) --no-print-directory equivalence-bad-job > $(EQUIVALENCE_BAD_BUILD)/make.log 2>&1; then \
+	  cat $(EQUIVALENCE_BAD_BUILD)/make.log; echo "the equivalence job passed a bad netlist"; exit 1; \
+	elif grep -qx 'EQUIVALENCE FAIL bad netlist: not equivalent (exit 1)' $(EQUIVALENCE_BAD_BUILD)/job/verdict.txt; then \
+	  cat $(EQUIVALENCE_BAD_BUILD)/job/verdict.txt; echo "the equivalence job refused the bad netlist, as it must"; \
+	else \
+	  tail -20 $(EQUIVALENCE_BAD_BUILD)/make.log; echo "the equivalence job failed for another reason"; exit 1; \
+	fi
