@@ -546,7 +546,8 @@ release:
 	@cp $(FLOW_BUILD)/9_eco_record.txt $(RELEASE_BUILD)/eco_record.txt
 	-signoff run signoff/mce.toml -j $(THREADS) --release 2>&1 | tee $(RELEASE_BUILD)/signoff.log
 	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
-	-$(MAKE) --no-print-directory equivalence-final 2>&1 | tee $(RELEASE_BUILD)/equivalence.log
+	-$(MAKE) --no-print-directory equivalence-final
+	-cp $(FLOW_BUILD)/equivalence_final/verdict.txt $(RELEASE_BUILD)/equivalence.log
 	-$(MAKE) --no-print-directory check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
 	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
 	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
@@ -554,13 +555,21 @@ release:
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
 
-# The record must fail a run whose sign-off failed.
+# Run 009's logs with a failed sign-off planted. The record must read every
+# log and fail for that verdict alone.
 .PHONY: release-record-bad
 release-record-bad:
-	@if python3 scripts/release_record.py tests/cases/bad_release > /dev/null; then \
+	@mkdir -p $(RELEASE_BUILD)_bad
+	@python3 scripts/release_record.py tests/cases/bad_release > $(RELEASE_BUILD)_bad/record.txt \
+	  2> $(RELEASE_BUILD)_bad/errors.txt; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: sign-off FAIL" ]; then \
+	  tail -1 $(RELEASE_BUILD)_bad/record.txt; echo "release_record refused the failed sign-off, as it must"; \
+	elif [ $$status -eq 0 ]; then \
 	  echo "release_record passed a failed sign-off"; exit 1; \
 	else \
-	  echo "release_record refused the failed sign-off, as it must"; \
+	  cat $(RELEASE_BUILD)_bad/errors.txt; tail -1 $(RELEASE_BUILD)_bad/record.txt; \
+	  echo "release_record refused the folder for another reason (exit $$status)"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

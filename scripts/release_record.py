@@ -2,6 +2,10 @@
 # release_record.py  Release record from the logs of make release
 # ============================================================================
 
+# Exit 0 for a clean checkout whose sign-off, equivalence and own checks all
+# passed, 1 for a record that lists a failure, and 2 where a log can't be
+# read, so that a bad input is seen to be refused for its fault.
+
 import json
 import re
 import sys
@@ -10,7 +14,7 @@ from pathlib import Path
 
 def fail(message):
     print(f"release_record: {message}", file=sys.stderr)
-    sys.exit(1)
+    sys.exit(2)
 
 
 def read(path):
@@ -18,6 +22,30 @@ def read(path):
     if not path.is_file():
         fail(f"missing {path}")
     return path.read_text()
+
+
+def own_steps(own_log):
+    """Each own-check step with its outcome and its PASS and FAIL lines."""
+    steps = []
+    current = None
+    for line in own_log.splitlines():
+        opening = re.fullmatch(r"=== (\S+)", line)
+        closing = re.fullmatch(r"=== (\S+) (passed|FAILED)", line)
+        if closing:
+            if current is None or current["name"] != closing.group(1):
+                fail(f"own.log closes step {closing.group(1)} that it did not open")
+            current["status"] = closing.group(2)
+            steps.append(current)
+            current = None
+        elif opening:
+            if current is not None:
+                fail(f"own.log opens step {opening.group(1)} inside step {current['name']}")
+            current = {"name": opening.group(1), "status": None, "lines": []}
+        elif current is not None and re.match(r"(PASS|FAIL) ", line):
+            current["lines"].append(line)
+    if current is not None:
+        fail(f"own.log ends inside step {current['name']}")
+    return steps
 
 
 def main():
@@ -39,21 +67,28 @@ def main():
     report = json.loads(read(folder / "report.json"))
     if not report.get("release"):
         fail("report.json is not from a release run")
+    if report.get("verdict") != verdicts[0]:
+        fail(f"report.json gives the verdict {report.get('verdict')}, signoff.log {verdicts[0]}")
     figures = report.get("figures", {})
 
-    # Equivalence and own checks
+    # Equivalence, as the equivalence job states it
     equivalence_log = read(folder / "equivalence.log")
-    equivalence = re.findall(r"Verdict: (\S+) \(exit (\d+)\)", equivalence_log)
+    equivalence = re.findall(r"^EQUIVALENCE (PASS|FAIL) (.*)$", equivalence_log, re.M)
     if len(equivalence) != 1:
-        fail("no single verdict in equivalence.log")
+        fail("no single EQUIVALENCE line in equivalence.log")
+
+    # Own checks
     own_log = read(folder / "own.log")
     own_total = re.findall(r"^(\d+) passed, (\d+) failed$", own_log, re.M)
-    own_lines = re.findall(r"^=== (\S+) (passed|FAILED)$", own_log, re.M)
-    if len(own_total) != 1 or not own_lines:
-        fail("no summary or no check lines in own.log")
-    own_figures = re.findall(r"^(PASS|FAIL) +(.*)$", own_log, re.M)
+    steps = own_steps(own_log)
+    if len(own_total) != 1 or not steps:
+        fail("no summary or no check steps in own.log")
+    if int(own_total[0][0]) + int(own_total[0][1]) != len(steps):
+        fail(f"own.log counts {own_total[0][0]} and {own_total[0][1]} but holds {len(steps)} steps")
 
     eco = read(folder / "eco_record.txt").splitlines()[:13]
+    if len(eco) < 2:
+        fail("eco_record.txt holds no table")
 
     timing_log = read(folder / "timing.log")
     timing = {}
@@ -63,6 +98,17 @@ def main():
             fail(f"no {check} table by class in timing.log")
         timing[check] = found.group(1).splitlines()
 
+    # Verdict
+    failures = []
+    if verdicts[0] != "PASS":
+        failures.append(f"sign-off {verdicts[0]}")
+    if equivalence[0][0] != "PASS":
+        failures.append("equivalence FAIL")
+    if own_total[0][1] != "0":
+        failures.append(f"{own_total[0][1]} own checks failed")
+    if commit[1] != "clean":
+        failures.append("the checkout had changes")
+
     # Record
     lines = [
         "Release record of mce",
@@ -70,7 +116,7 @@ def main():
         "",
         f"commit            {commit[0]} ({commit[1]})",
         f"sign-off          {verdict_line}",
-        f"equivalence       {equivalence[0][0]} (exit {equivalence[0][1]}), final netlist against the RTL",
+        f"equivalence       EQUIVALENCE {equivalence[0][0]} {equivalence[0][1]}",
         f"own checks        {own_total[0][0]} passed, {own_total[0][1]} failed",
         "",
         "Sign-off groups",
@@ -78,19 +124,29 @@ def main():
     lines += [f"  {status:5} {group:12} {rest}" for status, group, rest in groups]
     lines += ["", "Sign-off figures"]
     lines += [f"  {name:34} {value}" for name, value in sorted(figures.items())]
-    lines += ["", "Own checks"]
-    lines += [f"  {name:22} {status}" for name, status in own_lines]
-    lines += [f"  {status} {text}" for status, text in own_figures]
+
+    # A step named *-bad runs a check on a planted fault from tests/cases and
+    # passes when the check refuses it, so its FAIL lines are expected.
+    lines += ["", "Own checks on the design"]
+    for step in steps:
+        if not step["name"].endswith("-bad"):
+            lines.append(f"  {step['name']:22} {step['status']}")
+            lines += [f"    {line}" for line in step["lines"]]
+    lines += ["", "Own checks on bad inputs (tests/cases): each passes when its check refuses the planted fault"]
+    for step in steps:
+        if step["name"].endswith("-bad"):
+            lines.append(f"  {step['name']:22} {step['status']}")
+            lines += [f"    expected {line}" for line in step["lines"]]
+
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         lines += ["", f"Worst {check} slack by path class at {corner}"]
         lines += [f"  {line}" for line in timing[check]]
     lines += ["", "ECO stage"]
     lines += [f"  {line}" for line in eco]
+    lines += ["", "RELEASE PASS" if not failures else "RELEASE FAIL: " + ", ".join(failures)]
     print("\n".join(lines))
 
-    passed = (verdicts[0] == "PASS" and equivalence[0][1] == "0"
-              and own_total[0][1] == "0" and commit[1] == "clean")
-    sys.exit(0 if passed else 1)
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
