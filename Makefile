@@ -214,11 +214,11 @@ $(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_place.od
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
 $(STAMPS)/repair: flow/repair.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
-$(STAMPS)/cts: flow/cts.tcl $(FUNC_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
+$(STAMPS)/cts: flow/cts.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
-$(STAMPS)/route: flow/route.tcl $(FUNC_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
+$(STAMPS)/route: flow/route.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS))
-$(STAMPS)/eco: flow/eco.tcl $(FUNC_SDC) $(FLOW_BUILD)/8_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/8_route.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
 $(STAMPS)/finish: flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))

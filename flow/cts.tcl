@@ -3,6 +3,7 @@
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
+source [file join [file dirname [info script]] constraints.tcl]
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -18,7 +19,8 @@ foreach library $::env(FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $build/6_repair.odb
-read_sdc $::env(FUNC_SDC)
+set sdc [write_layout_sdc $build/7_cts.sdc]
+read_sdc $sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -48,7 +50,7 @@ clock_tree_synthesis \
 
 # Port delays count from the registers' mean arrival once the tree stands.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -70,7 +72,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 report_check_types -max_slew -max_capacitance -violators
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

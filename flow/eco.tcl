@@ -3,6 +3,7 @@
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
+source [file join [file dirname [info script]] constraints.tcl]
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -21,33 +22,9 @@ read_db $build/8_route.odb
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Constraints with ideal input edges for hold
-# ----------------------------------------------------------------------------
-
-# A chip top may drive an input faster than the specified buffer, so data
-# inputs are timed with an ideal edge for hold and with the buffer for setup.
-# The constraints are read without their driver line, which sets both.
-set sdc_file [open $::env(FUNC_SDC)]
-set sdc_lines [split [read $sdc_file] "\n"]
-close $sdc_file
-set driver_lines [lsearch -all -inline -regexp $sdc_lines {^set_driving_cell }]
-if {[llength $driver_lines] != 1 || ![regexp -- {-lib_cell (\S+) -pin (\S+) \[all_inputs\]$} \
-      [lindex $driver_lines 0] -> driver_cell driver_pin]} {
-  error "eco: expected one set_driving_cell line on all inputs in $::env(FUNC_SDC)"
-}
-set eco_sdc $build/9_eco.sdc
-set sdc_file [open $eco_sdc w]
-puts $sdc_file [join [lsearch -all -inline -not -regexp $sdc_lines {^set_driving_cell }] "\n"]
-close $sdc_file
-
 set ::clock_tree_built 1
-read_sdc $eco_sdc
+read_sdc [write_layout_sdc $build/9_eco.sdc]
 set_propagated_clock [all_clocks]
-set clock_inputs [get_ports [list $::env(CORE_CLOCK_PORT) $::env(REGISTER_CLOCK_PORT)]]
-set_driving_cell -lib_cell $driver_cell -pin $driver_pin $clock_inputs
-set_driving_cell -max -lib_cell $driver_cell -pin $driver_pin [all_inputs -no_clocks]
-set_input_transition -min 0 [all_inputs -no_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
+source [file join [file dirname [info script]] constraints.tcl]
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -19,8 +20,9 @@ foreach library $::env(FAST_LIBS) {
 }
 read_db $build/7_cts.odb
 
+set sdc [write_layout_sdc $build/8_route.sdc]
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -67,7 +69,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 report_check_types -max_slew -max_capacitance -violators
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
