@@ -33,3 +33,17 @@ proc write_layout_sdc {copy} {
   close $copy_file
   return $copy
 }
+
+# Hold uncertainty of the SDC
+proc sdc_hold_uncertainty {} {
+  set sdc_file [open $::env(FUNC_SDC)]
+  set lines [split [read $sdc_file] "\n"]
+  close $sdc_file
+
+  set found [lsearch -all -inline -regexp $lines {^set_clock_uncertainty -hold }]
+  if {[llength $found] != 1 || ![regexp -- {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} \
+        [lindex $found 0] -> uncertainty] || ![string is double -strict $uncertainty]} {
+    error "constraints: expected one set_clock_uncertainty -hold line on all clocks in $::env(FUNC_SDC)"
+  }
+  return $uncertainty
+}

@@ -73,7 +73,15 @@ report_corners "routed, extracted"
 # only use what setup leaves.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# The hold margin is added to the clocks' hold uncertainty for this repair,
+# which itself aims just below zero. Given a margin above zero, hold repair
+# also pads endpoints that meet it narrowly, and a routed layout with one
+# endpoint under the margin took hundreds of buffers.
+set hold_uncertainty [sdc_hold_uncertainty]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
+repair_timing -hold -hold_margin -0.1
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 detailed_placement
 check_placement -verbose
 
