@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Hand-off views of one corner or mode
+# views.tcl  Hand-off views of one mode at one corner
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
@@ -53,32 +53,40 @@ read_sdc $views/$::env(TOP)_${mode}_views.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Shift mode constraints
+# Parasitics
 # ----------------------------------------------------------------------------
 
-if {$mode eq "shift"} {
-  write_sdc $views/$::env(TOP)_shift.sdc
-  exit
+# The shift session reads the functional session's SPEF of its corner, so
+# that the models of both modes rest on the same parasitics.
+set spef $views/$::env(TOP)_$corner.spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
 }
-
-# ----------------------------------------------------------------------------
-# Parasitics and timing model
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(TOP)_$corner.spef
-read_spef $views/$::env(TOP)_$corner.spef
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
-mark_generated $views/$::env(TOP)_$corner.lib "/* " " */" "Timing model of $::env(TOP), $corner corner"
 
 # ----------------------------------------------------------------------------
-# Abstract and functional constraints
+# Timing model
+# ----------------------------------------------------------------------------
+
+# A chip top loads the models of both modes, so the shift models carry
+# library names of their own.
+set model [dict get [dict create func $::env(TOP)_$corner shift $::env(TOP)_shift_$corner] $mode]
+set title [dict get [dict create func "Timing model of $::env(TOP), $corner corner" \
+  shift "Timing model of $::env(TOP), scan shift, $corner corner"] $mode]
+write_timing_model -library_name $model $views/$model.lib
+mark_generated $views/$model.lib "/* " " */" $title
+
+# ----------------------------------------------------------------------------
+# Abstract and constraints
 # ----------------------------------------------------------------------------
 
 if {$corner eq "slow"} {
+  write_sdc $views/$::env(TOP)_$mode.sdc
+}
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
   mark_generated $views/$::env(TOP).lef "# " "" "LEF abstract of $::env(TOP)"
-  write_sdc $views/$::env(TOP)_func.sdc
 }
