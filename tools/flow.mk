@@ -111,9 +111,9 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's model and SPEF come from a session of their own, from the
-# constraints without set_driving_cell, and the shift constraints from a
-# third.
+# Each mode's model at each corner comes from a session of its own, from the
+# constraints without set_driving_cell. The functional sessions extract the
+# SPEF of their corner, which the shift sessions read, so they go first.
 $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 	@rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD) $(LOGS)
 	@for mode in func shift; do \
@@ -121,7 +121,7 @@ $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 	  grep -q '^set_driving_cell' $$sdc || { echo "views: no set_driving_cell in $$sdc"; exit 1; }; \
 	  sed '/^set_driving_cell/d' $$sdc > $(VIEWS_BUILD)/$(TOP)_$${mode}_views.sdc; \
 	done
-	@for session in func:slow func:fast shift:slow; do \
+	@for session in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  echo "views: flow/views.tcl, $$mode mode at $$corner, log $(LOGS)/views_$${mode}_$$corner.log"; \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
