@@ -291,9 +291,9 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The abstract and the two timing models are committed in views/ as copies of
-# the last build, which sign-off compares with each rebuild.
-COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+# The abstract and the timing models of both modes are committed in views/ as
+# copies of the last build, which sign-off compares with each rebuild.
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib
 
 .PHONY: views-copy views-check views-check-bad
 views-copy: views

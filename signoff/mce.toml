@@ -83,6 +83,14 @@ built = "build/views/mce_slow.lib"
 committed = "views/mce_fast.lib"
 built = "build/views/mce_fast.lib"
 
+[[rebuilt]]
+committed = "views/mce_shift_slow.lib"
+built = "build/views/mce_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/mce_shift_fast.lib"
+built = "build/views/mce_shift_fast.lib"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
