@@ -303,30 +303,31 @@ views-copy: views
 
 # The views are read back as the chip top reads them: the abstract against
 # the specified edges and layers, then a top that holds the block as a black
-# box under the block's own constraints, at each corner, with the input
-# drivers and with ideal input edges. Its port slacks are compared with the
-# block's routed netlist and parasitics under the same constraints. The top
-# may read a slack better than the block by VIEWS_TOLERANCE (ps) with ideal
-# edges, and by VIEWS_DRIVEN_TOLERANCE with the drivers, which see each
+# box under the block's own constraints, in each mode at each corner, with
+# the input drivers and with ideal input edges. Its port slacks are compared
+# with the block's routed netlist and parasitics under the same constraints.
+# The top may read a slack better than the block by VIEWS_TOLERANCE (ps) with
+# ideal edges, and by VIEWS_DRIVEN_TOLERANCE with the drivers, which see each
 # input's wire lumped into one pin capacitance.
 VIEWS_CHECK_BUILD := build/checks/views
 VIEWS_CHECK       := openroad -exit -no_splash -threads 4
 VIEWS_SESSIONS    := abstract \
-                     $(foreach corner,slow fast,$(foreach pass,driven ideal,block:$(corner):$(pass) top:$(corner):$(pass)))
+                     $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach pass,driven ideal, \
+                       block:$(mode):$(corner):$(pass) top:$(mode):$(corner):$(pass))))
 export VIEWS_TOLERANCE        := 3
 export VIEWS_DRIVEN_TOLERANCE := 10
 
-# $(1) LEF abstract, $(2) sessions, $(3) 1 to run the timing sessions,
-# $(4) folder, $(5) report
+# $(1) LEF abstract, $(2) sessions, $(3) folder of the models and SPEF,
+# $(4) work folder, $(5) report
 define views_check
 rm -rf $(4) && mkdir -p $(4); \
-export VIEWS_WORK=$(4) VIEWS_DIR=$(VIEWS_BUILD) VIEWS_LEF=$(1) \
-  VIEWS_NETLIST=$(FLOW_BUILD)/final.v VIEWS_TIMING=$(3) VIEWS_REPORT=$(5); \
+export VIEWS_WORK=$(4) VIEWS_DIR=$(3) VIEWS_LEF=$(1) VIEWS_SESSIONS="$(strip $(2))" \
+  VIEWS_NETLIST=$(FLOW_BUILD)/final.v VIEWS_REPORT=$(5); \
 for session in $(2); do \
-  IFS=: read -r step corner pass <<< "$$session"; \
+  IFS=: read -r step mode corner pass <<< "$$session"; \
   log=$(4)/$$(echo $$session | tr : _).log; \
-  echo "views-check: $$step $$corner $$pass, log $$log"; \
-  VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_PASS=$$pass \
+  echo "views-check: $$step $$mode $$corner $$pass, log $$log"; \
+  VIEWS_STEP=$$step VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_PASS=$$pass \
     $(VIEWS_CHECK) scripts/check_views.tcl > $$log 2>&1 || true; \
 done; \
 VIEWS_STEP=summary $(VIEWS_CHECK) scripts/check_views.tcl > $(4)/summary.log 2>&1
@@ -334,28 +335,37 @@ endef
 
 views-check: $(VIEWS_BUILD)/$(TOP)_fast.lib $(FLOW_BUILD)/final.v
 	@mkdir -p build/checks
-	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),1,$(VIEWS_CHECK_BUILD),build/checks/views_check.txt); \
+	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),$(VIEWS_BUILD),$(VIEWS_CHECK_BUILD),build/checks/views_check.txt); \
 	  status=$$?; \
-	  grep -E '^(FAIL|VIEWS|(slow|fast) +(driven|ideal) +(tile|visibility|register|scan|resets) |[0-9]+ entries)' \
+	  grep -E '^(FAIL|VIEWS|(func|shift) +(slow|fast) +(driven|ideal) +(tile|visibility|register|scan|resets) |[0-9]+ entries)' \
 	    build/checks/views_check.txt; \
 	  if [ $$status -eq 0 ] && grep -q '^VIEWS PASS' build/checks/views_check.txt; then true; \
 	  elif grep -q '^VIEWS FAIL' build/checks/views_check.txt; then false; \
 	  else tail -20 $(VIEWS_CHECK_BUILD)/summary.log; echo "views-check did not run to its verdict"; false; fi
 
-# An abstract with tile_out_last moved to the north edge. This passes only
-# if every step ran and the check refused the pin.
-VIEWS_BAD_LEF := tests/cases/bad_views.lef
+# An abstract with tile_out_last moved to the north edge, and a shift model
+# at SS without the arcs of scan_out[3], read in place of the built ones.
+# This passes only if every step ran and the check refused both.
+VIEWS_BAD_LEF      := tests/cases/bad_views.lef
+VIEWS_BAD_SHIFT    := tests/cases/bad_views_shift.sed
+VIEWS_BAD_MODELS   := $(VIEWS_CHECK_BUILD)_bad_models
+VIEWS_BAD_SESSIONS := abstract block:shift:slow:ideal top:shift:slow:ideal
 
-views-check-bad: $(VIEWS_BAD_LEF) $(VIEWS_BUILD)/$(TOP)_fast.lib
-	@mkdir -p build/checks
-	@$(call views_check,$(VIEWS_BAD_LEF),abstract,0,$(VIEWS_CHECK_BUILD)_bad,build/checks/views_check_bad.txt); \
+views-check-bad: $(VIEWS_BAD_LEF) $(VIEWS_BAD_SHIFT) $(VIEWS_BUILD)/$(TOP)_fast.lib $(FLOW_BUILD)/final.v
+	@rm -rf $(VIEWS_BAD_MODELS) && mkdir -p $(VIEWS_BAD_MODELS)
+	@for file in $(VIEWS_BUILD)/*; do ln -s "$$(realpath $$file)" $(VIEWS_BAD_MODELS)/; done
+	@rm $(VIEWS_BAD_MODELS)/$(TOP)_shift_slow.lib
+	@sed -f $(VIEWS_BAD_SHIFT) $(VIEWS_BUILD)/$(TOP)_shift_slow.lib > $(VIEWS_BAD_MODELS)/$(TOP)_shift_slow.lib
+	@! cmp -s $(VIEWS_BUILD)/$(TOP)_shift_slow.lib $(VIEWS_BAD_MODELS)/$(TOP)_shift_slow.lib
+	@$(call views_check,$(VIEWS_BAD_LEF),$(VIEWS_BAD_SESSIONS),$(VIEWS_BAD_MODELS),$(VIEWS_CHECK_BUILD)_bad,build/checks/views_check_bad.txt); \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL [0-9]* signal pins off their edge' build/checks/views_check_bad.txt \
+	     && grep -q '^FAIL shift slow ideal: [0-9]* scan ports, 1 not timed .*(scan_out\[3\])$$' build/checks/views_check_bad.txt \
 	     && ! grep -q '^FAIL step' build/checks/views_check_bad.txt; then \
-	    grep '^FAIL' build/checks/views_check_bad.txt; echo "views-check refused the bad abstract, as it must"; \
+	    grep '^FAIL' build/checks/views_check_bad.txt; echo "views-check refused the bad abstract and shift model, as it must"; \
 	  elif [ $$status -eq 0 ]; then \
-	    cat build/checks/views_check_bad.txt; echo "views-check passed a bad abstract"; false; \
-	  else tail -20 $(VIEWS_CHECK_BUILD)_bad/summary.log; echo "views-check did not run to its verdict"; false; fi
+	    cat build/checks/views_check_bad.txt; echo "views-check passed a bad abstract and shift model"; false; \
+	  else tail -20 $(VIEWS_CHECK_BUILD)_bad/summary.log; echo "views-check did not refuse both for the expected reasons"; false; fi
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -9,6 +9,9 @@ set top $::env(TOP)
 set libraries(slow) $::env(SLOW_LIBS)
 set libraries(fast) $::env(FAST_LIBS)
 
+set modes {func shift}
+set corners {slow fast}
+
 # Port groups, matched in this order, and the pin edges, layers and counts
 # of the block specification (section 8.4).
 set groups {
@@ -42,6 +45,23 @@ proc port_group {name} {
     }
   }
   return ""
+}
+
+# Library name of each mode's model, and the constraints of a session: as
+# specified (driven) or without input drivers, as the models were written
+# (ideal).
+proc model_name {mode corner} {
+  if {$mode eq "func"} {
+    return ${::top}_$corner
+  }
+  return ${::top}_${mode}_$corner
+}
+
+proc constraints {mode pass} {
+  if {$pass eq "driven"} {
+    return $::env([string toupper $mode]_SDC)
+  }
+  file join $::env(VIEWS_DIR) ${::top}_${mode}_views.sdc
 }
 
 proc slack_text {value} {
@@ -217,12 +237,25 @@ if {$step eq "abstract"} {
   # Pins against the timing models
   # ----------------------------------------------------------------------------
 
-  foreach corner {slow fast} {
-    set library $::env(VIEWS_DIR)/${top}_$corner.lib
-    read_liberty $library
+  # A chip top loads every model, so each must carry a library name of its
+  # own.
+  set expected {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set name [model_name $mode $corner]
+      lappend expected $name
+      read_liberty $::env(VIEWS_DIR)/$name.lib
+    }
+  }
+  set loaded [lsort [lmap library [get_libs *] { get_name $library }]]
+  set names_ok [expr {$loaded eq [lsort $expected]}]
+  result $names_ok "[llength $loaded] model libraries [join $loaded {, }][expr {$names_ok ? "" : ", [join [lsort $expected] {, }] expected"}]"
+
+  foreach library_name $expected {
+    set library $::env(VIEWS_DIR)/$library_name.lib
     set model_names {}
     set turned {}
-    foreach port [get_lib_pins ${top}_$corner/$top/*] {
+    foreach port [get_lib_pins $library_name/$top/*] {
       if {[$port is_bus]} continue
       set name [get_name $port]
       lappend model_names $name
@@ -258,13 +291,101 @@ if {$step eq "abstract"} {
 # Block session
 # ============================================================================
 
-# The block's routed netlist with the parasitics that its model came from,
-# under the functional constraints: with the specified input drivers, or
-# with ideal input edges as the model was written.
+# An ASAP7 clock gate has a falling-only arc from CLK to GCLK whose condition
+# holds while SE is 1, and OpenROAD then disables the gate's unconditional
+# arc, so no rising edge reaches the registers behind it. The shift
+# constraints hold SE at 1 through test_mode, and every chain starts and ends
+# behind a gate, so the block session in shift mode reads copies of the cell
+# libraries without the conditional arcs of the gates' outputs. The layout
+# tool's timer, which writes the models, passes both edges.
+proc open_gate_library {path folder} {
+  set channel [open $path rb]
+  set text [read $channel]
+  close $channel
+  if {[file extension $path] eq ".gz"} {
+    set text [zlib gunzip $text]
+  }
+  set text [encoding convertfrom utf-8 $text]
+  if {[string first clock_gating_integrated_cell $text] < 0} {
+    return $path
+  }
+
+  set kept {}
+  set depth 0
+  set cell_depth -1
+  set gate_cell 0
+  set pin_depth -1
+  set gate_output 0
+  set group {}
+  set group_depth -1
+  set dropped 0
+  foreach line [split $text \n] {
+    set change [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$group_depth >= 0} {
+      lappend group $line
+      incr depth $change
+      if {$depth == $group_depth} {
+        if {[regexp -line {^\s*when\s*:} [join $group \n]]} {
+          incr dropped
+        } else {
+          lappend kept {*}$group
+        }
+        set group {}
+        set group_depth -1
+      }
+      continue
+    }
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      set cell_depth $depth
+      set gate_cell 0
+    } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+      set gate_cell 1
+    } elseif {[regexp {^\s*pin\s*\(} $line]} {
+      set pin_depth $depth
+      set gate_output 0
+    } elseif {[regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_output $gate_cell
+    } elseif {$gate_output && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set group [list $line]
+      set group_depth $depth
+      incr depth $change
+      continue
+    }
+    lappend kept $line
+    incr depth $change
+    if {$depth <= $pin_depth} {
+      set gate_output 0
+      set pin_depth -1
+    }
+    if {$depth <= $cell_depth} {
+      set gate_cell 0
+      set cell_depth -1
+    }
+  }
+  if {$depth != 0 || $group_depth >= 0} {
+    error "$path: unbalanced braces"
+  }
+  if {$dropped == 0} {
+    error "$path: clock gates without a conditional output arc"
+  }
+
+  file mkdir $folder
+  set copy [file join $folder [file tail [regsub {\.gz$} $path ""]]]
+  set channel [open $copy w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  puts "clock gates: $dropped conditional output arcs left out of $copy"
+  return $copy
+}
+
+# The block's routed netlist with the parasitics that its models came from,
+# under the constraints of one mode: with the specified input drivers, or
+# with ideal input edges as the models were written.
 if {$step eq "block"} {
+  set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
   set pass $::env(VIEWS_PASS)
-  set sdc [dict get [dict create driven $::env(FUNC_SDC) ideal $::env(VIEWS_DIR)/${top}_func_views.sdc] $pass]
+  set sdc [constraints $mode $pass]
 
   read_lef $::env(TECH_LEF)
   foreach lef $::env(CELL_LEFS) {
@@ -272,6 +393,9 @@ if {$step eq "block"} {
   }
   read_lef $::env(MACRO_LEF)
   foreach library $libraries($corner) {
+    if {$mode eq "shift"} {
+      set library [open_gate_library $library [file join $work liberty_$corner]]
+    }
     read_liberty $library
   }
   read_verilog $::env(VIEWS_NETLIST)
@@ -284,8 +408,20 @@ if {$step eq "block"} {
   report_worst_slack -max
   report_worst_slack -min
 
-  set out [open_results block_${corner}_$pass]
-  puts $out "session block $corner $pass $sdc"
+  set out [open_results block_${mode}_${corner}_$pass]
+  puts $out "session block $mode $corner $pass $sdc"
+
+  # Every register here is clocked on the rising edge, so a clock pin without
+  # a rising arrival is a register that the session leaves untimed.
+  set clock_pins [all_registers -edge_triggered -clock_pins]
+  set unclocked {}
+  foreach pin $clock_pins {
+    set vertex [lindex [$pin vertices] 0]
+    if {[sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts $out "registers [llength $clock_pins] [llength $unclocked] [lindex $unclocked 0]"
 
   # The port delays count from the clock arrival at one register near each
   # clock's mean; the top adds the same arrival to its own port delays.
@@ -333,10 +469,12 @@ if {$step eq "block"} {
 # A top that holds the block as one instance of its abstract and model, with
 # the block's own constraints applied at the top's ports.
 if {$step eq "top"} {
+  set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
   set pass $::env(VIEWS_PASS)
-  set sdc [dict get [dict create driven $::env(FUNC_SDC) ideal $::env(VIEWS_DIR)/${top}_func_views.sdc] $pass]
-  set model $::env(VIEWS_DIR)/${top}_$corner.lib
+  set sdc [constraints $mode $pass]
+  set library_name [model_name $mode $corner]
+  set model $::env(VIEWS_DIR)/$library_name.lib
 
   read_lef $::env(TECH_LEF)
   read_lef $::env(VIEWS_LEF)
@@ -377,7 +515,7 @@ if {$step eq "top"} {
   # ----------------------------------------------------------------------------
 
   # The block's reference arrivals, from its own session at this corner.
-  set reference_file [file join $work block_${corner}_$pass.txt]
+  set reference_file [file join $work block_${mode}_${corner}_$pass.txt]
   set channel [open $reference_file]
   while {[gets $channel line] >= 0} {
     if {[lindex $line 0] eq "reference"} {
@@ -439,8 +577,8 @@ if {$step eq "top"} {
   report_worst_slack -max
   report_worst_slack -min
 
-  set out [open_results top_${corner}_$pass]
-  puts $out "session top $corner $pass $sdc"
+  set out [open_results top_${mode}_${corner}_$pass]
+  puts $out "session top $mode $corner $pass $sdc"
 
   # ----------------------------------------------------------------------------
   # Clock insertion delay of the model
@@ -450,10 +588,16 @@ if {$step eq "top"} {
   set channel [open $model]
   set text [read $channel]
   close $channel
-  foreach clock [lsort [array names late]] {
-    set start [string first "pin(\"$clock\")" $text]
+  proc pin_body {text name} {
+    set start [string first "pin(\"$name\")" $text]
+    if {$start < 0} {
+      error "no pin $name in the model"
+    }
     set finish [string first "\n    pin(" $text [expr {$start + 1}]]
-    set body [string range $text $start $finish]
+    string range $text $start $finish
+  }
+  foreach clock [lsort [array names late]] {
+    set body [pin_body $text $clock]
     foreach side {min max} {
       set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(\\w+\\) \\\{\\s*values\\(\"(\[-0-9.e\]+)"
       if {![regexp $pattern $body -> value($side)]} {
@@ -467,11 +611,18 @@ if {$step eq "top"} {
   # Port slacks
   # ----------------------------------------------------------------------------
 
+  # Both modes hold the static inputs by case analysis, so the model should
+  # carry no arc at them.
+  foreach port [get_ports [dict get $groups static]] {
+    set name [get_full_name $port]
+    puts $out "arcs $name [regexp -all {\mtiming\(\)} [pin_body $text $name]]"
+  }
+
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set group [port_group $name]
     if {$group in {"" clocks static}} continue
-    set capacitance [get_property [get_lib_pins ${top}_$corner/$top/$name] capacitance]
+    set capacitance [get_property [get_lib_pins $library_name/$top/$name] capacitance]
     puts $out "port $name $group [get_property $port direction] [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]] [format %.2f $capacitance]"
   }
   puts $out "end"
@@ -519,7 +670,22 @@ proc results {name} {
   lrange $lines 0 end-1
 }
 
-say "views: $::env(VIEWS_LEF), ${top}_slow.lib and ${top}_fast.lib in $::env(VIEWS_DIR)"
+# Timing sessions of the run, each a mode, corner and input pass
+set sessions {}
+foreach entry $::env(VIEWS_SESSIONS) {
+  lassign [split $entry :] name mode corner pass
+  if {$name eq "top"} {
+    lappend sessions [list $mode $corner $pass]
+  }
+}
+
+set model_names {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend model_names [model_name $mode $corner].lib
+  }
+}
+say "views: $::env(VIEWS_LEF), [join $model_names {, }] in $::env(VIEWS_DIR)"
 
 say ""
 say "Abstract"
@@ -531,130 +697,161 @@ foreach line [results abstract] {
   }
 }
 
-if {$::env(VIEWS_TIMING)} {
+if {[llength $sessions] > 0} {
   say ""
   say "block: $::env(VIEWS_NETLIST) with ${top}_slow.spef and ${top}_fast.spef"
   say [format "tolerance: the top may read a group's or a port's slack %.1f ps better than the block with ideal input edges, and a group's %.1f ps better with the input drivers" \
     $tolerance(ideal) $tolerance(driven)]
   say "resets: not compared, since the block bounds them with -ignore_clock_latency and the model's setup arc holds the clock's insertion delay"
+  say "static: test_mode and scan_en are held by case analysis in both modes, so neither side times them"
 
   set listed {}
-  foreach corner {slow fast} {
-    foreach pass {driven ideal} {
-      set block_lines [results block_${corner}_$pass]
-      set top_lines [results top_${corner}_$pass]
-      set session "$corner $pass"
-      array unset block_port
-      array unset top_port
-      foreach line $block_lines {
-        switch [lindex $line 0] {
-          reference {
-            lassign $line - clock late early mean pin
-            set reference($corner,$pass,$clock) [list $late $early $mean $pin]
-          }
-          port {
-            set block_port([lindex $line 1]) [lrange $line 2 end]
-          }
+  foreach session $sessions {
+    lassign $session mode corner pass
+    set block_lines [results block_${mode}_${corner}_$pass]
+    set top_lines [results top_${mode}_${corner}_$pass]
+    array unset block_port
+    array unset top_port
+    array unset static_arcs
+    set counted 0
+    foreach line $block_lines {
+      switch [lindex $line 0] {
+        reference {
+          lassign $line - clock late early mean pin
+          set reference($mode,$corner,$pass,$clock) [list $late $early $mean $pin]
+        }
+        registers {
+          lassign $line - count unclocked first
+          set counted 1
+          result [expr {$unclocked == 0}] \
+            "$session: $count register clock pins in the block, $unclocked without a rising edge[expr {$unclocked ? " ($first)" : ""}]"
+        }
+        port {
+          set block_port([lindex $line 1]) [lrange $line 2 end]
         }
       }
-      foreach line $top_lines {
-        switch [lindex $line 0] {
-          tree {
-            lassign $line - clock minimum maximum
-            set tree($corner,$pass,$clock) [list $minimum $maximum]
-          }
-          port {
-            set top_port([lindex $line 1]) [lrange $line 2 end]
-          }
-        }
-      }
-      if {[array size block_port] == 0 || [array size top_port] == 0} continue
-
-      # ----------------------------------------------------------------------
-      # Ports
-      # ----------------------------------------------------------------------
-
-      foreach group {tile visibility register scan resets} {
-        foreach check {setup hold} {
-          set worst($group,$check,block) {}
-          set worst($group,$check,top) {}
-        }
-      }
-      set unmatched {}
-      set unread 0
-      foreach name [lsort -dictionary [array names block_port]] {
-        set block_values $block_port($name)
-        if {![info exists top_port($name)]} {
-          lappend unmatched "$name has no pin at the top"
-          continue
-        }
-        lassign $top_port($name) group direction top_setup top_hold capacitance
-        if {[lindex $block_values 2] eq "unread"} {
-          incr unread
-          if {$top_setup ne "-" || $top_hold ne "-"} {
-            lappend unmatched "$name is unread in the block but timed at the top"
-          }
-          continue
-        }
-        lassign $block_values - - block_setup block_hold
-        foreach check {setup hold} block_slack [list $block_setup $block_hold] top_slack [list $top_setup $top_hold] {
-          if {($block_slack eq "-") != ($top_slack eq "-")} {
-            lappend unmatched "$name $check is timed on one side only (block $block_slack, top $top_slack)"
-            continue
-          }
-          if {$block_slack eq "-"} continue
-          foreach side {block top} slack [list $block_slack $top_slack] {
-            set current $worst($group,$check,$side)
-            if {$current eq "" || $slack < [lindex $current 0]} {
-              set worst($group,$check,$side) [list $slack $name]
-            }
-          }
-          set difference [expr {$top_slack - $block_slack}]
-          if {$group ne "resets" && abs($difference) > $tolerance(ideal)} {
-            lappend listed [list $session $name $check $block_slack $top_slack $difference $capacitance]
-          }
-        }
-      }
-      result [expr {[llength $unmatched] == 0}] \
-        "$session: every port timed alike in the block and at the top ($unread unread inputs untimed on both sides)"
-      foreach line [lrange $unmatched 0 9] {
-        say "  $line"
-      }
-
-      # ----------------------------------------------------------------------
-      # Groups
-      # ----------------------------------------------------------------------
-
-      say ""
-      say [format "%-6s %-7s %-11s %-5s %9s %9s %9s  %s" corner inputs group check "block" "top" "top-block" "worst port (block, top)"]
-      foreach group {tile visibility register scan resets} {
-        foreach check {setup hold} {
-          lassign $worst($group,$check,block) block_slack block_name
-          lassign $worst($group,$check,top) top_slack top_name
-          if {$block_slack eq "" && $top_slack eq ""} {
-            say [format "%-6s %-7s %-11s %-5s %9s %9s %9s  %s" $corner $pass $group $check - - - "no check on either side"]
-            continue
-          }
-          if {$block_slack eq "" || $top_slack eq ""} {
-            result 0 "$session $group $check is timed on one side only"
-            continue
-          }
-          set difference [expr {$top_slack - $block_slack}]
-          set line [format "%-6s %-7s %-11s %-5s %9.2f %9.2f %+9.2f  %s, %s" $corner $pass $group $check \
-            $block_slack $top_slack $difference $block_name $top_name]
-          if {$group eq "resets"} {
-            say "$line  (not compared)"
-          } elseif {$block_slack < 0 || $top_slack < 0} {
-            result 0 "$line  (negative slack)"
-          } elseif {$difference > $tolerance($pass)} {
-            result 0 "$line  (top reads better by more than [format %.1f $tolerance($pass)] ps)"
-          } else {
-            say $line
-          }
-        }
-      }
-      say ""
     }
+    foreach line $top_lines {
+      switch [lindex $line 0] {
+        tree {
+          lassign $line - clock minimum maximum
+          set tree($mode,$corner,$pass,$clock) [list $minimum $maximum]
+        }
+        arcs {
+          set static_arcs([lindex $line 1]) [lindex $line 2]
+        }
+        port {
+          set top_port([lindex $line 1]) [lrange $line 2 end]
+        }
+      }
+    }
+    if {[array size block_port] == 0 || [array size top_port] == 0} continue
+    if {!$counted} {
+      result 0 "$session: the block session counted no register clock pins"
+    }
+
+    set static_names [lsort [array names static_arcs]]
+    set static_total [tcl::mathop::+ 0 {*}[lmap name $static_names { set static_arcs($name) }]]
+    result [expr {$static_names eq [lsort [dict get $groups static]] && $static_total == 0}] \
+      "$session: [model_name $mode $corner] has $static_total arcs at [join $static_names { and }]"
+
+    # ------------------------------------------------------------------------
+    # Ports
+    # ------------------------------------------------------------------------
+
+    foreach group {tile visibility register scan resets} {
+      foreach check {setup hold} {
+        set worst($group,$check,block) {}
+        set worst($group,$check,top) {}
+      }
+    }
+    set unmatched {}
+    set unread 0
+    set scan_ports 0
+    set scan_untimed {}
+    foreach name [lsort -dictionary [array names block_port]] {
+      set block_values $block_port($name)
+      if {![info exists top_port($name)]} {
+        lappend unmatched "$name has no pin at the top"
+        continue
+      }
+      lassign $top_port($name) group direction top_setup top_hold capacitance
+      if {[lindex $block_values 2] eq "unread"} {
+        incr unread
+        if {$top_setup ne "-" || $top_hold ne "-"} {
+          lappend unmatched "$name is unread in the block but timed at the top"
+        }
+        continue
+      }
+      lassign $block_values - - block_setup block_hold
+      if {$group eq "scan"} {
+        incr scan_ports
+        if {"-" in [list $block_setup $block_hold $top_setup $top_hold]} {
+          lappend scan_untimed $name
+        }
+      }
+      foreach check {setup hold} block_slack [list $block_setup $block_hold] top_slack [list $top_setup $top_hold] {
+        if {($block_slack eq "-") != ($top_slack eq "-")} {
+          lappend unmatched "$name $check is timed on one side only (block $block_slack, top $top_slack)"
+          continue
+        }
+        if {$block_slack eq "-"} continue
+        foreach side {block top} slack [list $block_slack $top_slack] {
+          set current $worst($group,$check,$side)
+          if {$current eq "" || $slack < [lindex $current 0]} {
+            set worst($group,$check,$side) [list $slack $name]
+          }
+        }
+        set difference [expr {$top_slack - $block_slack}]
+        if {$group ne "resets" && abs($difference) > $tolerance(ideal)} {
+          lappend listed [list $session $name $check $block_slack $top_slack $difference $capacitance]
+        }
+      }
+    }
+    result [expr {[llength $unmatched] == 0}] \
+      "$session: every port timed alike in the block and at the top ($unread unread inputs untimed on both sides)"
+    foreach line [lrange $unmatched 0 9] {
+      say "  $line"
+    }
+
+    # A scan port left untimed on both sides would pass the comparison, as a
+    # chain end behind a held-open clock gate can be.
+    result [expr {$scan_ports > 0 && [llength $scan_untimed] == 0}] \
+      "$session: $scan_ports scan ports, [llength $scan_untimed] not timed for setup and hold on both sides[expr {[llength $scan_untimed] ? " ([join $scan_untimed {, }])" : ""}]"
+
+    # ------------------------------------------------------------------------
+    # Groups
+    # ------------------------------------------------------------------------
+
+    say ""
+    say [format "%-5s %-6s %-7s %-11s %-5s %9s %9s %9s  %s" mode corner inputs group check "block" "top" "top-block" "worst port (block, top)"]
+    foreach group {tile visibility register scan resets} {
+      foreach check {setup hold} {
+        lassign $worst($group,$check,block) block_slack block_name
+        lassign $worst($group,$check,top) top_slack top_name
+        if {$block_slack eq "" && $top_slack eq ""} {
+          say [format "%-5s %-6s %-7s %-11s %-5s %9s %9s %9s  %s" $mode $corner $pass $group $check - - - "no check on either side"]
+          continue
+        }
+        if {$block_slack eq "" || $top_slack eq ""} {
+          result 0 "$session $group $check is timed on one side only"
+          continue
+        }
+        set difference [expr {$top_slack - $block_slack}]
+        set line [format "%-5s %-6s %-7s %-11s %-5s %9.2f %9.2f %+9.2f  %s, %s" $mode $corner $pass $group $check \
+          $block_slack $top_slack $difference $block_name $top_name]
+        if {$group eq "resets"} {
+          say "$line  (not compared)"
+        } elseif {$block_slack < 0 || $top_slack < 0} {
+          result 0 "$line  (negative slack)"
+        } elseif {$difference > $tolerance($pass)} {
+          result 0 "$line  (top reads better by more than [format %.1f $tolerance($pass)] ps)"
+        } else {
+          say $line
+        }
+      }
+    }
+    say ""
   }
 
   # --------------------------------------------------------------------------
@@ -664,11 +861,11 @@ if {$::env(VIEWS_TIMING)} {
   # A port is listed when the two sides differ by more than the ideal-edge
   # tolerance. With ideal edges the top may not read it better by more.
   say [format "Ports whose top and block slacks differ by more than %.1f ps" $tolerance(ideal)]
-  say [format "%-6s %-7s %-20s %-5s %9s %9s %9s %9s" corner inputs port check block top top-block "pin (fF)"]
+  say [format "%-5s %-6s %-7s %-20s %-5s %9s %9s %9s %9s" mode corner inputs port check block top top-block "pin (fF)"]
   foreach entry [lsort -real -index 5 $listed] {
     lassign $entry session name check block_slack top_slack difference capacitance
-    lassign $session corner pass
-    set line [format "%-6s %-7s %-20s %-5s %9.2f %9.2f %+9.2f %9.2f" $corner $pass $name $check \
+    lassign $session mode corner pass
+    set line [format "%-5s %-6s %-7s %-20s %-5s %9.2f %9.2f %+9.2f %9.2f" $mode $corner $pass $name $check \
       $block_slack $top_slack $difference $capacitance]
     if {$pass eq "ideal" && $difference > $tolerance(ideal)} {
       result 0 "$line  (top reads better)"
@@ -687,16 +884,18 @@ if {$::env(VIEWS_TIMING)} {
   # register's early and late arrival with the drivers.
   say ""
   say "Clock insertion delay (ps)"
-  say [format "%-6s %-8s %10s %10s %12s %12s %12s %12s" corner clock "model min" "model max" \
+  say [format "%-5s %-6s %-8s %10s %10s %12s %12s %12s %12s" mode corner clock "model min" "model max" \
     "mean ideal" "mean driven" "ref. early" "ref. late"]
-  foreach corner {slow fast} {
-    foreach clock {clk reg_clk} {
-      if {![info exists tree($corner,ideal,$clock)] || ![info exists reference($corner,driven,$clock)]
-          || ![info exists reference($corner,ideal,$clock)]} continue
-      lassign $tree($corner,ideal,$clock) minimum maximum
-      lassign $reference($corner,driven,$clock) late early mean
-      say [format "%-6s %-8s %10.2f %10.2f %12.2f %12.2f %12.2f %12.2f" $corner $clock $minimum $maximum \
-        [lindex $reference($corner,ideal,$clock) 2] $mean $early $late]
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach clock {clk reg_clk} {
+        if {![info exists tree($mode,$corner,ideal,$clock)] || ![info exists reference($mode,$corner,driven,$clock)]
+            || ![info exists reference($mode,$corner,ideal,$clock)]} continue
+        lassign $tree($mode,$corner,ideal,$clock) minimum maximum
+        lassign $reference($mode,$corner,driven,$clock) late early mean
+        say [format "%-5s %-6s %-8s %10.2f %10.2f %12.2f %12.2f %12.2f %12.2f" $mode $corner $clock $minimum $maximum \
+          [lindex $reference($mode,$corner,ideal,$clock) 2] $mean $early $late]
+      }
     }
   }
 }
