@@ -21,7 +21,7 @@ is the one handed off.
 ================
 
 ``make views`` writes the views in the next table into ``build/views/`` from
-the routed database. The abstract and the two timing models are also
+the routed database. The abstract and the four timing models are also
 committed under ``views/``, and sign-off checks that they equal each rebuild
 (``[[rebuilt]]`` in ``signoff/mce.toml``). Two builds from one database give
 the same bytes.
@@ -32,19 +32,69 @@ File                          View          Content
 ``mce.lef``                   LEF abstract  Outline, pin shapes, supply straps, obstructions
 ``mce_slow.lib``              Liberty       Functional mode at SS, 0.63 V, 100 C
 ``mce_fast.lib``              Liberty       Functional mode at FF, 0.77 V, 0 C
+``mce_shift_slow.lib``        Liberty       Scan shift mode at SS, 0.63 V, 100 C
+``mce_shift_fast.lib``        Liberty       Scan shift mode at FF, 0.77 V, 0 C
 ``mce.gds``                   GDS           Layout with the cells and macros merged
 ``mce.v``                     Netlist       Gate-level Verilog with the scan chains
-``mce_slow.spef``             SPEF          Parasitics of the SS model's session
-``mce_fast.spef``             SPEF          Parasitics of the FF model's session
+``mce_slow.spef``             SPEF          Parasitics of both SS models
+``mce_fast.spef``             SPEF          Parasitics of both FF models
 ``mce_func.sdc``              SDC           Functional constraints, without input drivers
 ``mce_shift.sdc``             SDC           Scan shift constraints, without input drivers
 ============================  ============  ==================================================
 
 Each timing model comes from a session with its own corner alone, under the
-functional constraints with their ``set_driving_cell`` lines removed, so the
-chip's drivers are counted once, at the chip. The shift mode has constraints
-but no timing model. The models carry no arc for the bounds between ``clk``
-and ``reg_clk``, which lie wholly inside the block.
+constraints of its mode with their ``set_driving_cell`` lines removed, so the
+chip's drivers are counted once, at the chip. The shift session of a corner
+reads the SPEF that the functional session of that corner extracted, so both
+modes rest on the same parasitics. Every model holds one cell, ``mce``, in a
+library of the file's name (``mce_slow``, ``mce_fast``, ``mce_shift_slow``
+and ``mce_shift_fast``), so a chip can load all four. The models carry no
+arc for the bounds between ``clk`` and ``reg_clk``, which lie wholly inside
+the block.
+
+2.1 Scan shift models
+---------------------
+
+In scan shift mode both clocks run at 10 ns, ``test_mode`` and ``scan_en``
+are held at 1, and the eight chains shift from ``scan_in`` to ``scan_out``
+(block specification, section 10.1). The shift models time the block under
+``constraints/mce_shift.sdc``, which keeps the budgets of the functional
+ports, so a chip in shift mode still times the paths through them. The arcs
+of the shift models are given in the next table.
+
+==============================  =====================  ====================================================
+Ports                           Clock                  Arcs
+==============================  =====================  ====================================================
+``scan_in[6:0]``                ``clk``                Setup and hold at the first flop of chains 0 to 6
+``scan_in[7]``                  ``reg_clk``            Setup and hold at the first flop of chain 7
+``scan_out[6:0]``               ``clk``                Clock to output from the last flop of chains 0 to 6
+``scan_out[7]``                 ``reg_clk``            Clock to output from the last flop of chain 7
+``tile_*``, ``vis_*``           ``clk``                Setup, hold and clock to output
+``reg_*``                       ``reg_clk``            Setup, hold and clock to output
+``rst_n``, ``reg_rst_n``        ``clk``, ``reg_clk``   Setup only (section 7)
+``clk``, ``reg_clk``                                   Clock tree paths (section 6)
+``test_mode``, ``scan_en``                             None, because both are held at 1
+==============================  =====================  ====================================================
+
+A chip times its shift mode with the shift models in place of the functional
+ones, in one session for each corner, as the models were written. Its shift
+constraints must hold ``test_mode`` and ``scan_en`` at 1 at the block's pins
+and give each scan port the tester's budget against the clock of its chain.
+As in functional mode, the 2.0 ns scan budgets count from the mean clock
+arrival at the block's registers, and the shift models give the same clock
+tree paths as the functional ones (section 6). Every model holds the cell
+``mce``, so a tool that keeps the libraries of both modes loaded in one
+session must bind the instance to the library of the mode that it times.
+
+The first and last flop of every chain sit behind clock gates that
+``test_mode`` holds open through their test input. The ASAP7 gate has a
+falling-only output arc whose condition then holds, and OpenROAD disables the
+gate's unconditional arc for it, so no rising edge passes the gate. A chip
+that times the block flat in shift mode in OpenROAD, from ``mce.v`` and the
+SPEF, therefore leaves the chains untimed, unless it reads a copy of the cell
+libraries without the gates' conditional output arcs, as the views check does
+(section 9). The timer that wrote the shift models passes both edges, and the
+models hold every arc of the table.
 
 3 Pins
 ======
@@ -79,7 +129,8 @@ Inputs                Capacitance (fF)
 ``reg_rst_n``         10.61
 ====================  ==================
 
-``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional use.
+``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional use,
+and held at 1 during scan shift.
 ``vis_in_data[32]`` and ``vis_in_data[56]`` are not read (the lowest fraction
 bits of u and v), so they have no timing arc.
 
@@ -147,11 +198,13 @@ FF      ``reg_clk``  53.7 to 66.7          58.0                  69.5
 
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 groups of each model's clock pins. They give the early and late arrival, and
-their midpoint lies within 4 ps of the mean. Sign-off reads a clock arrival
-of 321.7 ps for ``clk`` and 122.4 ps for ``reg_clk`` at SS with its derates
-(run 009). The project's clock check (``scripts/check_clocks.tcl``) reads a
-mean of 336.7 ps for ``clk`` and 130.0 ps for ``reg_clk`` at SS, and a global
-skew of 49.2 ps and 17.2 ps, on OpenROAD's extraction (run 009).
+their midpoint lies within 4 ps of the mean. The shift models give the same
+arcs to 0.01 ps, and the block the same arrivals in shift mode (``make
+views-check`` at commit 79f28d8). Sign-off reads a clock arrival of 321.7 ps
+for ``clk`` and 122.4 ps for ``reg_clk`` at SS with its derates (run 009). The
+project's clock check (``scripts/check_clocks.tcl``) reads a mean of 336.7 ps
+for ``clk`` and 130.0 ps for ``reg_clk`` at SS, and a global skew of 49.2 ps
+and 17.2 ps, on OpenROAD's extraction (run 009).
 
 The chip's tree must clock the registers that face ``mce`` at the block's
 mean arrival. It must therefore reach the ``clk`` pin earlier than those
@@ -234,16 +287,18 @@ Idle ratio (idle over full load)      7.05% of standard-cell power, limit 15%
 
 ``make views-check`` reads the views back as the chip top does. The abstract
 is loaded with the technology LEF, and its size, pin edges, pin layers and
-supply layers are checked against the specification. A small top then holds
-``mce`` as one black box from the abstract and the model of one corner, under
-the block's own functional constraints applied at the top's ports. Inside the
-block those constraints count each port delay from a reference register's
-clock arrival, which the model lacks, so the top adds that arrival, late for
-setup and early for hold, to each input delay and takes it off each output
-delay. The top's slack at each port is compared with the block's own, from
-the routed netlist with the views' SPEF under the same constraints, at each
-corner, with the ``BUFx4_ASAP7_75t_R`` drivers and again with ideal input
-edges. The report is ``build/checks/views_check.txt``.
+supply layers are checked against the specification, and its pins against
+those of each model. A small top then holds ``mce`` as one black box from the
+abstract and the model of one mode and corner, under the block's own
+constraints of that mode applied at the top's ports. This section gives the
+functional mode, and section 9.1 the shift mode. Inside the block those
+constraints count each port delay from a reference register's clock arrival,
+which the model lacks, so the top adds that arrival, late for setup and early
+for hold, to each input delay and takes it off each output delay. The top's
+slack at each port is compared with the block's own, from the routed netlist
+with the views' SPEF under the same constraints, at each corner, with the
+``BUFx4_ASAP7_75t_R`` drivers and again with ideal input edges. The report is
+``build/checks/views_check.txt``.
 
 The top may read a port group's worst slack, or with ideal edges any port's
 slack, at most 3 ps better than the block. ``write_timing_model`` builds each
@@ -315,6 +370,55 @@ there and failed. The ports that differ by more than
   up to 10.2 ps worse and hold up to 7.9 ps better (``tile_in_data[187]`` at
   SS). These pins agree within 3 ps with ideal edges.
 
+9.1 Shift mode
+--------------
+
+The shift models are read back in the same way, under
+``constraints/mce_shift.sdc`` and with the same tolerances. Every port group
+is compared as in functional mode. The scan ports are what the shift models
+are for. The tile, visibility and register ports stay in the comparison
+because the shift constraints keep their budgets, so a chip in shift mode
+times them from these models. The resets are reported but not compared, for
+the reason given above. ``test_mode`` and ``scan_en`` are held at 1, so no
+path starts at them on either side, and the check requires instead that no
+model of either mode carries an arc at them.
+
+In OpenROAD the registers behind the clock gates would lose their clock in
+shift mode (section 2.1), so the block's shift sessions read copies of the
+cell libraries without the gates' conditional output arcs. In every session
+the check requires that each register clock pin of the block sees a rising
+edge, and that each scan port is timed for setup and hold on both sides,
+because a port left untimed on both sides would pass the comparison. ``make
+views-check-bad`` reads a shift model at SS from which
+``tests/cases/bad_views_shift.sed`` has taken the arcs of ``scan_out[3]``,
+together with the bad abstract, and passes only if the check refuses both.
+
+The worst slack of the scan group in shift mode is given in the next table
+(``make views-check`` at commit 79f28d8, on the layout of run 009, ps). The
+top reads better where the difference is positive.
+
+======  ======  ======  ========  ========  ==========  =================
+Check   Corner  Inputs  Block     Top       Top-block   Worst port
+======  ======  ======  ========  ========  ==========  =================
+Setup   SS      BUFx4   7637.17   7635.84   -1.33       ``scan_in[4]``
+Hold    SS      BUFx4   113.08    112.55    -0.53       ``scan_in[6]``
+Setup   FF      BUFx4   7812.40   7808.62   -3.78       ``scan_in[0]``
+Hold    FF      BUFx4   41.76     41.80     +0.04       ``scan_in[3]``
+Setup   SS      Ideal   7672.44   7672.30   -0.14       ``scan_in[4]``
+Hold    SS      Ideal   90.59     90.62     +0.03       ``scan_in[6]``
+Setup   FF      Ideal   7826.10   7826.13   +0.03       ``scan_in[4]``
+Hold    FF      Ideal   33.79     33.73     -0.06       ``scan_in[3]``
+======  ======  ======  ========  ========  ==========  =================
+
+The scan paths are the functional ones. Their hold slack equals that of the
+functional sessions, and their setup slack is 7400 ps larger, which is the
+longer period less the larger budget. The tile, visibility and register
+groups read the block slacks of the functional sessions, with 9000 ps more
+setup at the ports of ``clk``, and at the top their hold lies within 2.1 ps
+of the functional figures. Every group passes at both corners, with the
+drivers and with ideal edges, and the ports that differ by more than 3 ps
+are of the kinds listed above.
+
 10 Host software sequence
 =========================
 
@@ -353,8 +457,11 @@ to a tile that holds its whole footprint.
   netlist and SPEF.
 - The models' reset arcs are no check of the path to the synchronizers
   (section 7).
-- There is no timing model of the shift mode. Scan shift at the chip is timed
-  from the netlist, the SPEF and ``mce_shift.sdc``.
+- ``test_mode`` and ``scan_en`` are held constant in each mode, so no model
+  carries an arc at them, and the block's paths from these pins to the scan
+  flops and the clock gates are timed in neither mode. The chip must let
+  them settle between shift and capture, and the block gives no figure for
+  the time that this takes.
 - The abstract obstructs every metal layer over the whole outline, M8 and M9
   too, although only the supply straps stand there. The chip can route
   nothing over the block, and a tool that honours the obstruction cannot
