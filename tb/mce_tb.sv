@@ -13,17 +13,28 @@ module mce_tb;
   // Clocks, resets and ports
   // ==========================================================================
 
-  localparam real REGISTER_PERIOD_NS = 10.0;
-  localparam real REGISTER_PHASE_NS = 3.37;
+  localparam int  REGISTER_PERIOD_PS = 10000;
+  localparam real REGISTER_START_NS = 3.37;
   localparam real REGISTER_SAMPLE_NS = 0.5;
   localparam real REGISTER_DRIVE_NS = 1.0;
   localparam real REGISTER_APPLY_NS = 1.2;
   localparam real REGISTER_RESET_NS = 2.0;
 
+  // The clk period asked for is rounded to whole picoseconds and run exactly,
+  // with the extra picosecond of an odd period in the low half. The bench
+  // times everything from period_ps, never from the period asked for.
+  int  period_ps = 1000;
   real period_ns = 1.0;
 
-  // Phase of reg_clk behind clk that the bench asks for, -1 once taken
-  real register_phase_request_ns = -1.0;
+  // reg_clk period as set by the runs, and the period that the generator
+  // took at its latest rising edge
+  int  register_period_ps = REGISTER_PERIOD_PS;
+  int  register_period_taken_ps = REGISTER_PERIOD_PS;
+
+  // Phase of reg_clk behind clk that the bench asks for (-1 once taken), and
+  // a flag for the first edge at the new phase
+  int  register_phase_request_ps = -1;
+  bit  register_clock_moved = 1'b0;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -95,28 +106,37 @@ module mce_tb;
   // ==========================================================================
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
+    real requested_ns;
+    if (!$value$plusargs("period_ns=%f", requested_ns)) begin
+      requested_ns = 1.0;
     end
+    period_ps = int'(requested_ns * 1000.0);
+    period_ns = real'(period_ps) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b0;
     end
   end
 
   // A new phase starts after the low half, at the given delay behind the
   // next clk rising edge, so the clock never has a short pulse.
   initial begin
-    #(REGISTER_PHASE_NS);
+    int high_ps;
+    #(REGISTER_START_NS);
     forever begin
+      register_period_taken_ps = register_period_ps;
+      high_ps = register_period_taken_ps / 2;
       reg_clk = 1'b1;
-      #(REGISTER_PERIOD_NS / 2.0);
+      #(real'(high_ps) / 1000.0);
       reg_clk = 1'b0;
-      #(REGISTER_PERIOD_NS / 2.0);
-      if (register_phase_request_ns >= 0.0) begin
+      #(real'(register_period_taken_ps - high_ps) / 1000.0);
+      if (register_phase_request_ps >= 0) begin
         @(posedge clk);
-        #(register_phase_request_ns);
-        register_phase_request_ns = -1.0;
+        #(real'(register_phase_request_ps) / 1000.0);
+        register_phase_request_ps = -1;
+        register_clock_moved = 1'b1;
       end
     end
   end
@@ -212,6 +232,7 @@ module mce_tb;
     // ========================================================================
 
     int unsigned cycle = 0;
+    longint      clk_edge_ps = 0;
     int          reset_edges = 0;
     int          release_edges = 0;
     bit          outputs_checked = 1'b0;
@@ -219,11 +240,15 @@ module mce_tb;
     int          core_reset_count = 0;
     realtime     core_release_time = 0.0;
 
-    // Engine reset windows, the latest and the one before it
-    realtime     core_entry_time = 0.0;
-    realtime     core_exit_time = 0.0;
-    realtime     previous_entry_time = 0.0;
-    realtime     previous_exit_time = 0.0;
+    // Engine reset windows as measured on clk edges, the latest and the one
+    // before it, and the edges on which the pending entry and exit fall
+    localparam longint NEVER_PS = 64'h3FFF_FFFF_FFFF_FFFF;
+    longint      core_entry_ps = -1;
+    longint      core_exit_ps = -1;
+    longint      previous_entry_ps = -1;
+    longint      previous_exit_ps = -1;
+    int unsigned entry_cycle = 0;
+    int unsigned exit_cycle = 0;
 
     // ------------------------------------------------------------------------
     // Source queues
@@ -726,34 +751,89 @@ module mce_tb;
       monitor_tile_output();
     endfunction
 
+    // $realtime is copied before it is scaled, since one simulator truncates
+    // it to whole nanoseconds inside a product
+    function automatic longint now_ps();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
     // The engine enters and leaves reset on the third clk edge after rst_n
-    // changes (block specification, section 6). The bench changes rst_n 0.7
-    // cycle before an edge, where no synchronizer can just miss it.
+    // changes (block specification, section 6). The bench changes rst_n 0.3
+    // cycle after an edge, where no synchronizer can just miss it, and takes
+    // the time of the window's edges from the clock itself.
     function automatic void count_core_edge();
+      longint time_ps;
+      time_ps = now_ps();
+      if (cycle > 0 && time_ps - clk_edge_ps != period_ps) begin
+        fail("figures", $sformatf("clk edge %0d ps after the one before, expected %0d ps", time_ps - clk_edge_ps,
+                                  period_ps));
+      end
+      clk_edge_ps = time_ps;
       cycle++;
       if (!rst_n) begin
         reset_edges++;
         if (reset_edges == 1) begin
-          previous_entry_time = core_entry_time;
-          previous_exit_time = core_exit_time;
-          core_entry_time = $realtime + 2.0 * period_ns;
-          core_exit_time = 1.0e15;
+          entry_cycle = cycle + 2;
         end
         release_edges = 0;
       end else begin
         reset_edges = 0;
         release_edges++;
         if (release_edges == 1) begin
-          core_exit_time = $realtime + 2.0 * period_ns;
+          exit_cycle = cycle + 2;
         end
+      end
+      if (cycle == entry_cycle) begin
+        previous_entry_ps = core_entry_ps;
+        previous_exit_ps = core_exit_ps;
+        core_entry_ps = time_ps;
+        core_exit_ps = NEVER_PS;
+      end
+      if (cycle == exit_cycle) begin
+        core_exit_ps = time_ps;
       end
     endfunction
 
-    function automatic bit engine_in_reset(realtime time_ns);
-      if (time_ns >= core_entry_time) begin
-        return time_ns < core_exit_time;
+    // Time of a clk edge by number, past or to come
+    function automatic longint clk_edge_time_ps(int unsigned edge_number);
+      return clk_edge_ps + (longint'(edge_number) - longint'(cycle)) * period_ps;
+    endfunction
+
+    // Last clk edge at or before a time
+    function automatic int unsigned clk_edge_at_or_before(longint time_ps);
+      longint distance;
+      distance = time_ps - clk_edge_ps;
+      if (distance >= 0) begin
+        return cycle + int'(distance / period_ps);
       end
-      return time_ns >= previous_entry_time && time_ns < previous_exit_time;
+      return cycle - int'((-distance + period_ps - 1) / period_ps);
+    endfunction
+
+    // Position of a time within the clk period, 0 on a clk edge
+    function automatic int clk_phase_ps(longint time_ps);
+      longint phase;
+      phase = (time_ps - clk_edge_ps) % period_ps;
+      return int'(phase < 0 ? phase + period_ps : phase);
+    endfunction
+
+    // Engine reset at a time: 0 out, 1 in, 2 on a clk edge where it entered
+    // or left, which a reg_clk edge at the same time may see either way
+    localparam int ENGINE_OUT = 0;
+    localparam int ENGINE_IN = 1;
+    localparam int ENGINE_EDGE = 2;
+
+    function automatic int engine_reset_state(longint time_ps);
+      if (time_ps == core_entry_ps || time_ps == core_exit_ps || time_ps == previous_entry_ps ||
+          time_ps == previous_exit_ps) begin
+        return ENGINE_EDGE;
+      end
+      if (core_entry_ps >= 0 && time_ps > core_entry_ps) begin
+        return time_ps < core_exit_ps ? ENGINE_IN : ENGINE_OUT;
+      end
+      return (previous_entry_ps >= 0 && time_ps > previous_entry_ps && time_ps < previous_exit_ps) ? ENGINE_IN
+                                                                                                     : ENGINE_OUT;
     endfunction
 
     // ========================================================================
@@ -769,7 +849,7 @@ module mce_tb;
     // State when the pending request was raised
     typedef struct {
       realtime     time_ns;
-      realtime     edge_ns;
+      int          raise_edge;
       int unsigned edge_number;
       bit          core_reset;
       int          core_resets;
@@ -783,16 +863,47 @@ module mce_tb;
 
     int      reg_reset_edges = 0;
     int      reg_release_edges = 0;
-    realtime register_active_time = 0.0;
+    int      register_active_edge = 0;
     int      reg_reset_count = 0;
     bit      register_busy = 1'b0;
     logic    previous_ack = 1'b0;
     int      register_accesses = 0;
     realtime register_time_total = 0.0;
 
+    // reg_clk edges, numbered from 1, with the times of the latest ones
+    localparam int REGISTER_HISTORY = 256;
+    int      register_edges = 0;
+    longint  register_edge_times [REGISTER_HISTORY];
+    int      register_edge_period_ps = 0;
+
+    // Phase that every reg_clk edge must keep, -1 where it may move
+    int      register_phase_hold_ps = -1;
+
+    // Edge that sampled the latest request, and its phase against clk
+    int      sample_edge = 0;
+    int      sample_phase_ps = 0;
+
     // The port's own reset ends on the third reg_clk edge after reg_rst_n
     // rises, so it takes a request again from the fourth
     function automatic void count_register_edge();
+      longint time_ps;
+      int phase;
+      time_ps = now_ps();
+      if (register_edges > 0 && !register_clock_moved &&
+          time_ps - register_edge_times[register_edges % REGISTER_HISTORY] != register_edge_period_ps) begin
+        fail("figures", $sformatf("reg_clk edge %0d ps after the one before, expected %0d ps",
+                                  time_ps - register_edge_times[register_edges % REGISTER_HISTORY],
+                                  register_edge_period_ps));
+      end
+      register_clock_moved = 1'b0;
+      register_edge_period_ps = register_period_taken_ps;
+      register_edges++;
+      register_edge_times[register_edges % REGISTER_HISTORY] = time_ps;
+      phase = clk_phase_ps(time_ps);
+      if (register_phase_hold_ps >= 0 && phase != register_phase_hold_ps) begin
+        fail("figures", $sformatf("reg_clk edge %0d ps behind clk, expected %0d ps", phase, register_phase_hold_ps));
+      end
+
       if (!reg_rst_n) begin
         reg_reset_edges++;
         reg_release_edges = 0;
@@ -800,9 +911,34 @@ module mce_tb;
         reg_reset_edges = 0;
         reg_release_edges++;
         if (reg_release_edges == 4) begin
-          register_active_time = $realtime;
+          register_active_edge = register_edges;
         end
       end
+    endfunction
+
+    // Time of a reg_clk edge by number: a recent one as it was seen, or one
+    // to come at the period that the generator has taken
+    function automatic longint register_edge_time_ps(int edge_number);
+      if (edge_number > register_edges) begin
+        return register_edge_times[register_edges % REGISTER_HISTORY] +
+               longint'(edge_number - register_edges) * register_edge_period_ps;
+      end
+      if (edge_number < 1 || edge_number <= register_edges - REGISTER_HISTORY) begin
+        fail("figures", $sformatf("reg_clk edge %0d is no longer in the history, at edge %0d", edge_number,
+                                  register_edges));
+        return 0;
+      end
+      return register_edge_times[edge_number % REGISTER_HISTORY];
+    endfunction
+
+    // Last reg_clk edge before a time, from the latest edge on
+    function automatic int register_edge_before(longint time_ps);
+      longint latest;
+      latest = register_edge_times[register_edges % REGISTER_HISTORY];
+      if (time_ps <= latest) begin
+        fail("figures", "reg_clk edge asked for before the latest one");
+      end
+      return register_edges + int'((time_ps - latest - 1) / register_edge_period_ps);
     endfunction
 
     // Port rules, checked at every register clock edge
@@ -827,15 +963,28 @@ module mce_tb;
       previous_ack = reg_ack;
     endfunction
 
-    task automatic register_slot();
-      @(posedge reg_clk);
-      #(REGISTER_DRIVE_NS);
+    // Raise a request a little after the next reg_clk edge, or after the
+    // given one if it is still to come
+    task automatic register_slot(int edge_number);
+      longint delay_ps;
+      if (edge_number <= 0) begin
+        @(posedge reg_clk);
+        #(REGISTER_DRIVE_NS);
+        return;
+      end
+      wait (register_edges >= edge_number);
+      delay_ps = register_edge_time_ps(edge_number) + longint'(REGISTER_DRIVE_NS * 1000.0) - now_ps();
+      if (delay_ps < 0) begin
+        fail("registers", $sformatf("request for reg_clk edge %0d raised %0d ps late", edge_number, -delay_ps));
+        return;
+      end
+      #(real'(delay_ps) / 1000.0);
     endtask
 
     // Four-phase access. An access cut by a register reset returns with
     // acknowledged low, after the host has dropped its request.
     task automatic register_raw(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                output register_result_t result);
+                                output register_result_t result, input int raise_after = 0);
       int waited;
       int resets_before;
       result.acknowledged = 1'b0;
@@ -843,14 +992,14 @@ module mce_tb;
       result.data = '0;
       wait (!register_busy);
       register_busy = 1'b1;
-      register_slot();
+      register_slot(raise_after);
       resets_before = reg_reset_count;
       next_reg_we = write;
       next_reg_addr = address;
       next_reg_wdata = data;
       next_reg_req = 1'b1;
       request_snapshot.time_ns = $realtime;
-      request_snapshot.edge_ns = $realtime - REGISTER_DRIVE_NS;
+      request_snapshot.raise_edge = register_edges;
       request_snapshot.edge_number = cycle;
       request_snapshot.core_reset = !rst_n;
       request_snapshot.core_resets = core_reset_count;
@@ -958,13 +1107,13 @@ module mce_tb;
     // Access with expectations from the model. The outcome may be left open
     // where the core's state was changing during the access.
     task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                   output register_result_t result);
+                                   output register_result_t result, input int raise_after = 0);
       int unsigned start_edge;
       int events_before;
       int held_before;
       int busy_before;
       bit hold_before;
-      realtime sample_ns;
+      int engine_state;
       bit core_reset;
       bit can_refuse;
       bit can_accept;
@@ -973,8 +1122,16 @@ module mce_tb;
       bit unload_request;
       logic [31:0] expected_data;
 
-      register_raw(write, address, data, result);
+      register_raw(write, address, data, result, raise_after);
       unload_write_in_progress = 1'b0;
+      sample_edge = request_snapshot.raise_edge + 1;
+      if (sample_edge < register_active_edge) begin
+        sample_edge = register_active_edge;
+      end
+      sample_phase_ps = clk_phase_ps(register_edge_time_ps(sample_edge));
+      if (phase_binning) begin
+        access_bins[phase_bin(sample_phase_ps)]++;
+      end
       if (!result.acknowledged) begin
         return;
       end
@@ -985,6 +1142,10 @@ module mce_tb;
       held_before = request_snapshot.held;
       hold_before = request_snapshot.hold;
       busy_before = request_snapshot.busy;
+
+      // A request raised while rst_n is low, or cut by a core reset, is
+      // refused. The runs start such resets just after the request is raised,
+      // before the core can have answered it.
       core_reset = request_snapshot.core_reset || core_reset_count != request_snapshot.core_resets;
 
       // Accesses are refused while the core reset is in force (interface
@@ -992,19 +1153,13 @@ module mce_tb;
       // through the two reg_clk stages of the core_in_reset synchronizer
       // (block specification, sections 5.3 and 6). A request that the port
       // first samples on reg_clk edge S, out of its own reset, is therefore
-      // refused exactly when the engine was in reset at edge S-2, and served
-      // when it was not. At the end of a reset this makes the request sampled
-      // on the second reg_clk edge after the engine has left reset the last one
-      // refused, and the one sampled on the third the first one served. The
-      // specification leaves one edge more open where a change just misses a
-      // synchronizer edge. The bench changes rst_n 0.7 cycle before a clk edge,
-      // and outside the phases run reg_clk edges lie 130 ps before clk edges,
-      // so no cycle is left open here.
-      sample_ns = request_snapshot.edge_ns + REGISTER_PERIOD_NS;
-      if (sample_ns < register_active_time) begin
-        sample_ns = register_active_time;
-      end
-      core_reset = core_reset || engine_in_reset(sample_ns - 2.0 * REGISTER_PERIOD_NS);
+      // refused when the engine was in reset at edge S-2, and served when it
+      // was not. Where edge S-2 falls on the very clk edge on which the engine
+      // entered or left reset, the synchronizer may take the change there or
+      // one edge later, and either outcome is allowed. No other edge is left
+      // open. Times are those that the clocks were seen to run.
+      engine_state = engine_reset_state(register_edge_time_ps(sample_edge - 2));
+      core_reset = core_reset || engine_state == ENGINE_IN;
       if (events_before != transfer_events) begin
         busy_before = 2;
       end
@@ -1024,6 +1179,8 @@ module mce_tb;
       if (core_reset) begin
         can_refuse = 1'b1;
         can_accept = 1'b0;
+      end else if (engine_state == ENGINE_EDGE) begin
+        can_refuse = 1'b1;
       end
 
       if (result.refused) begin
@@ -1112,7 +1269,7 @@ module mce_tb;
     task automatic power_up();
       core_reset_request = 1'b1;
       register_reset_request = 1'b1;
-      #(12.0 * REGISTER_PERIOD_NS);
+      #(12.0 * real'(register_period_ps) / 1000.0);
       check(reset_acted, "resets", "core reset never acted at power-up");
       core_reset_request = 1'b0;
       wait (rst_n === 1'b1);
@@ -2098,61 +2255,109 @@ module mce_tb;
       core_reset_acted();
     endtask
 
-    // Release placed so that the core leaves reset, on the third core edge
-    // after rst_n rises, in the last core cycle before a register clock edge
-    task automatic release_before_register_edge(output realtime exit_time);
-      realtime register_edge;
-      int periods;
-      @(posedge reg_clk);
-      periods = 1;
-      while (REGISTER_PERIOD_NS * periods <= 4.0 * period_ns) begin
-        periods++;
+    // Release of a core reset in force, with rst_n rising after clk edge
+    // exit_cycle - 3, so that the engine leaves reset on edge exit_cycle
+    task automatic release_core_on(int unsigned exit_cycle);
+      longint planned_ps;
+      planned_ps = clk_edge_time_ps(exit_cycle);
+      if (exit_cycle <= cycle + 3) begin
+        fail("resets", $sformatf("release for clk edge %0d planned at edge %0d", exit_cycle, cycle));
       end
-      register_edge = $realtime + REGISTER_PERIOD_NS * periods;
-      do begin
-        @(posedge clk);
-      end while ($realtime <= register_edge - 4.0 * period_ns);
+      wait (cycle >= exit_cycle - 3);
       core_reset_request = 1'b0;
       wait (rst_n === 1'b1);
       core_release_time = $realtime;
-      repeat (3) @(posedge clk);
-      exit_time = $realtime;
+      wait (cycle >= exit_cycle);
+      check(core_exit_ps == planned_ps, "figures",
+            $sformatf("engine left reset at %0d ps, planned for %0d ps", core_exit_ps, planned_ps));
     endtask
 
-    // Access on one side of the refusal window at the end of a core reset.
-    // The engine leaves reset on clk edge offset + 4 after a reg_clk edge. A
-    // request sampled on the second reg_clk edge after the exit is the last
-    // one refused. With served set, the request is sampled on the third and
-    // is the first one served.
-    task automatic window_access(int offset, bit served);
+    // Release placed so that the engine leaves reset in the last core cycle
+    // before a reg_clk edge, which is returned
+    task automatic release_before_register_edge(output int register_edge, output longint exit_ps);
+      register_edge = register_edges + 2;
+      release_core_on(clk_edge_at_or_before(register_edge_time_ps(register_edge) - 1));
+      exit_ps = core_exit_ps;
+    endtask
+
+    // One end of the refusal window after a core reset. The engine leaves
+    // reset on the clk edge nearest to the reg_clk edge four periods ahead,
+    // or with offset 0 or more, on that many clk edges after the first one
+    // at or after it. The request is sampled two reg_clk edges after the last
+    // edge before the exit (the last one refused), after the first edge after
+    // it (the first one served), or after an edge at the very time of the
+    // exit (either outcome). The last kind exists only where a reg_clk edge
+    // falls on that clk edge, and is skipped elsewhere.
+    localparam int WINDOW_LAST_REFUSED = 0;
+    localparam int WINDOW_ON_EXIT = 1;
+    localparam int WINDOW_FIRST_SERVED = 2;
+    localparam int WINDOW_NEAREST = -1;
+
+    int windows_checked = 0;
+    int windows_on_exit = 0;
+
+    task automatic window_check(int offset, int side);
       register_result_t result;
-      realtime exit_time;
+      longint reference_ps;
+      int unsigned exit_cycle;
+      longint exit_ps;
+      int before_exit;
+      int on_exit;
+      int target;
+      string where;
+
+      reference_ps = register_edge_time_ps(register_edges + 4);
+      if (offset >= 0) begin
+        exit_cycle = clk_edge_at_or_before(reference_ps - 1) + 1 + offset;
+      end else begin
+        exit_cycle = clk_edge_at_or_before(reference_ps);
+        if (2 * (reference_ps - clk_edge_time_ps(exit_cycle)) > period_ps) begin
+          exit_cycle++;
+        end
+      end
+      exit_ps = clk_edge_time_ps(exit_cycle);
+      before_exit = register_edge_before(exit_ps);
+      on_exit = (register_edge_time_ps(before_exit + 1) == exit_ps) ? before_exit + 1 : 0;
+      case (side)
+        WINDOW_LAST_REFUSED: target = before_exit;
+        WINDOW_ON_EXIT:      target = on_exit;
+        default:             target = (on_exit != 0) ? on_exit + 1 : before_exit + 1;
+      endcase
+      if (target == 0) begin
+        return;
+      end
+      where = $sformatf("sampled two reg_clk edges after the one %0d ps from the engine's exit at %0.3f ns",
+                        register_edge_time_ps(target) - exit_ps, real'(exit_ps) / 1000.0);
+
       core_reset_request = 1'b1;
       wait (rst_n === 1'b0);
       core_reset_count++;
-      repeat (4) @(posedge reg_clk);
-      repeat (offset + 1) @(posedge clk);
-      core_reset_request = 1'b0;
-      wait (rst_n === 1'b1);
-      core_release_time = $realtime;
-      repeat (3) @(posedge clk);
-      exit_time = $realtime;
-      if (served) begin
-        @(posedge reg_clk);
-        register_access(1'b0, ADDRESS_ID, 32'h0, result);
-        check(result.acknowledged && !result.refused && result.data === ID_VALUE, "resets",
-              $sformatf("read of ID sampled on the third reg_clk edge after the exit at %0.3f ns: reg_err %b, reg_rdata %h",
-                        exit_time, result.refused, result.data));
+      release_core_on(exit_cycle);
+      if (side == WINDOW_LAST_REFUSED) begin
+        register_access(1'b1, ADDRESS_CTRL, ctrl_value(1'b1, 1'b0, 1'b1), result, target + 1);
+        check(result.acknowledged && result.refused, "resets", $sformatf("CTRL write %s was not refused", where));
       end else begin
-        register_access(1'b1, ADDRESS_CTRL, ctrl_value(1'b1, 1'b0, 1'b1), result);
-        check(result.acknowledged && result.refused, "resets",
-              $sformatf("CTRL write sampled on the second reg_clk edge after the exit at %0.3f ns was not refused",
-                        exit_time));
+        register_access(1'b0, ADDRESS_ID, 32'h0, result, target + 1);
+        check(result.acknowledged && (side == WINDOW_ON_EXIT || !result.refused) &&
+              (result.refused || result.data === ID_VALUE), "resets",
+              $sformatf("read of ID %s: reg_err %b, reg_rdata %h", where, result.refused, result.data));
       end
-      check(request_snapshot.edge_ns > exit_time + (served ? REGISTER_PERIOD_NS : 0.0) &&
-            request_snapshot.edge_ns < exit_time + (served ? 2.0 : 1.0) * REGISTER_PERIOD_NS, "resets",
-            $sformatf("request raised after the reg_clk edge at %0.3f ns, not the %s after the exit at %0.3f ns",
-                      request_snapshot.edge_ns, served ? "second" : "first", exit_time));
+      check(sample_edge == target + 2, "resets",
+            $sformatf("request sampled on reg_clk edge %0d, planned for %0d", sample_edge, target + 2));
+      if (side == WINDOW_ON_EXIT) begin
+        $display("window: read of ID %s %s", where, result.refused ? "refused" : "served");
+      end
+      windows_checked++;
+      windows_on_exit += int'(side == WINDOW_ON_EXIT);
+      if (phase_binning) begin
+        exit_bins[phase_bin(clk_phase_ps(register_edge_time_ps(before_exit)))]++;
+      end
+    endtask
+
+    task automatic window_checks(int offset);
+      for (int side = WINDOW_LAST_REFUSED; side <= WINDOW_FIRST_SERVED; side++) begin
+        window_check(offset, side);
+      end
     endtask
 
     task automatic run_reset_core();
@@ -2161,7 +2366,8 @@ module mce_tb;
       register_result_t result;
       int taken_before;
       int loads_before;
-      realtime exit_time;
+      int register_edge;
+      longint exit_ps;
       start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 0, 0, 30, TILE_ROWS);
       queue_random_visibilities(10, 0, 0);
       wait_residuals();
@@ -2259,20 +2465,21 @@ module mce_tb;
           core_reset_count++;
         end
       join
-      release_before_register_edge(exit_time);
-      @(posedge reg_clk);
-      check($realtime - exit_time < period_ns, "resets",
-            $sformatf("core left reset %0.2f ns before the register clock edge", $realtime - exit_time));
-      register_access(1'b0, ADDRESS_ID, 32'h0, result);
+      release_before_register_edge(register_edge, exit_ps);
+      wait (register_edges >= register_edge);
+      check(register_edge_time_ps(register_edge) - exit_ps > 0 &&
+            register_edge_time_ps(register_edge) - exit_ps <= period_ps, "resets",
+            $sformatf("core left reset %0d ps before the register clock edge",
+                      register_edge_time_ps(register_edge) - exit_ps));
+      register_access(1'b0, ADDRESS_ID, 32'h0, result, register_edge + 1);
       check(result.acknowledged && !result.refused && result.data === ID_VALUE, "resets",
-            $sformatf("read of ID raised %0.2f ns after rst_n rose: reg_err %b, reg_rdata %h",
+            $sformatf("read of ID raised %0.3f ns after rst_n rose: reg_err %b, reg_rdata %h",
                       request_snapshot.time_ns - core_release_time, result.refused, result.data));
 
       // Both ends of the refusal window, with the engine leaving reset on
       // each clk edge of a register period in turn
-      for (int offset = 0; offset < int'(REGISTER_PERIOD_NS / period_ns); offset++) begin
-        window_access(offset, 1'b0);
-        window_access(offset, 1'b1);
+      for (int offset = 0; offset < (register_period_ps + period_ps - 1) / period_ps; offset++) begin
+        window_checks(offset);
       end
       register_read(ADDRESS_CTRL, value);
 
@@ -2462,30 +2669,32 @@ module mce_tb;
 
     localparam int PHASE_STEPS = 20;
 
+    // Whole number of clk cycles nearest to the register period
+    function automatic int register_cycles();
+      return (REGISTER_PERIOD_PS + period_ps / 2) / period_ps;
+    endfunction
+
     // Both resets are held while reg_clk stops and restarts at the new phase,
-    // then released as at power-up. The first reg_clk edge after the release
-    // must lie exactly phase_ns behind a clk rising edge, and the later ones
-    // keep that phase since the register period is a whole number of cycles.
-    task automatic move_register_clock(real phase_ns);
-      real offset_ns;
+    // then released as at power-up. Its period is then a whole number of clk
+    // cycles, so every edge from the first on must lie exactly phase_ps
+    // behind a clk rising edge.
+    task automatic move_register_clock(int phase_ps);
       core_reset_request = 1'b1;
       register_reset_request = 1'b1;
       wait (rst_n === 1'b0 && reg_rst_n === 1'b0);
       core_reset_count++;
-      register_phase_request_ns = phase_ns;
-      while (register_phase_request_ns >= 0.0) begin
+      register_period_ps = register_cycles() * period_ps;
+      register_phase_hold_ps = -1;
+      register_phase_request_ps = phase_ps;
+      while (register_phase_request_ps >= 0) begin
         @(posedge clk);
       end
+      register_phase_hold_ps = phase_ps;
       power_up();
-      @(posedge reg_clk);
-      offset_ns = $realtime - period_ns / 2.0;
-      offset_ns = offset_ns - period_ns * $floor((offset_ns + 0.0005) / period_ns);
-      check(offset_ns > phase_ns - 0.0005 && offset_ns < phase_ns + 0.0005, "figures",
-            $sformatf("reg_clk edge %0.3f ns behind clk, expected %0.3f ns", offset_ns, phase_ns));
     endtask
 
     // Accesses that the interface allows while visibilities stream
-    task automatic register_traffic(int step, real phase_ns);
+    task automatic register_traffic(int step);
       logic [31:0] value;
       register_read(ADDRESS_ID, value);
       check(value == ID_VALUE, "registers", $sformatf("ID %h", value));
@@ -2494,12 +2703,13 @@ module mce_tb;
       register_write(ADDRESS_CTRL, ctrl_value(1'b0, 1'b0, step[0]));
       register_read(ADDRESS_CTRL, value);
       register_refused(1'b1, ADDRESS_ID, 32'h0);
-      register_refused(1'b0, 12'h00C + 12'(step), 32'h0);
+      register_refused(1'b0, 12'h00C + 12'(step % 64), 32'h0);
       register_read(ADDRESS_KADDR, value);
       register_read(ADDRESS_KDATA_LO, value);
       register_read(ADDRESS_KDATA_HI, value);
       check(visibility_queue.size() > 0, "figures",
-            $sformatf("visibilities ran out before the register accesses at phase %0.3f ns", phase_ns));
+            $sformatf("visibilities ran out before the register accesses with reg_clk %0d ps behind clk",
+                      sample_phase_ps));
 
       // HOLD with visibilities queued, a geometry write while held, then on
       hold_engine();
@@ -2513,25 +2723,190 @@ module mce_tb;
       register_read(ADDRESS_STATUS, value);
     endtask
 
+    // Steps across the clk period, and one picosecond either side of a clk
+    // edge. At each, register traffic beside visibilities and the refusal
+    // window with the engine leaving reset on the clk edge nearest to a
+    // reg_clk edge.
     task automatic run_phases();
       int phases [$] = '{17, 58, 100};
-      start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 6000, 800, 26, TILE_ROWS);
+      int steps [$];
       for (int step = 0; step < PHASE_STEPS; step++) begin
-        real phase_ns;
+        steps.push_back(int'(real'(period_ps * step) / real'(PHASE_STEPS)));
+      end
+      steps.push_back(1);
+      steps.push_back(period_ps - 1);
+      start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 6000, 800, 26, TILE_ROWS);
+      foreach (steps[step]) begin
         int accesses_before;
-        phase_ns = period_ns * real'(step) / real'(PHASE_STEPS);
-        move_register_clock(phase_ns);
+        int windows_before;
+        move_register_clock(steps[step]);
         accesses_before = register_accesses;
+        windows_before = windows_checked;
         queue_random_visibilities(80, 5, 5);
         wait (visibilities_taken > 0 && visibility_queue.size() < 78);
-        register_traffic(step, phase_ns);
+        register_traffic(step);
         wait_residuals();
 
         // Scatter writes land before the next reset, so the tiles stay known
         wait_cycles(420);
-        $display("phases: reg_clk %0.3f ns behind clk, %0d accesses, %0d residuals so far", phase_ns,
-                 register_accesses - accesses_before, residuals_checked);
+        window_checks(WINDOW_NEAREST);
+        $display("phases: reg_clk %0d ps behind clk, %0d accesses, %0d window checks, %0d residuals so far",
+                 steps[step], register_accesses - accesses_before, windows_checked - windows_before,
+                 residuals_checked);
       end
+      check(windows_on_exit > 0, "resets", "no window check had a reg_clk edge on the engine's exit");
+      register_phase_hold_ps = -1;
+      register_period_ps = REGISTER_PERIOD_PS;
+      unload_and_compare(RESIDUAL_TILE);
+      unload_and_compare(MODEL_TILE);
+    endtask
+
+    // ========================================================================
+    // Run: drift
+    // ========================================================================
+
+    localparam int DRIFT_PS = 3;
+    localparam int PHASE_BINS = 10;
+
+    // Phases of the reg_clk edges that sampled requests, of reg_clk when a
+    // reset began, and of the clk edges on which the engine left reset in
+    // window checks, in tenths of the clk period
+    bit phase_binning = 1'b0;
+    int access_bins [PHASE_BINS];
+    int reset_bins [PHASE_BINS];
+    int exit_bins [PHASE_BINS];
+
+    function automatic int phase_bin(int phase_ps);
+      return phase_ps * PHASE_BINS / period_ps;
+    endfunction
+
+    function automatic int register_phase_now();
+      return clk_phase_ps(register_edge_time_ps(register_edges));
+    endfunction
+
+    // Edges for the phase to sweep the clk period once more
+    function automatic int sweep_end_edge();
+      return register_edges + (period_ps + DRIFT_PS - 1) / DRIFT_PS;
+    endfunction
+
+    // A sweep goes on past its end, for at most two sweeps more, until every
+    // tenth of the period has been met
+    function automatic bit sweep_done(int end_edge, int counts [PHASE_BINS]);
+      int sweep_edges;
+      sweep_edges = (period_ps + DRIFT_PS - 1) / DRIFT_PS;
+      if (register_edges < end_edge) begin
+        return 1'b0;
+      end
+      foreach (counts[bin]) begin
+        if (counts[bin] == 0 && register_edges < end_edge + 2 * sweep_edges) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Core reset with visibilities and a register access in flight, then an
+    // access straight after it
+    task automatic drift_core_reset();
+      register_result_t result;
+      logic [31:0] value;
+      queue_random_visibilities(20, 0, 0);
+      wait (visibility_queue.size() < 16);
+      reset_bins[phase_bin(register_phase_now())]++;
+      fork
+        begin
+          register_access(1'b0, ADDRESS_ID, 32'h0, result);
+          check(result.acknowledged && result.refused, "resets",
+                "register access in progress at the core reset was not refused");
+        end
+        begin
+          @(posedge reg_clk);
+          #(REGISTER_DRIVE_NS + 1.5);
+          core_reset_pulse(real'($urandom_range(20, 120)));
+        end
+      join
+      register_read(ADDRESS_STATUS, value);
+    endtask
+
+    // Register reset cutting a read, with visibilities in flight, then an
+    // access in the first cycle after it
+    task automatic drift_register_reset();
+      logic [31:0] value;
+      queue_random_visibilities(20, 10, 5);
+      reset_bins[phase_bin(register_phase_now())]++;
+      cut_access(1'b0, ADDRESS_STATUS, 32'h0);
+      register_read(ADDRESS_ID, value);
+      check(value == ID_VALUE, "resets", "access in the first cycle after a register reset");
+      wait_residuals();
+    endtask
+
+    // reg_clk runs DRIFT_PS longer than a whole number of clk cycles, so its
+    // phase against clk moves at every edge. The phase sweeps the clk period
+    // three times: under register traffic beside visibilities, under core and
+    // register resets in turn, and under window checks one after the other.
+    // Each must have met every tenth of the period.
+    task automatic run_drift();
+      int phases [$] = '{23, 64, 105};
+      int end_edge;
+      int round;
+      int windows_before;
+      int on_exit_before;
+      register_phase_hold_ps = -1;
+      register_period_ps = register_cycles() * period_ps + DRIFT_PS;
+      start_engine(phases, STYLE_SMOOTH, STYLE_SMOOTH, 3000, 1500, 25, TILE_ROWS);
+      foreach (access_bins[bin]) begin
+        access_bins[bin] = 0;
+        reset_bins[bin] = 0;
+        exit_bins[bin] = 0;
+      end
+      phase_binning = 1'b1;
+      windows_before = windows_checked;
+      on_exit_before = windows_on_exit;
+
+      // Register traffic
+      end_edge = sweep_end_edge();
+      round = 0;
+      while (!sweep_done(end_edge, access_bins)) begin
+        queue_random_visibilities(120, 5, 5);
+        wait (visibilities_taken > 0 && visibility_queue.size() < 118);
+        register_traffic(round);
+        wait_residuals();
+        round++;
+      end
+      $display("drift: %0d rounds of register traffic, reg_clk %0d ps behind clk", round, register_phase_now());
+
+      // Core and register resets
+      end_edge = sweep_end_edge();
+      round = 0;
+      while (!sweep_done(end_edge, reset_bins)) begin
+        drift_core_reset();
+        drift_register_reset();
+        round++;
+      end
+      wait_residuals();
+      wait_cycles(420);
+      $display("drift: %0d core and %0d register resets, reg_clk %0d ps behind clk", round, round,
+               register_phase_now());
+
+      // Window checks
+      end_edge = sweep_end_edge();
+      round = 0;
+      while (!sweep_done(end_edge, exit_bins)) begin
+        window_check(WINDOW_NEAREST, round % 2 == 0 ? WINDOW_LAST_REFUSED : WINDOW_FIRST_SERVED);
+        window_check(WINDOW_NEAREST, WINDOW_ON_EXIT);
+        round++;
+      end
+      phase_binning = 1'b0;
+      $display("drift: %0d window checks, %0d with a reg_clk edge on the exit, reg_clk %0d ps behind clk",
+               windows_checked - windows_before, windows_on_exit - on_exit_before, register_phase_now());
+
+      foreach (access_bins[bin]) begin
+        check(access_bins[bin] > 0 && reset_bins[bin] > 0 && exit_bins[bin] > 0, "figures",
+              $sformatf("reg_clk %0d to %0d ps behind clk met %0d accesses, %0d resets and %0d window exits",
+                        bin * period_ps / PHASE_BINS, (bin + 1) * period_ps / PHASE_BINS, access_bins[bin],
+                        reset_bins[bin], exit_bins[bin]));
+      end
+      register_period_ps = REGISTER_PERIOD_PS;
       unload_and_compare(RESIDUAL_TILE);
       unload_and_compare(MODEL_TILE);
     endtask
@@ -2540,9 +2915,17 @@ module mce_tb;
     // Run: cold start
     // ========================================================================
 
-    // The simulator starts this run with random register and memory contents
-    // (tools/sim.mk), so the power-up reset and the RTL's assertions are seen
-    // from an arbitrary state rather than from zeros.
+    // The run starts from random register and memory contents, which its
+    // entry in design.json asks of the simulator, so that the power-up reset
+    // and the RTL's assertions are seen from an arbitrary state. The data
+    // outputs come from registers that no reset clears. All of them at zero
+    // before the first clock edge mean a start from zeros, which the run
+    // refuses.
+    task automatic check_start_state();
+      check(!(reg_rdata === 32'h0 && vis_out_data === 64'h0 && tile_out_data === 256'h0), "resets",
+            "cold_start began from zeros: it needs the simulator's random start state");
+    endtask
+
     task automatic run_cold_start();
       int phases [$] = '{9, 66, 121};
       logic [31:0] value;
@@ -2561,33 +2944,20 @@ module mce_tb;
     // Main
     // ========================================================================
 
-    task automatic main();
-      real watchdog_ns;
-      model = new();
-      if (!$value$plusargs("test=%s", test_name)) begin
-        test_name = "workload";
-      end
-      if ($value$plusargs("seed=%d", seed)) begin
-        void'($urandom(seed));
-      end
-      keep_going = $test$plusargs("keep_going");
-      if (!$value$plusargs("period_ns=%f", period_ns)) begin
-        period_ns = 1.0;
-      end
-      if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-        watchdog_ns = 40000.0 + 60000.0 * period_ns;
-      end
-      #(0.01);
-      $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, LANES);
-
-      fork
-        begin
-          #(watchdog_ns);
-          end_run(1'b0, $sformatf("watchdog after %0.0f ns", watchdog_ns));
+    // A run is one test or several joined by +, run in turn
+    function automatic void split_test_name(output string parts [$]);
+      int start;
+      start = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == "+") begin
+          parts.push_back(test_name.substr(start, index - 1));
+          start = index + 1;
         end
-      join_none
+      end
+    endfunction
 
-      case (test_name)
+    task automatic run_test(string name);
+      case (name)
         "workload":     run_workload();
         "latency":      run_latency();
         "edges":        run_edges();
@@ -2601,8 +2971,48 @@ module mce_tb;
         "random":       run_random();
         "cold_start":   run_cold_start();
         "phases":       run_phases();
-        default:        fail("model", $sformatf("unknown test %s", test_name));
+        "drift":        run_drift();
+        default:        fail("model", $sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    task automatic main();
+      string parts [$];
+      real watchdog_ns;
+      model = new();
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+      keep_going = $test$plusargs("keep_going");
+      split_test_name(parts);
+      #(0.01);
+      if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+        watchdog_ns = real'(parts.size()) * (40000.0 + 60000.0 * period_ns);
+      end
+      $display("test %s seed %0d period %0d ps lanes %0d", test_name, seed, period_ps, LANES);
+
+      fork
+        begin
+          #(watchdog_ns);
+          end_run(1'b0, $sformatf("watchdog after %0.0f ns", watchdog_ns));
+        end
+      join_none
+
+      foreach (parts[index]) begin
+        if (parts[index] == "cold_start") begin
+          if (index == 0) begin
+            check_start_state();
+          end else begin
+            fail("model", "cold_start must come first in a run");
+          end
+        end
+      end
+      foreach (parts[index]) begin
+        run_test(parts[index]);
+      end
 
       // Every expected residual and beat accounted for
       wait_cycles(20);
@@ -2612,7 +3022,6 @@ module mce_tb;
       check(residuals_checked > 0, "residuals", "no residual was checked");
       end_run(errors == 0, $sformatf("%0d errors", errors));
     endtask
-
 
   endclass
 
