@@ -67,11 +67,11 @@
       "+test=backpressure",
       "+test=registers",
       "+test=tiles",
-      "+test=latency",
+      "+test=latency+wake",
       "+test=bypass",
-      "+test=wake",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=cold_start+random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=cold_start+random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=phases+drift"
     ],
     "timescale": "1ns/1ps"
   },
