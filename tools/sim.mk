@@ -64,6 +64,7 @@ bench-build: $(BENCH_BINARY)
 # Every run at every period, each even after a failure
 bench: $(BENCH_BINARY)
 	@list=$$($(call BENCH_LIST,$(BENCH_DESIGNS))) || { echo "bench: no run list from $(BENCH_DESIGNS)"; exit 1; }; \
+	for period in $$(cut -f 1 <<< "$$list" | uniq); do rm -rf $(BENCH_DIR)/$$period; done; \
 	passed=0; failed=0; \
 	while IFS=$$'\t' read -r period name arguments; do \
 	  if { $(bench_run); }; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
