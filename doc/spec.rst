@@ -627,39 +627,54 @@ simulation runs through every chain.
 
 The self-checking testbench is written from the interface specification
 against a bit-exact reference model, by someone other than the RTL's author.
-It runs on the RTL and on the netlists, in the simulator and in Verilator. Its
-runs are in the next table. Sign-off's bench check takes the first twelve,
-which is its limit, and ``make bench`` and CI run all fifteen.
+It runs on the RTL and on the netlists, in the simulator and in Verilator.
+Its twelve runs are in the next table. They are the entries of design.json and
+of design_1200.json, so sign-off's bench check and ``make bench`` run the same
+list, at a ``clk`` period of 1.0 ns and of 0.833 ns. A run that joins tests
+with ``+`` runs them in turn in one simulation.
 
-===============  ==================================================================
-Run              Content
-===============  ==================================================================
-workload         At least 500 back-to-back visibilities. Prints FIGURE vis_cycles
-                 and FIGURE lanes, and gives the activity for power
-reset_core       Core reset alone in mid-traffic, then an access in the first cycle
-                 after it ends, and both ends of the register refusal window with
-                 the engine leaving reset on each clk edge of a register period
-reset_reg        Register reset alone in mid-traffic, then an access in the first
-                 cycle after it ends
-edges            Clipped visibilities at every tile edge, and isolated visibilities
-                 with few inside cells after idle cycles
-backpressure     ``vis_out_ready`` and ``tile_out_ready`` held low at random
-registers        Register map, refused accesses, kernel and geometry writes offered
-                 during traffic
-tiles            Loads and unloads at one beat a cycle, an unload command in the
-                 cycle after the last residual, a load offered with visibilities in
-                 flight
-latency          Residual latency for footprints at every bank alignment
-bypass           Repeated and overlapping footprints, one-cell origin steps, origins
-                 four cells apart
-wake             A visibility, a tile beat and a register access offered in the
-                 first idle cycle, with every gate closed
-random 1, 2      Mixed random traffic with seeds 1 and 2
-cold_start 1, 2  Power-up from random register and memory contents drawn from
-                 seeds 1 and 2, then a short workload
-phases           Register accesses in mid-traffic with ``reg_clk`` 0 to 950 ps
-                 behind ``clk`` in steps of 50 ps, both resets between steps
-===============  ==================================================================
+The bench measures the ``clk`` edges that it drives, with the period rounded
+to whole picoseconds, and treats ``reg_clk`` as asynchronous. A register
+request sampled on a ``reg_clk`` edge is judged by the engine's reset state at
+the second edge before it, as the interface specification, section 7.2,
+states. Both outcomes are allowed only where that earlier edge falls exactly on
+the ``clk`` edge at which the engine enters or leaves reset. At 0.833 ns the
+register period is 12 core cycles and 4 ps, so in every run the phase drifts.
+
+====================  ==============================================================
+Run                   Content
+====================  ==============================================================
+workload              At least 500 back-to-back visibilities. Prints FIGURE
+                      vis_cycles and FIGURE lanes, and gives the activity for power
+reset_core            Core reset alone in mid-traffic, then an access in the first
+                      cycle after it ends, and both ends of the register refusal
+                      window with the engine leaving reset on each clk edge of a
+                      register period
+reset_reg             Register reset alone in mid-traffic, then an access in the
+                      first cycle after it ends
+edges                 Clipped visibilities at every tile edge, and isolated
+                      visibilities with few inside cells after idle cycles
+backpressure          ``vis_out_ready`` and ``tile_out_ready`` held low at random
+registers             Register map, refused accesses, kernel and geometry writes
+                      offered during traffic
+tiles                 Loads and unloads at one beat a cycle, an unload command in
+                      the cycle after the last residual, a load offered with
+                      visibilities in flight
+latency+wake          Residual latency for footprints at every bank alignment, then
+                      a visibility, a tile beat and a register access offered in the
+                      first idle cycle, with every gate closed
+bypass                Repeated and overlapping footprints, one-cell origin steps,
+                      origins four cells apart
+cold_start+random 1   Power-up from random register and memory contents drawn from
+                      seed 1, a short workload, then mixed random traffic. The run
+                      refuses to start without a random start state
+cold_start+random 2   The same with seed 2
+phases+drift          Register accesses and both resets in mid-traffic with
+                      ``reg_clk`` at 22 fixed phases behind ``clk`` (steps of a
+                      twentieth of the period, and 1 ps either side of an edge),
+                      then with the register period 3 ps longer than a whole number
+                      of core cycles, so that the phase sweeps the core period
+====================  ==============================================================
 
 The runs check the assertions of the RTL throughout, including the bank
 latency and the forward source. Each assertion is judged from the first reset
