@@ -195,13 +195,16 @@ check-bank-path: $(CHECK_LAYOUT_DEF)
 	  $(call verdict,BANK PATH,$(CHECK_BUILD)/bank_path.log)
 
 # One bank whose read data passes an extra register before the bank-side
-# read register.
+# read register. It passes only if the check refused that bank's macro_out
+# hop.
 check-bank-path-bad:
 	@mkdir -p $(CHECK_BUILD)
 	@CHECK_LAYOUT_DEF=$(CHECK_CASES)/bad_bank_path.def CHECK_SDC=$(CHECK_CASES)/bad_bank_path.sdc CHECK_SPEF= \
 	  CHECK_BANKS=1 FLOORPLAN_RECORD=$(CHECK_BUILD)/bad_floorplan_record.txt \
 	  $(LAYOUT_CHECK) scripts/check_bank_path.tcl > $(CHECK_BUILD)/bank_path_bad.log 2>&1; \
-	  $(call refusal,BANK PATH,$(CHECK_BUILD)/bank_path_bad.log)
+	  $(call refusal,BANK PATH,$(CHECK_BUILD)/bank_path_bad.log) && \
+	  { grep -q '^FAIL bank 0: no path on the macro_out hop' $(CHECK_BUILD)/bank_path_bad.log \
+	    || { echo "BANK PATH did not name the planted fault, the macro_out hop of bank 0"; false; }; }
 
 # ----------------------------------------------------------------------------
 # All
