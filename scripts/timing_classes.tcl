@@ -124,6 +124,10 @@ close $handle
 if {[dict size $classes] == 0} {
   refuse "$table_file holds no class"
 }
+set bank_lines [llength [lsearch -all -not -exact [lmap class [dict values $classes] { dict get $class bank }] ""]]
+if {$bank_lines > 1} {
+  refuse "$table_file has $bank_lines classes with a bank line, and one bank is timed at a time"
+}
 dict for {name class} $classes {
   if {[dict size [dict get $class steps]] == 0} {
     refuse "class $name has no step"
@@ -403,84 +407,6 @@ proc classify {path} {
     }
   }
   return {}
-}
-
-# ----------------------------------------------------------------------------
-# Farthest bank
-# ----------------------------------------------------------------------------
-
-proc centre {cell} {
-  set box [[sta::sta_to_db_inst $cell] getBBox]
-  set dbu [$::block getDbUnitsPerMicron]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-proc centroid {cells} {
-  set x 0.0
-  set y 0.0
-  foreach cell $cells {
-    lassign [centre $cell] cell_x cell_y
-    set x [expr {$x + $cell_x}]
-    set y [expr {$y + $cell_y}]
-  }
-  list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# The lane registers at one end of a step's paths for one bank.
-proc lane_registers {class step bank side} {
-  set cells {}
-  foreach pair [dict get $::classes $class steps $step] {
-    lassign $pair from to
-    foreach path [find_paths $from $to $bank max 2000 16] {
-      set pin [get_property $path [expr {$side eq "start" ? "startpoint" : "endpoint"}]]
-      if {![$pin is_top_level_port]} {
-        dict set cells [get_full_name [$pin instance]] [$pin instance]
-      }
-    }
-  }
-  dict values $cells
-}
-
-set die [$block getDieArea]
-set die_centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
-  [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
-set bank_note ""
-dict for {name class} $classes {
-  if {[dict get $class bank] eq ""} continue
-  lassign [dict get $class bank] macro_selector first last
-  set banks {}
-  foreach macro [lindex [resolve $macro_selector {\d+}] 1] {
-    regexp -- [lindex $macro_selector 1] [get_full_name $macro] -> number
-    if {$number eq ""} {
-      refuse "class $name: the bank selector captures no bank number from [get_full_name $macro]"
-    }
-    set starts [lane_registers $name $first $number start]
-    set ends [lane_registers $name $last $number end]
-    if {[llength $starts] == 0 || [llength $ends] == 0} {
-      refuse "class $name: bank $number has no path on step [expr {[llength $starts] ? $last : $first}]"
-    }
-    set macro_centre [centre $macro]
-    set out [distance $macro_centre [centroid $starts]]
-    set back [distance $macro_centre [centroid $ends]]
-    lappend banks [list $number [expr {$out + $back}] $out $back $macro_centre [llength $starts] [llength $ends] \
-      [distance $macro_centre $die_centre]]
-  }
-  set banks [lsort -real -decreasing -index 1 $banks]
-  lassign [lindex $banks 0] bank total out back macro_centre starts ends
-  set bank_note [format "bank %s, macro centre (%.1f, %.1f) um, %.1f um to its %d lane request registers and %.1f um to its %d lane data registers, %.1f um in all" \
-    $bank {*}$macro_centre $out $starts $back $ends $total]
-  if {[llength $banks] > 1} {
-    lassign [lindex $banks 1] runner_up runner_up_total
-    append bank_note [format " (next: bank %s, %.1f um)" $runner_up $runner_up_total]
-  }
-  lassign [lindex [lsort -real -decreasing -index 7 $banks] 0] centre_bank - - - - - - centre_distance
-  append bank_note [format "; farthest from the die centre, the bank path check's measure: bank %s, %.1f um" \
-    $centre_bank $centre_distance]
-  puts "farthest bank: $bank_note"
 }
 
 # ----------------------------------------------------------------------------
@@ -781,10 +707,129 @@ proc worst_of_pair {name step from to found} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+proc centre {cell} {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set dbu [$::block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc centroid {cells} {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    lassign [centre $cell] cell_x cell_y
+    set x [expr {$x + $cell_x}]
+    set y [expr {$y + $cell_y}]
+  }
+  list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The lane registers at one end of a step's paths for one bank, without the
+# scan hops into them.
+proc lane_registers {class step bank side} {
+  set cells {}
+  foreach pair [dict get $::classes $class steps $step] {
+    lassign $pair from to
+    foreach path [find_paths $from $to $bank max 2000 16] {
+      set pin [get_property $path [expr {$side eq "start" ? "startpoint" : "endpoint"}]]
+      if {[$pin is_top_level_port]} continue
+      if {$side eq "end" && $::scan_input ne "" && [regexp -- $::scan_input [get_property $pin lib_pin_name]]} continue
+      dict set cells [get_full_name [$pin instance]] [$pin instance]
+    }
+  }
+  dict values $cells
+}
+
+# The bank class is timed for every bank, and its row in the record is the
+# bank with the least slack at this corner, since a nearer bank can be
+# slower than the farthest one. The farthest bank is the one whose read runs
+# farthest: from the macro out to the lane registers at the starts of step
+# FIRST and back from those at the ends of step LAST, each leg measured to
+# the registers' mean centre.
+set bank_class ""
+set bank_rows {}
+set bank_results {}
+dict for {name class} $classes {
+  if {[dict get $class bank] eq ""} continue
+  set bank_class $name
+  lassign [dict get $class bank] macro_selector first last
+  foreach macro [lindex [resolve $macro_selector {\d+}] 1] {
+    regexp -- [lindex $macro_selector 1] [get_full_name $macro] -> number
+    if {$number eq ""} {
+      refuse "class $name: the bank selector captures no bank number from [get_full_name $macro]"
+    }
+    set starts [lane_registers $name $first $number start]
+    set ends [lane_registers $name $last $number end]
+    if {[llength $starts] == 0 || [llength $ends] == 0} {
+      refuse "class $name: bank $number has no path on step [expr {[llength $starts] ? $last : $first}]"
+    }
+    set macro_centre [centre $macro]
+    set out [distance $macro_centre [centroid $starts]]
+    set back [distance $macro_centre [centroid $ends]]
+
+    set bank $number
+    set steps {}
+    set bank_worst ""
+    dict for {step pairs} [dict get $class steps] {
+      set found ""
+      foreach pair $pairs {
+        lassign $pair from to
+        set found [worst_of_pair $name $step $from $to $found]
+      }
+      if {$found eq "" && $check eq "setup"} {
+        refuse "class $name, bank $number, step $step: no setup path, so the read does not take one cycle a step"
+      }
+      if {$found ne "" && ($bank_worst eq "" || [dict get $found slack] < $bank_worst)} {
+        set bank_worst [dict get $found slack]
+      }
+      dict set steps $step $found
+    }
+    dict set bank_results $number $steps
+    lappend bank_rows [list $number $macro_centre $out $back [llength $starts] [llength $ends] $bank_worst]
+  }
+}
+
+set bank ""
+set bank_notes {}
+if {$bank_class ne ""} {
+  set bank_rows [lsort -integer -index 0 $bank_rows]
+  set by_distance [lsort -real -decreasing -index 0 \
+    [lmap row $bank_rows { list [expr {[lindex $row 2] + [lindex $row 3]}] $row }]]
+  lassign [lindex $by_distance 0 1] far_bank far_centre far_out far_back far_starts far_ends far_worst
+  set far_note [format "bank %s, %.1f um out and back: %.1f um to its %d lane request registers, %.1f um from its\
+    %d lane data registers, worst %s slack %s" $far_bank [expr {$far_out + $far_back}] $far_out $far_starts \
+    $far_back $far_ends $check [expr {$far_worst eq "" ? "none" : [format "%.2f ps" $far_worst]}]]
+  if {[llength $by_distance] > 1} {
+    append far_note [format " (next: bank %s, %.1f um)" [lindex $by_distance 1 1 0] [lindex $by_distance 1 0]]
+  }
+  set timed [lsearch -all -inline -not -exact -index 6 $bank_rows ""]
+  if {[llength $timed] == 0} {
+    refuse "class $bank_class: no bank has a $check path"
+  }
+  lassign [lindex [lsort -real -index 6 $timed] 0] bank - least_out least_back - - least_worst
+  set least_note [format "bank %s, %.1f um out and back, worst %s slack %.2f ps of the %d banks, the class's row" \
+    $bank [expr {$least_out + $least_back}] $check $least_worst [llength $bank_rows]]
+  puts "farthest bank: $far_note"
+  puts "least-slack bank: $least_note"
+  set bank_notes [list "far bank     $far_note" "least bank   $least_note"]
+}
+
 # A setup step without a path is an error. A hold step may have none, where
 # its paths are cut for hold.
 set results {}
 dict for {name class} $classes {
+  if {$name eq $bank_class} {
+    dict set results $name [dict get $bank_results $bank]
+    continue
+  }
   dict for {step pairs} [dict get $class steps] {
     set found ""
     set owners {}
@@ -822,8 +867,8 @@ note "constraints  $::env(CHECK_SDC)"
 note "clocks       $clock_note"
 note "parasitics   $parasitics_note"
 note "classes      $table_file"
-if {$bank_note ne ""} {
-  note "far bank     $bank_note"
+foreach line $bank_notes {
+  note $line
 }
 note ""
 
@@ -860,6 +905,37 @@ dict for {name steps} $results {
   }
 }
 note ""
+
+# Bank class by bank
+if {$bank_class ne ""} {
+  set step_names [dict keys [dict get $classes $bank_class steps]]
+  set columns [concat [list bank "x (um)" "y (um)" "read (um)"] $step_names [list worst]]
+  set widths [concat {4 8 8 9} [lmap step $step_names { expr {max(10, [string length $step])} }] {10}]
+  if {$check eq "setup"} {
+    lappend columns cycles
+    lappend widths 6
+  }
+  set layout [join [lmap width $widths { string cat %${width}s }] "  "]
+  note "[string totitle $check] slack of class $bank_class by bank (ps)"
+  note ""
+  note [format $layout {*}$columns]
+  foreach row $bank_rows {
+    lassign $row number macro_centre out back - - bank_worst
+    set found_steps [dict get $bank_results $number]
+    set cells [list $number [format %.2f [lindex $macro_centre 0]] [format %.2f [lindex $macro_centre 1]] \
+      [format %.1f [expr {$out + $back}]]]
+    foreach step $step_names {
+      set found [dict get $found_steps $step]
+      lappend cells [if {$found eq ""} { string cat none } else { format %.2f [dict get $found slack] }]
+    }
+    lappend cells [if {$bank_worst eq ""} { string cat none } else { format %.2f $bank_worst }]
+    if {$check eq "setup"} {
+      lappend cells [llength [lsearch -all -not -exact [dict values $found_steps] ""]]
+    }
+    note [format $layout {*}$cells]
+  }
+  note ""
+}
 
 # Classes
 dict for {name class_worst} $worst {
