@@ -575,8 +575,15 @@ outer-column macro back across the band to the bank-side read register, which
 leaves about 730 ps of the 970 ps cycle for that wire and the register's
 setup. If a path of the farthest bank still misses, a fifth stage is added on
 every path alike, which meets the 5-cycle limit and changes INFLIGHT_AGES to
-D + 4 (section 4.3). The farthest-bank path's slack is recorded in the
-floorplan record.
+D + 4 (section 4.3).
+
+The farthest bank is the one whose read runs farthest, from its macro out to
+the request registers of the lane that reads it and back from that lane's
+data registers. Distance from the core's centre is no measure of it, because
+the lanes sit beside the bands that they serve (section 8.3). The floorplan
+record lists the read cycles and setup slack of every bank and names the
+farthest. The bank with the least slack decides the verdict and gives the
+recorded figure, since a nearer bank can be slower than the farthest.
 
 9 Timing budgets
 ================
