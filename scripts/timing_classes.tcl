@@ -525,6 +525,14 @@ proc count {number word} {
   expr {$number == 1 ? "1 $word" : "$number ${word}s"}
 }
 
+# Cells and data path delay of a path, for a one-line summary.
+proc outline {path} {
+  set figures [read_report $path]
+  lassign [stages $path $figures] stages -
+  set cells [llength [lsearch -all -exact -index 0 $stages cell]]
+  list $cells [expr {[dict get $figures arrival] - [dict get $figures start_time]}]
+}
+
 proc describe {path} {
   global check
   set figures [read_report $path]
@@ -552,6 +560,13 @@ proc describe {path} {
           set longest_wire $stage
         }
       }
+    }
+  }
+  set chain {}
+  foreach stage $stages {
+    lassign $stage kind delay name detail
+    if {$kind eq "cell"} {
+      lappend chain "$name ($detail) [ps $delay]"
     }
   }
   set main {}
@@ -648,6 +663,7 @@ proc describe {path} {
     "  clocks    $start_clock to $end_clock, [join $clocks {, }], skew [ps $skew] ps" \
     "  path      arrival [ps [dict get $figures arrival]] ps, required [ps [dict get $figures required]] ps, data path [ps $data] ps: launch [ps $launch], [count $cells cell] [ps $cell_delay], wires [ps $wire_delay]" \
     "  main      [join $main {; }]" \
+    "  cells     [expr {[llength $chain] ? [join $chain {, }] : "none"}]" \
     "  limit     $limit"
 }
 
@@ -937,6 +953,100 @@ if {$bank_class ne ""} {
   note ""
 }
 
+# Ports by name, with the bits of a bus together. Clock and supply ports are
+# left out, and a port held by case analysis has no path.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set port_groups {}
+set late_ports {}
+foreach port [get_ports *] {
+  if {[dict exists $clock_ports [get_full_name $port]]} continue
+  if {[[$block findBTerm [get_full_name $port]] getSigType] in {POWER GROUND}} continue
+  regsub {\[\d+\]$} [get_full_name $port] {} group
+  dict lappend port_groups $group $port
+}
+note "Worst $check slack by port"
+note ""
+note [format "%-14s %10s  %5s  %10s  %s" port "slack (ps)" cells "path (ps)" "register at the far end"]
+foreach group [lsort [dict keys $port_groups]] {
+  set ports [dict get $port_groups $group]
+  set option [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+  set ranked [lmap path [find_timing_paths $option $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    list [get_property $path slack] $path
+  }]
+  if {[llength $ranked] == 0} {
+    note [format "%-14s %10s  %5s  %10s  %s" $group none - - "no $check path"]
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 $ranked] 0] slack path
+  lassign [outline $path] cells data
+  set far [get_full_name [get_property $path [expr {$option eq "-from" ? "endpoint" : "startpoint"}]]]
+  note [format "%-14s %10.2f  %5d  %10.1f  %s" $group $slack $cells $data $far]
+  if {$slack < 0} {
+    lappend late_ports $group $slack [describe $path]
+  }
+}
+note ""
+foreach {group slack lines} $late_ports {
+  note [format "== port %s: %.2f ps (VIOLATED)" $group $slack]
+  foreach line $lines {
+    note $line
+  }
+  note ""
+}
+
+# Endpoints below zero slack, by the class of each one's worst path and by
+# register
+set late_counts {}
+set late_sums {}
+set late_registers {}
+set late_register_worst {}
+foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$slack >= 0} continue
+  set owner [classify $path]
+  set owner [expr {$owner eq "" ? "no class" : [lindex $owner 0]}]
+  dict incr late_counts $owner
+  dict set late_sums $owner [expr {[dict exists $late_sums $owner] ? [dict get $late_sums $owner] + $slack : $slack}]
+
+  # Registers by name without their indices and cell suffix
+  set end [get_property $path endpoint]
+  set register [expr {[$end is_top_level_port] ? [get_full_name $end] : [get_full_name [$end instance]]}]
+  regsub {\$_.*$} $register {} register
+  regsub -all {\[\d+\]} $register {[]} register
+  dict incr late_registers $register
+  if {![dict exists $late_register_worst $register] || $slack < [lindex [dict get $late_register_worst $register] 0]} {
+    dict set late_register_worst $register [list $slack $owner]
+  }
+}
+note "Endpoints with negative $check slack by class"
+note ""
+note [format "%-14s %9s  %14s" class endpoints "sum (ps)"]
+set late_classes [dict keys $classes]
+if {[dict exists $late_counts "no class"]} {
+  lappend late_classes "no class"
+}
+foreach name $late_classes {
+  if {[dict exists $late_counts $name]} {
+    note [format "%-14s %9d  %14.1f" $name [dict get $late_counts $name] [dict get $late_sums $name]]
+  } else {
+    note [format "%-14s %9d  %14.1f" $name 0 0.0]
+  }
+}
+note ""
+note "Endpoints with negative $check slack by register"
+note ""
+note [format "%9s  %10s  %-14s  %s" endpoints "worst (ps)" class register]
+foreach register [lsort [dict keys $late_registers]] {
+  lassign [dict get $late_register_worst $register] slack owner
+  note [format "%9d  %10.2f  %-14s  %s" [dict get $late_registers $register] $slack $owner $register]
+}
+note ""
+
 # Classes
 dict for {name class_worst} $worst {
   note "== $name: [dict get $classes $name title]"
@@ -956,6 +1066,11 @@ dict for {name class_worst} $worst {
     } else {
       note [format "  step      %-15s %10.2f  %s from %s" $step [dict get $found slack] \
         [dict get $found endpoint] [dict get $found startpoint]]
+      if {$step ne [lindex $class_worst 0]} {
+        foreach line [dict get $found lines] {
+          note "  $line"
+        }
+      }
     }
   }
   note ""
