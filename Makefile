@@ -468,9 +468,11 @@ check-floorplan-bad: $(CHECK_BAD_DEF)
 # with both corners loaded mixes their figures. A corner takes its SPEF from
 # TIMING_SPEF_SLOW or TIMING_SPEF_FAST (sign-off writes them under
 # build/signoff/mce/parasitics), and without one the routed wires are
-# extracted. The targets read the layout as it stands and build none.
+# extracted. TIMING_SDC gives the constraints. The targets read the layout
+# as it stands and build none.
 TIMING_DEF              ?= $(FLOW_BUILD)/final.def
-TIMING_BUILD            := build/checks
+TIMING_SDC              ?= $(FUNC_SDC)
+TIMING_BUILD            ?= build/checks
 TIMING_THREADS          := 4
 export TIMING_CLASSES   ?= scripts/path_classes.txt
 export TIMING_SPEF_SLOW ?=
@@ -479,19 +481,19 @@ TIMING_BAD_CLASSES      := tests/cases/bad_path_classes.txt
 
 # $(1) corner, $(2) class table, $(3) record, $(4) log
 define timing_classes
-CHECK_LAYOUT_DEF=$(TIMING_DEF) CHECK_SDC=$(FUNC_SDC) TIMING_CORNER=$(1) TIMING_CLASSES=$(2) TIMING_RECORD=$(3) \
+CHECK_LAYOUT_DEF=$(TIMING_DEF) CHECK_SDC=$(TIMING_SDC) TIMING_CORNER=$(1) TIMING_CLASSES=$(2) TIMING_RECORD=$(3) \
   openroad -exit -no_splash -threads $(TIMING_THREADS) scripts/timing_classes.tcl > $(4) 2>&1
 endef
 
-.PHONY: timing-classes timing-classes-bad
+.PHONY: timing-classes timing-classes-bad timing-classes-1200
 timing-classes:
 	@mkdir -p $(TIMING_BUILD)
 	@for corner in slow fast; do \
 	  log=$(TIMING_BUILD)/timing_classes_$$corner.log; \
-	  echo "timing-classes: $(TIMING_DEF) at the $$corner corner, log $$log"; \
+	  echo "timing-classes: $(TIMING_DEF) under $(TIMING_SDC) at the $$corner corner, log $$log"; \
 	  $(call timing_classes,$$corner,$(TIMING_CLASSES),$(TIMING_BUILD)/timing_classes_$$corner.txt,$$log); \
 	  status=$$?; \
-	  grep -E '^(FAIL|parasitics:|clocks:|farthest bank:)' $$log; \
+	  grep -E '^(FAIL|parasitics:|clocks:|farthest bank:|least-slack bank:)' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^TIMING CLASSES DONE' $$log; then \
 	    grep -q '^TIMING CLASSES FAIL' $$log || { tail -20 $$log; echo "timing-classes did not run to its end"; }; \
 	    exit 1; \
@@ -501,7 +503,7 @@ timing-classes:
 	@cat $(TIMING_BUILD)/timing_classes.txt
 
 # A class table whose scatter loop names in-flight registers that the layout
-# lacks. It passes only if the script refuses it.
+# lacks. It passes only if the script refuses it for those registers.
 timing-classes-bad: $(TIMING_BAD_CLASSES)
 	@mkdir -p $(TIMING_BUILD)
 	@log=$(TIMING_BUILD)/timing_classes_bad.log; \
@@ -509,9 +511,22 @@ timing-classes-bad: $(TIMING_BAD_CLASSES)
 	  echo "timing_classes.tcl passed a bad class table"; exit 1; \
 	elif ! grep -q '^TIMING CLASSES FAIL' $$log; then \
 	  tail -20 $$log; echo "timing_classes.tcl did not run to its verdict"; exit 1; \
+	elif ! grep -q "^FAIL class scatter_loop, step compare .*u_forward.* matches nothing in the layout" $$log; then \
+	  grep '^FAIL' $$log; echo "timing_classes.tcl refused the table, but not for the missing in-flight registers"; exit 1; \
 	else \
 	  grep '^FAIL' $$log; echo "timing_classes.tcl refused the bad class table, as it must"; \
 	fi
+
+# The 1.2 GHz grade's constraints on the layout as it stands, with the SPEF
+# of sign-off's timing run of that grade, which must be run first:
+#   signoff run signoff/mce_1200.toml -j 8 --only timing --out build/signoff/t1200
+# Empty TIMING_1200_SPEF_SLOW and _FAST extract the wires instead.
+TIMING_1200_SPEF_SLOW ?= build/signoff/t1200/parasitics/SS.spef
+TIMING_1200_SPEF_FAST ?= build/signoff/t1200/parasitics/FF.spef
+
+timing-classes-1200:
+	@$(MAKE) --no-print-directory timing-classes TIMING_SDC=constraints/mce_1200_func.sdc TIMING_BUILD=build/checks/1200 \
+	  TIMING_SPEF_SLOW=$(TIMING_1200_SPEF_SLOW) TIMING_SPEF_FAST=$(TIMING_1200_SPEF_FAST)
 
 # ----------------------------------------------------------------------------
 # Sign-off
