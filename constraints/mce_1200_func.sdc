@@ -100,7 +100,9 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
 
 # Both resets enter two-flop synchronizers in their own domains, so the path
-# to the first stage is bounded rather than timed to an edge.
+# to the first stage is bounded rather than timed to an edge. The bound keeps
+# the 500 ps of the 1.0 GHz grade, which the chip top repeats (integration
+# notes, section 7): it is no share of the period and still lies inside it.
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous input has no hold requirement at its synchronizer.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
