@@ -90,13 +90,15 @@ def main():
     if len(eco) < 2:
         fail("eco_record.txt holds no table")
 
-    timing_log = read(folder / "timing.log")
-    timing = {}
-    for check in ("setup", "hold"):
-        found = re.search(rf"^Worst {check} slack by class.*?\n\n(.*?)\n\n", timing_log, re.M | re.S)
+    def table(log_name, title):
+        found = re.search(rf"^{title}.*?\n\n(.*?)\n\n", read(folder / log_name), re.M | re.S)
         if not found:
-            fail(f"no {check} table by class in timing.log")
-        timing[check] = found.group(1).splitlines()
+            fail(f"no table '{title}' in {log_name}")
+        return found.group(1).splitlines()
+
+    timing = {check: table("timing.log", f"Worst {check} slack by class") for check in ("setup", "hold")}
+    banks = table("timing.log", "Setup slack of class bank_read by bank")
+    grade = table("timing_1200.log", "Worst setup slack by class")
 
     # Verdict
     failures = []
@@ -141,6 +143,10 @@ def main():
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         lines += ["", f"Worst {check} slack by path class at {corner}"]
         lines += [f"  {line}" for line in timing[check]]
+    lines += ["", "Bank reads at SS, every bank's hops (ps)"]
+    lines += [f"  {line}" for line in banks]
+    lines += ["", "Worst setup slack by path class at SS with clk at 833 ps (the 1.2 GHz grade's study, not judged)"]
+    lines += [f"  {line}" for line in grade]
     lines += ["", "ECO stage"]
     lines += [f"  {line}" for line in eco]
     lines += ["", "RELEASE PASS" if not failures else "RELEASE FAIL: " + ", ".join(failures)]
