@@ -200,7 +200,7 @@ The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 groups of each model's clock pins. They give the early and late arrival, and
 their midpoint lies within 4 ps of the mean. The shift models give the same
 arcs to 0.01 ps, and the block the same arrivals in shift mode (``make
-views-check`` at commit 79f28d8). Sign-off reads a clock arrival of 321.7 ps
+views-check`` at commit cf6ab2d). Sign-off reads a clock arrival of 321.7 ps
 for ``clk`` and 122.4 ps for ``reg_clk`` at SS with its derates (run 009). The
 project's clock check (``scripts/check_clocks.tcl``) reads a mean of 336.7 ps
 for ``clk`` and 130.0 ps for ``reg_clk`` at SS, and a global skew of 49.2 ps
@@ -394,7 +394,7 @@ views-check-bad`` reads a shift model at SS from which
 together with the bad abstract, and passes only if the check refuses both.
 
 The worst slack of the scan group in shift mode is given in the next table
-(``make views-check`` at commit 79f28d8, on the layout of run 009, ps). The
+(``make views-check`` at commit cf6ab2d, on the layout of run 009, ps). The
 top reads better where the difference is positive.
 
 ======  ======  ======  ========  ========  ==========  =================

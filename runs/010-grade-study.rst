@@ -26,13 +26,13 @@ Run    Command                                                           Commit 
 =====  ================================================================  ========  ==================================
 010a   ``signoff run signoff/mce_1200.toml -j 8 --only timing``          add5046   SIGNOFF FAIL on slack alone,
        ``--out build/signoff/t1200``                                               setup -127.11 ps, hold +17.28 ps
-010b   ``make timing-classes-1200``                                      2ada12d   class tables at 833 ps (section 3)
-010c   ``make timing-classes TIMING_BUILD=build/checks/1000``            2ada12d   class tables at 1000 ps, equal to
+010b   ``make timing-classes-1200``                                      777770e   class tables at 833 ps (section 3)
+010c   ``make timing-classes TIMING_BUILD=build/checks/1000``            777770e   class tables at 1000 ps, equal to
        ``TIMING_SPEF_SLOW=build/signoff/t1200/parasitics/SS.spef``                 run 008's (section 3)
        ``TIMING_SPEF_FAST=build/signoff/t1200/parasitics/FF.spef``
-010d   ``make timing-classes TIMING_SDC=constraints/mce_1200_func.sdc``  2ada12d   the tables of 010b on the
+010d   ``make timing-classes TIMING_SDC=constraints/mce_1200_func.sdc``  777770e   the tables of 010b on the
        ``TIMING_BUILD=build/checks/1200x``                                         script's own extraction
-010e   ``make synth FLOW_BUILD=build/synth1200``                         2ada12d   synthesis for 833 ps, netlist
+010e   ``make synth FLOW_BUILD=build/synth1200``                         777770e   synthesis for 833 ps, netlist
        ``FUNC_SDC=constraints/mce_1200_func.sdc``                                  only, no layout
 =====  ================================================================  ========  ==================================
 
