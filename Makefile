@@ -532,9 +532,13 @@ timing-classes-1200:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-bench signoff-early signoff
+.PHONY: signoff-bench signoff-bench-1200 signoff-early signoff
 signoff-bench:
 	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# The same bench at the 1.2 GHz grade's 0.833 ns core period.
+signoff-bench-1200:
+	signoff run signoff/mce_1200.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200
 
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
@@ -603,7 +607,7 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench signoff-bench placed equivalence signoff-early check-floorplan check-floorplan-bad \
+CI_STEPS := bench signoff-bench signoff-bench-1200 placed equivalence signoff-early check-floorplan check-floorplan-bad \
             release-record-bad unit-size unit-size-bad
 
 # Each step runs even when an earlier one failed, and the last line counts them.
