@@ -14,8 +14,8 @@ accelerator, and the chip carries 32 of them. It runs on ``clk`` at 1.0 GHz
 and on ``reg_clk`` at 100 MHz. Its ports, registers and reset behaviour are
 given in the interface specification, and its floorplan, clocking and port
 budgets in the block specification. These notes give what the chip needs
-beyond them. Figures marked run 009 come from the release run, whose layout
-is the one handed off.
+beyond them. Figures marked run 011 come from the run of ``make release``
+for release 1.0.1 at commit fb03d95, whose layout is the one handed off.
 
 2 Hand-off views
 ================
@@ -114,18 +114,18 @@ West    ``reg_*``, clocks, resets,            102   M6     y 1.024 to 152.192   
 ======  ====================================  ====  =====  ====================  ================  ======================  =========
 
 The input capacitances of the models include the block's wire from each pin
-to its first cell, and they span the ranges in the next table (run 009, SS).
+to its first cell, and they span the ranges in the next table (run 011, SS).
 
 ====================  ==================
 Inputs                Capacitance (fF)
 ====================  ==================
-``clk``               8.70
-``reg_clk``           11.00
-``tile_in_*``         0.70 to 22.09
-``vis_in_*``          up to 1.67
-``reg_*``             9.70 to 16.76
-``scan_in``           6.89 to 15.92
-``rst_n``             8.10
+``clk``               9.08
+``reg_clk``           11.33
+``tile_in_*``         0.70 to 21.11
+``vis_in_*``          up to 1.66
+``reg_*``             10.25 to 18.16
+``scan_in``           6.78 to 12.87
+``rst_n``             7.82
 ``reg_rst_n``         10.61
 ====================  ==================
 
@@ -175,8 +175,9 @@ all its M9 pins.
 
 The specification gives the block a static IR drop of 2.5% of the supply on
 each rail, measured from its M9 straps with 2.5 mW for each of its 18 macros.
-The routed block reads 0.72% on VDD (run 009, sign-off). The drop of the chip grid down
-to the straps comes on top and must be budgeted at the chip level.
+The routed block reads 0.68% on VDD and 0.49% on VSS (run 011, sign-off).
+The drop of the chip grid down to the straps comes on top and must be
+budgeted at the chip level.
 
 6 Clocks
 ========
@@ -184,27 +185,28 @@ to the straps comes on top and must be budgeted at the chip level.
 ``clk`` and ``reg_clk`` are asynchronous to each other, and every crossing
 between them is inside the block. The port budgets count from the mean clock
 arrival at the block's registers, so the insertion delay in the next table is
-part of every port's timing (run 009, views check).
+part of every port's timing (run 011, views check).
 
 ======  ===========  ====================  ====================  ====================
 Corner  Clock        Model arcs,           Mean arrival,         Mean arrival,
                      ideal edge (ps)       ideal edge (ps)       BUFx4 driver (ps)
 ======  ===========  ====================  ====================  ====================
-SS      ``clk``      264.0 to 316.6        290.6                 317.7
-SS      ``reg_clk``  84.5 to 106.8         91.9                  123.3
-FF      ``clk``      165.2 to 194.9        177.6                 188.0
-FF      ``reg_clk``  53.7 to 66.7          58.0                  69.5
+SS      ``clk``      265.6 to 317.3        291.6                 319.5
+SS      ``reg_clk``  84.7 to 107.4         92.5                  124.5
+FF      ``clk``      165.3 to 195.2        178.2                 188.9
+FF      ``reg_clk``  54.0 to 67.3          58.5                  70.1
 ======  ===========  ====================  ====================  ====================
 
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 groups of each model's clock pins. They give the early and late arrival, and
 their midpoint lies within 4 ps of the mean. The shift models give the same
-arcs to 0.01 ps, and the block the same arrivals in shift mode (``make
-views-check`` at commit cf6ab2d). Sign-off reads a clock arrival of 321.7 ps
-for ``clk`` and 122.4 ps for ``reg_clk`` at SS with its derates (run 009). The
-project's clock check (``scripts/check_clocks.tcl``) reads a mean of 336.7 ps
-for ``clk`` and 130.0 ps for ``reg_clk`` at SS, and a global skew of 49.2 ps
-and 17.2 ps, on OpenROAD's extraction (run 009).
+arcs for the rising clock edge, and arcs for the falling edge within 0.4 ps
+of the functional ones. The block has the same arrivals in shift mode
+(run 011, views check). Sign-off reads a clock arrival of 325.2 ps for
+``clk`` and 124.1 ps for ``reg_clk`` at SS with its derates (run 011).
+The project's clock check (``scripts/check_clocks.tcl``) reads a mean of
+340.3 ps for ``clk`` and 131.8 ps for ``reg_clk`` at SS, and a global skew
+of 49.9 ps and 17.4 ps, on OpenROAD's extraction (run 011).
 
 The chip's tree must clock the registers that face ``mce`` at the block's
 mean arrival. It must therefore reach the ``clk`` pin earlier than those
@@ -225,9 +227,9 @@ too.
 
 Inside the block each reset goes from its pin to a two-flop synchronizer.
 The block bounds that path to 500 ps from the mean clock arrival, and it met
-the bound with 82.9 ps to spare for ``rst_n`` at SS (run 009, views check). The chip
-should time its reset distribution as asynchronous up to the pins. The
-models carry a setup arc for each reset with the synchronizer's clock
+the bound with 81.0 ps to spare for ``rst_n`` at SS (run 011, views check).
+The chip should time its reset distribution as asynchronous up to the pins.
+The models carry a setup arc for each reset with the synchronizer's clock
 insertion delay inside it, so a chip top that repeats the block's bound
 reads it about 270 ps (SS) and 170 ps (FF) looser than the block does
 (section 9), and the arc is no check of that path.
@@ -238,34 +240,43 @@ reads it about 270 ps (SS) and 170 ps (FF) looser than the block does
 The banks stand in two bands of macros against the west and east core edges,
 with the kernel tables at the north end of the west band (gather) and the
 south end of the east band (scatter). Their positions are in the next table,
-as macro centres from the die origin, with the worst setup slack of each
-bank's read path at SS (``scripts/check_bank_path.tcl``, run 009). Each path
-runs from the lane request register through the bank-side registers and the
-macro to the lane data register (block specification, sections 3.3 and 8.5),
-and every bank's read takes 4 cycles.
+as macro centres from the die origin, with the read distance and the worst
+setup slack of each bank's gather read at SS (``scripts/check_bank_path.tcl``,
+run 011). The read is timed in four hops, from the lane request register
+through the bank-side request register, the macro and the bank-side read
+register to the lane data register (block specification, sections 3.3 and
+8.5), and the worst slack is the least of the four. The read distance is the
+sum of two runs from the macro centre, out to the request registers of the
+lane that reads the bank and back to that lane's data registers.
 
-======  ====  ========  =======  ======  ========  ===========
-Bank    Band  x (um)    y (um)   Orient  From      Read path
-                                         centre    slack (ps)
-                                         (um)
-======  ====  ========  =======  ======  ========  ===========
-0       West  50.44     129.00   MY      152.3     +404.9
-1       West  50.44     75.00    MY      101.7     +520.1
-2       East  250.43    129.00   R0      152.3     +469.4
-3       East  250.43    75.00    R0      101.7     +376.4
-4       West  50.44     23.16    MY      153.5     +334.1
-5       West  33.72     129.00   R0      169.0     +523.6
-6       East  250.43    23.16    R0      153.5     +479.6
-7       East  267.15    129.00   MY      169.0     +389.1
-8       West  33.72     75.00    R0      118.4     +391.0
-9       West  33.72     23.16    R0      170.2     +508.6
-10      East  267.15    75.00    MY      118.4     +480.4
-11      East  267.15    23.16    MY      170.2     +343.8
-12      West  10.52     75.00    MY      141.6     +392.5
-13      West  10.52     23.16    MY      193.4     +507.3
-14      East  290.35    129.00   R0      192.2     +474.6
-15      East  290.35    75.00    R0      141.6     +382.6
-======  ====  ========  =======  ======  ========  ===========
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
+Bank    Band  x (um)    y (um)   Orient  Out     Back    Read    Worst read  Cycles
+                                         (um)    (um)    (um)    slack (ps)
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
+0       West  50.44     129.00   MY      66.0    148.3   214.3   +556.2      4
+1       West  50.44     75.00    MY      104.8   34.4    139.2   +546.2      4
+2       East  250.43    129.00   R0      134.0   64.9    199.0   +475.4      4
+3       East  250.43    75.00    R0      170.3   72.3    242.7   +383.4      4
+4       West  50.44     23.16    MY      156.3   82.1    238.5   +492.3      4
+5       West  33.72     129.00   R0      85.8    97.7    183.5   +551.6      4
+6       East  250.43    23.16    R0      225.4   148.7   374.1   +484.4      4
+7       East  267.15    129.00   MY      149.9   143.1   293.0   +395.2      4
+8       West  33.72     75.00    R0      121.2   111.1   232.3   +545.1      4
+9       West  33.72     23.16    R0      173.4   102.9   276.3   +539.1      4
+10      East  267.15    75.00    MY      190.3   113.5   303.9   +479.9      4
+11      East  267.15    23.16    MY      238.9   119.1   358.0   +351.7      4
+12      West  10.52     75.00    MY      144.4   134.3   278.7   +546.5      4
+13      West  10.52     23.16    MY      196.6   126.1   322.7   +530.5      4
+14      East  290.35    129.00   R0      173.9   104.9   278.8   +481.2      4
+15      East  290.35    75.00    R0      210.3   112.3   322.5   +387.0      4
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
+
+Every bank's read takes 4 cycles, against the limit of 5. The farthest bank
+is the one whose gather read runs farthest, out and back, and not the one
+farthest from the core's centre, because the lanes sit beside the bands that
+they serve (block specification, section 8.5). Every bank is timed, and the
+bank with the least slack decides the verdict, since a nearer bank can be
+slower than the farthest.
 
 The record's summary is in the next table.
 
@@ -274,12 +285,12 @@ Item                                  Value
 ====================================  ==========================================
 Outline (die)                         300.888 x 153.360 um, core 296.568 x
                                       149.040 um, fixed at RTL freeze
-Farthest bank from the core centre    Bank 13, 193.4 um, read path 4 cycles
-                                      (limit 5), +507.3 ps (run 009)
-Least read path slack                 Bank 4, 153.5 um, 4 cycles, +334.1 ps
-                                      (run 009)
-Idle ratio (idle over full load)      7.05% of standard-cell power, limit 15%
-                                      (``scripts/check_idle.tcl``, run 009)
+Farthest bank (longest gather read)   Bank 6, 374.1 um out and back, 4 cycles
+                                      (limit 5), +484.4 ps (run 011)
+Least read path slack                 Bank 11, 358.0 um out and back, 4 cycles,
+                                      +351.7 ps (run 011)
+Idle ratio (idle over full load)      6.84% of standard-cell power, limit 15%
+                                      (``scripts/check_idle.tcl``, run 011)
 ====================================  ==========================================
 
 9 Views read back
@@ -310,65 +321,68 @@ slew at the pin. With ideal edges the top reads the check
 arcs at their first point, where they were computed, so only the load axis
 of the output arcs (the 5 fF load falls between its first two points),
 rounding to 0.01 ps and the two timers separate the top from the block. With
-ideal edges no group reads more than 0.1 ps better at the top (run 009). With
-the
-drivers the group bound is 10 ps. The model gives each input's wire as one
-lumped pin capacitance, so the driver at the top sees a lumped load where the
-block's driver sees the wire's resistance, and both the driver's delay and
-the slew that it hands on differ.
+ideal edges no group reads more than 0.1 ps better at the top (run 011).
+With the drivers the group bound is 10 ps. The model gives each input's wire
+as one lumped pin capacitance, so the driver at the top sees a lumped load
+where the block's driver sees the wire's resistance, and both the driver's
+delay and the slew that it hands on differ.
 
-The worst slack of each group with the drivers is in the next table (run 009,
+The worst slack of each group with the drivers is in the next table (run 011,
 ps). The top reads better where the difference is positive.
 
 ==========  ======  =========  ========  ========  ==========
 Group       Check   Corner     Block     Top       Top-block
 ==========  ======  =========  ========  ========  ==========
-Tile        setup   SS         82.56     83.56     +1.00
-Tile        hold    SS         75.48     74.27     -1.21
-Tile        setup   FF         315.64    316.61    +0.97
-Tile        hold    FF         30.10     29.28     -0.82
-Visibility  setup   SS         92.90     77.74     -15.16
-Visibility  hold    SS         70.37     67.09     -3.28
-Visibility  setup   FF         244.78    236.97    -7.81
-Visibility  hold    FF         28.38     27.22     -1.16
-Register    setup   SS         4485.25   4484.96   -0.29
-Register    hold    SS         58.61     60.17     +1.56
-Register    setup   FF         4726.52   4726.52   +0.00
-Register    hold    FF         21.78     22.87     +1.09
-Scan        setup   SS         237.17    235.84    -1.33
-Scan        hold    SS         113.08    112.55    -0.53
-Scan        setup   FF         412.40    408.62    -3.78
-Scan        hold    FF         41.76     41.80     +0.04
-Resets      setup   SS         82.87     355.90    not compared
-Resets      setup   FF         256.86    422.72    not compared
+Tile        setup   SS         62.31     63.49     +1.18
+Tile        hold    SS         63.50     61.61     -1.89
+Tile        setup   FF         315.69    316.80    +1.11
+Tile        hold    FF         26.45     25.01     -1.44
+Visibility  setup   SS         51.50     45.59     -5.91
+Visibility  hold    SS         73.65     72.34     -1.31
+Visibility  setup   FF         225.61    224.80    -0.81
+Visibility  hold    FF         30.59     29.45     -1.14
+Register    setup   SS         4483.77   4483.29   -0.48
+Register    hold    SS         60.92     62.29     +1.37
+Register    setup   FF         4725.72   4725.62   -0.10
+Register    hold    FF         23.03     24.29     +1.26
+Scan        setup   SS         235.77    232.95    -2.82
+Scan        hold    SS         78.75     78.19     -0.56
+Scan        setup   FF         410.43    407.81    -2.62
+Scan        hold    FF         29.60     29.39     -0.21
+Resets      setup   SS         80.99     354.67    not compared
+Resets      setup   FF         258.21    424.19    not compared
 ==========  ======  =========  ========  ========  ==========
 
-With ideal input edges (run 009) every group agrees within 1 ps but the
-visibility group, whose setup reads 18.7 ps (SS) and 8.8 ps (FF) worse at the
+With ideal input edges (run 011) every group agrees within 1 ps but the
+visibility group, whose setup reads 7.1 ps (SS) and 1.9 ps (FF) worse at the
 top, and no port reads more than 3 ps better at the top. The register port's
-worst hold at FF is then +11.51 ps in the block and at the top
-(``reg_wdata[26]``), and every group's hold is positive at both corners with
-and without the drivers. Before the ECO stage the same check read -1.08 ps
-there and failed. The ports that differ by more than
-3 ps are of the following kinds.
+worst hold at FF is then +13.53 ps in the block and +13.54 ps at the top
+(``reg_wdata[3]``), the least input hold of the block at FF, and every
+group's hold is positive at both corners with and without the drivers. The
+layout's hold repair times the data inputs with ideal edges from the clock
+tree on, and the ECO stage added one buffer and resized one cell (run 011).
+The ports that differ by more than 3 ps are of the following kinds.
 
 - ``rst_n`` and ``reg_rst_n``. The block bounds them with
   ``-ignore_clock_latency``, while the model's setup arc holds the
   synchronizer's clock insertion delay, which no top constraint can take out.
   They are reported but not compared.
-- ``vis_out_ready`` setup, 22 ps (SS) and 9 ps (FF) worse at the top with or
-  without drivers. The model's arc lies above the worst path that the block's
-  own session reports, on the safe side. ``vis_in_valid`` setup is 3 ps worse
-  for the same reason. Both pins feed unit clock-gate enables.
-- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 51
-  ``vis_in_data`` bits, 3 to 10 ps worse at the top, mostly in hold. The
-  layout tool's own timing of the database agrees with the model within 1 ps
-  at these inputs, so the difference lies between that tool and OpenROAD,
-  which times the block in the check.
-- ``tile_in_data``, ``scan_in``, ``reg_wdata`` and ``reg_addr`` bits with 8
-  to 22 fF of wire behind the pin, with the drivers only. The top reads setup
-  up to 10.2 ps worse and hold up to 7.9 ps better (``tile_in_data[187]`` at
-  SS). These pins agree within 3 ps with ideal edges.
+- ``vis_out_ready`` setup at SS, 5.9 ps worse at the top with the drivers
+  and 7.1 ps with ideal edges. The model's arc lies above the worst path that
+  the block's own session reports, on the safe side. ``vis_in_valid`` setup
+  at SS is 4.8 ps (drivers) and 5.8 ps (ideal) worse for the same reason.
+  Both pins feed unit clock-gate enables.
+- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 69
+  ``vis_in_data`` bits, 3 to 11.2 ps worse at the top, mostly in hold. The
+  ``vis_in_data`` bits differ at FF only. The layout tool's own timing of the
+  database agrees with the model within 1 ps at these inputs, so the
+  difference lies between that tool and OpenROAD, which times the block in
+  the check.
+- ``tile_in_data``, ``scan_in``, ``reg_wdata``, ``reg_addr`` and ``reg_we``
+  bits with 9 to 21 fF of wire behind the pin, with the drivers only. The top
+  reads setup up to 9.5 ps worse and hold up to 7.7 ps better
+  (``tile_in_data[186]`` at SS). These pins agree within 3 ps with ideal
+  edges.
 
 9.1 Shift mode
 --------------
@@ -394,29 +408,28 @@ views-check-bad`` reads a shift model at SS from which
 together with the bad abstract, and passes only if the check refuses both.
 
 The worst slack of the scan group in shift mode is given in the next table
-(``make views-check`` at commit cf6ab2d, on the layout of run 009, ps). The
-top reads better where the difference is positive.
+(run 011, ps). The top reads better where the difference is positive.
 
 ======  ======  ======  ========  ========  ==========  =================
 Check   Corner  Inputs  Block     Top       Top-block   Worst port
 ======  ======  ======  ========  ========  ==========  =================
-Setup   SS      BUFx4   7637.17   7635.84   -1.33       ``scan_in[4]``
-Hold    SS      BUFx4   113.08    112.55    -0.53       ``scan_in[6]``
-Setup   FF      BUFx4   7812.40   7808.62   -3.78       ``scan_in[0]``
-Hold    FF      BUFx4   41.76     41.80     +0.04       ``scan_in[3]``
-Setup   SS      Ideal   7672.44   7672.30   -0.14       ``scan_in[4]``
-Hold    SS      Ideal   90.59     90.62     +0.03       ``scan_in[6]``
-Setup   FF      Ideal   7826.10   7826.13   +0.03       ``scan_in[4]``
-Hold    FF      Ideal   33.79     33.73     -0.06       ``scan_in[3]``
+Setup   SS      BUFx4   7635.77   7632.95   -2.82       ``scan_in[2]``
+Hold    SS      BUFx4   78.75     78.19     -0.56       ``scan_in[6]``
+Setup   FF      BUFx4   7810.44   7807.81   -2.63       ``scan_in[2]``
+Hold    FF      BUFx4   29.60     29.39     -0.21       ``scan_in[6]``
+Setup   SS      Ideal   7665.61   7665.65   +0.04       ``scan_in[2]``
+Hold    SS      Ideal   56.48     56.50     +0.02       ``scan_in[6]``
+Setup   FF      Ideal   7822.34   7822.43   +0.09       ``scan_in[2]``
+Hold    FF      Ideal   21.15     21.16     +0.01       ``scan_in[6]``
 ======  ======  ======  ========  ========  ==========  =================
 
 The scan paths are the functional ones. Their hold slack equals that of the
 functional sessions, and their setup slack is 7400 ps larger, which is the
 longer period less the larger budget. The tile, visibility and register
 groups read the block slacks of the functional sessions, with 9000 ps more
-setup at the ports of ``clk``, and at the top their hold lies within 2.1 ps
-of the functional figures. Every group passes at both corners, with the
-drivers and with ideal edges, and the ports that differ by more than 3 ps
+setup at the ports of ``clk``, and at the top their worst hold lies within
+0.8 ps of the functional figures. Every group passes at both corners, with
+the drivers and with ideal edges, and the ports that differ by more than 3 ps
 are of the kinds listed above.
 
 10 Host software sequence
@@ -451,10 +464,10 @@ to a tile that holds its whole footprint.
 11 Known limitations
 ====================
 
-- Hold read from the models at the ``tile_in_data`` pins can be up to 8 ps
-  better than the block's own with the specified driver (section 9). The chip
-  should keep that much hold margin there, or time those pins from the
-  netlist and SPEF.
+- Hold read from the models with the specified driver can be better than
+  the block's own by up to 7.7 ps at the ``tile_in_data`` pins and 3.8 ps at
+  the ``scan_in`` and register port pins (section 9). The chip should keep
+  that much hold margin there, or time those pins from the netlist and SPEF.
 - The models' reset arcs are no check of the path to the synchronizers
   (section 7).
 - ``test_mode`` and ``scan_en`` are held constant in each mode, so no model
