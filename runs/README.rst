@@ -30,4 +30,7 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 007  Register pairing, hold margin      sign-off            +26.0        0            +8.4      0         0      12,650
 008  ECO stage, clean checkout          sign-off            +39.9        0            +17.3     0         0      12,690
 009  Release 1.0, clean checkout        release sign-off    +39.9        0            +17.3     0         0      12,690
+010  Run 009's layout at 833 ps         sign-off timing     -127.1       -78,640      +17.3     --        --     12,690
+011  Release 1.0.1, clean checkout      release sign-off    +34.1        0            +16.1     0         0      12,621
+011  Release 1.0.1 layout at 833 ps     sign-off timing     -132.9       -96,680      +16.1     --        --     12,621
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
