@@ -6,8 +6,8 @@
 011 Release 1.0.1
 =======================
 
-Release 1.0.1 changes no RTL. It fixes the findings of the 1.0 review at
-their cause, makes the testbench hold at any core period with ``reg_clk``
+Release 1.0.1 changes no RTL. It fixes at their cause six weaknesses found
+in release 1.0 (F1 to F6 below), makes the testbench hold at any core period with ``reg_clk``
 asynchronous to ``clk``, adds the shift-mode timing models to the hand-off
 and adds the configuration of the 1.2 GHz speed grade. The runs are given in
 the next table.
