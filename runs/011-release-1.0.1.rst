@@ -22,6 +22,9 @@ Run    Command                                                          Commit  
 011c   ``make release`` from a clean checkout, empty build folder       fb03d95      RELEASE PASS: SIGNOFF PASS under
                                                                                      ``--release``, equivalent, 15 own
                                                                                      check steps passed
+011d   ``signoff run signoff/mce_1200.toml -j 8 --only``                fc9c917      SIGNOFF PARTIAL, all 6 groups
+       ``lock,design,bench,mutants,coverage,gatesim``                                passed
+       ``--out build/signoff/b1200full``
 =====  ===============================================================  ===========  =====================================
 
 Run 011c took 63 minutes on 8 threads, of which sign-off took 20 and the
@@ -247,7 +250,10 @@ all runs and starts, against 390 s at release 1.0, most of the rise in
 Sign-off's bench check passed at both periods (runs 011a and 011b), and its
 mutants and coverage stayed as at release 1.0: 27 of 30 mutants and 19 of
 20 control mutants caught, with the same four survivors, and 99.77% of lines
-and 99.73% of branches reached (run 011a). A register port whose core-reset
+and 99.73% of branches reached (run 011a). At 0.833 ns the mutants and
+coverage gave the same figures and survivors, and the gate-level runs passed
+all 24 items on the synthesized and final netlists of the release layout
+(run 011d). A register port whose core-reset
 synchronizer was one stage longer or shorter, in a copy of the RTL outside
 the project, failed ``reset_core`` and ``phases+drift`` at both periods.
 
@@ -299,9 +305,8 @@ layout of its own, built to 833 ps.
 ==================
 
 The grade's full sign-off was not run, since it has no layout of its own.
-Its gate-level simulation, mutants and coverage at 0.833 ns were not run
-either: sign-off runs those at 1.0 ns only, and ``make bench`` runs the RTL
-at both periods.
+Its gate-level simulation, mutants and coverage at 0.833 ns ran once, after
+the release (run 011d), and are not part of ``make release`` or CI.
 
 The bench checks the open register edge after a core reset where the
 reset's edge and the register edge coincide exactly. The simulator then

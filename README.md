@@ -42,7 +42,8 @@ only documents and CI.
   refusal window after a core reset exactly at any phase, and has a run in
   which `reg_clk` drifts against `clk`. Its twelve runs, `cold_start` and
   `phases` among them, are the sign-off command's runs, and pass at 1.0 and
-  0.833 ns.
+  0.833 ns, with the same mutant and coverage figures at both and the
+  gate-level runs passing at both (runs 011a and 011d).
 - Hold at the data inputs is repaired with ideal input edges from the clock
   tree on, and hold repair no longer pads endpoints that meet its margin.
   The post-route ECO stage now adds 1 buffer and resizes 1 cell, where it
