@@ -32,7 +32,7 @@ from that commit and gave:
 
 The block is **signed off** at the specification's targets with the outline
 and pin edges unchanged since RTL freeze (doc/spec.rst, section 11).
-[signoff/pending](signoff/pending) is empty. The commits after fb03d95 change
+[tb/pending](tb/pending) is empty. The commits after fb03d95 change
 only documents and CI.
 
 ### Changes since release 1.0
