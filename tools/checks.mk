@@ -12,6 +12,9 @@ export CHECK_SPEF       ?=
 export CHECK_SDC        ?= $(FUNC_SDC)
 export CHECK_BANKS      ?= 16
 export FLOORPLAN_RECORD ?= $(FLOW_BUILD)/floorplan_record.txt
+# Core clock period of the bench runs on the netlist (ns). The 1.2 GHz
+# grade's checks run with 0.833 and its constraints (check-own-1200).
+CHECK_PERIOD_NS         ?= 1.0
 CHECK_THREADS           := 4
 SIM_THREADS             := 2
 
@@ -122,7 +125,7 @@ echo "windows: load $$load_start to $$load_end ps, idle $$idle_start to $$idle_e
 for window in load idle; do \
   eval start=\$$$${window}_start end=\$$$${window}_end; \
   $(call simulate,mce_tb,$(POWER_BENCH),$(SIM_NETLIST),$(2)/$$window.log, \
-    +test=workload --activity $(2)/$$window.saif --activity-scope mce_tb.dut --activity-from $$start \
+    +test=workload +period_ns=$(CHECK_PERIOD_NS) --activity $(2)/$$window.saif --activity-scope mce_tb.dut --activity-from $$start \
     -timeout $$end --status $(2)/$$window.status --status-ended) & \
 done; \
 wait; \
@@ -138,8 +141,8 @@ endef
 
 check-idle: $(SIM_NETLIST)
 	@rm -rf $(POWER_BUILD) && mkdir -p $(POWER_BUILD)
-	@echo "check-idle: $(CHECK_NETLIST) simulated, $(CHECK_LAYOUT_DEF) for power"
-	@$(call simulate,mce_tb,$(POWER_BENCH),$(SIM_NETLIST),$(POWER_BUILD)/workload.log,+test=workload) \
+	@echo "check-idle: $(CHECK_NETLIST) simulated at $(CHECK_PERIOD_NS) ns, $(CHECK_LAYOUT_DEF) for power under $(CHECK_SDC)"
+	@$(call simulate,mce_tb,$(POWER_BENCH),$(SIM_NETLIST),$(POWER_BUILD)/workload.log,+test=workload +period_ns=$(CHECK_PERIOD_NS)) \
 	  && grep -v -E '^(- |FIGURE )' $(POWER_BUILD)/workload.log | tail -n 1 | grep -qx 'BENCH PASS' \
 	  || { grep -E '^(ERROR|BENCH)' $(POWER_BUILD)/workload.log | head; \
 	       echo "IDLE did not run to its verdict: the workload failed on the netlist"; exit 1; }

@@ -26,7 +26,7 @@ endef
 $(FLOW_BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	@echo "synthesis: tools/synth.tcl, log $(LOGS)/synth.log"
-	@SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	@SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_SDC=$(FLOW_SDC) SDC_SOURCE_DIR=/opt/signoff \
 	  $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(LOGS)/synth.log | tail -20; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(LOGS)/synth.log
@@ -41,7 +41,7 @@ KEPT_BUILD := $(FLOW_BUILD)/kept
 $(KEPT_BUILD)/$(TOP)_flat.v: $(STAMPS)/synth tools/synth_kept.tcl
 	@mkdir -p $(LOGS)
 	@echo "synthesis with modules kept: tools/synth_kept.tcl, log $(LOGS)/synth_kept.log"
-	@SYNTH_OUT=$(KEPT_BUILD) SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	@SYNTH_OUT=$(KEPT_BUILD) SYNTH_SDC=$(FLOW_SDC) SDC_SOURCE_DIR=/opt/signoff \
 	  $(SYNTHESIS) tools/synth_kept.tcl > $(LOGS)/synth_kept.log 2>&1 \
 	  || { grep -E 'Error|ERROR' $(LOGS)/synth_kept.log | tail -20; exit 1; }
 	@grep -E '^(cells|registers|area)' $(LOGS)/synth_kept.log
@@ -58,7 +58,7 @@ lanes-count:
 	  cp $(RTL_FILES) $$folder/rtl/; \
 	  sed -i -E "s/(localparam int LANES = )[0-9]+;/\1$$lanes;/" $$folder/rtl/mce_pkg.sv; \
 	  grep -q "LANES = $$lanes;" $$folder/rtl/mce_pkg.sv || { echo "LANES not found in mce_pkg.sv"; exit 1; }; \
-	  SYNTH_OUT=$$folder/synth SYNTH_SDC=$(FUNC_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	  SYNTH_OUT=$$folder/synth SYNTH_SDC=$(FLOW_SDC) SDC_SOURCE_DIR=/opt/signoff \
 	    RTL_FILES="$(addprefix $$folder/,$(RTL_FILES))" \
 	    $(SYNTHESIS) tools/synth.tcl > $$folder/synth.log 2>&1 \
 	    || { tail -20 $$folder/synth.log; exit 1; }; \
