@@ -12,8 +12,15 @@ SHELL := /bin/bash
 
 export TOP       := mce
 export RTL_FILES := rtl/mce_pkg.sv $(filter-out rtl/mce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export FUNC_SDC  := constraints/mce_func.sdc
-export SHIFT_SDC := constraints/mce_shift.sdc
+# One layout serves both speed grades. The flow builds it for the 1.2 GHz
+# grade's functional constraints; each grade's sign-off and own checks read
+# their own (FUNC_SDC and SHIFT_SDC at 1.0 GHz, GRADE_FUNC_SDC and
+# GRADE_SHIFT_SDC at 1.2 GHz).
+export FLOW_SDC       := constraints/mce_1200_func.sdc
+export FUNC_SDC       := constraints/mce_func.sdc
+export SHIFT_SDC      := constraints/mce_shift.sdc
+export GRADE_FUNC_SDC := constraints/mce_1200_func.sdc
+export GRADE_SHIFT_SDC := constraints/mce_1200_shift.sdc
 
 # Every tool runs on the same number of threads, so that runs repeat.
 export THREADS := 8
@@ -125,16 +132,24 @@ export PLACE_SEED    := 1
 export CLOCK_WIRE_LAYER := M5
 export CLOCK_BUFFER     := BUFx12_ASAP7_75t_L
 export CLOCK_MAX_SKEW   := 30
+# Further options of the tree builder, as one list. The leaves aim at a
+# slew of 50 ps at the registers instead of the libraries' 37.5: at 833 ps
+# the tree was built with 1,606 buffers and 420 ps of mean latency at SS,
+# against 917 and 360 ps with this aim (run 012b). The latency counts twice
+# at the ports, as the 5% derates of the path from the reference register
+# and to the capture register, and once more against the resets' 500 ps.
+export CLOCK_TREE_OPTIONS ?= -max_slew 50
 # The resets' bound leaves about 90 ps after the mean clock arrival that the
 # input delay counts from, and a BUFx4 in RVT took 61 of it.
 export PORT_BUFFER      := BUFx2_ASAP7_75t_SL
 
 # Margins of timing repair after the tree and at global route (ps). Hold
-# keeps 20 in hand because routing and extraction took 15 of the first
-# 10-ps margin, and flat timing at the chip top reads a block's hold a few
-# ps worse than the block alone.
+# keeps 5 in hand there, and the ECO stage repairs it to its own margin on
+# the extracted wires. At 833 ps a margin of 20 padded the visibility input
+# paths by about 50 ps at SS beyond their hold need, which their setup
+# can't spare (run 012c); routing and extraction took up to 15 ps of hold.
 export SETUP_MARGIN := 10
-export HOLD_MARGIN  := 20
+export HOLD_MARGIN  := 5
 
 # Slew kept in hand below the Liberty limits (%), since sign-off's extracted
 # wires read slower than the estimates.
@@ -193,34 +208,34 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT DIE_MA
 SCAN_SETTINGS := SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT CORE_SCAN_CHAINS \
   CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN
 PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
-CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW PORT_BUFFER SCAN_ENABLE_PORT \
+CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS PORT_BUFFER SCAN_ENABLE_PORT \
   CORE_CLOCK_PORT REGISTER_CLOCK_PORT CLOCK_GATE_PATTERN SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTE_SLACK_LIMIT
 FINISH_SETTINGS := FAST_LIBS FINISH_INPUT FILL_CELLS
 
 STAMPS := $(FLOW_BUILD)/stamps
 
-$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+$(STAMPS)/synth: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
-$(STAMPS)/floorplan: flow/floorplan.tcl $(FUNC_SDC) $(FLOW_BUILD)/synth/$(TOP).v FORCE
+$(STAMPS)/floorplan: flow/floorplan.tcl $(FLOW_SDC) $(FLOW_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS))
 $(STAMPS)/pdn: flow/pdn.tcl $(FLOW_BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) MACRO_CELL)
 $(STAMPS)/scan_insert: flow/scan_insert.tcl $(FLOW_BUILD)/2_pdn.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
-$(STAMPS)/place: flow/place.tcl $(FUNC_SDC) $(FLOW_BUILD)/3_scan_insert.odb FORCE
+$(STAMPS)/place: flow/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/3_scan_insert.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
-$(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_BUILD)/4_place.odb FORCE
+$(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/4_place.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
-$(STAMPS)/repair: flow/repair.tcl $(FUNC_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
+$(STAMPS)/repair: flow/repair.tcl $(FLOW_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
-$(STAMPS)/cts: flow/cts.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
+$(STAMPS)/cts: flow/cts.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_BUILD)/6_repair.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
-$(STAMPS)/route: flow/route.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
+$(STAMPS)/route: flow/route.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS))
-$(STAMPS)/eco: flow/eco.tcl flow/constraints.tcl $(FUNC_SDC) $(FLOW_BUILD)/8_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/constraints.tcl $(FLOW_SDC) $(FLOW_BUILD)/8_route.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
-$(STAMPS)/finish: flow/finish.tcl $(FUNC_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb FORCE
+$(STAMPS)/finish: flow/finish.tcl $(FLOW_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))
 $(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
@@ -309,19 +324,30 @@ views-copy: views
 # The top may read a slack better than the block by VIEWS_TOLERANCE (ps) with
 # ideal edges, and by VIEWS_DRIVEN_TOLERANCE with the drivers, which see each
 # input's wire lumped into one pin capacitance.
-VIEWS_CHECK_BUILD := build/checks/views
+VIEWS_CHECK_BUILD  ?= build/checks/views
+VIEWS_CHECK_REPORT ?= build/checks/views_check.txt
 VIEWS_CHECK       := openroad -exit -no_splash -threads 4
 VIEWS_SESSIONS    := abstract \
                      $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach pass,driven ideal, \
                        block:$(mode):$(corner):$(pass) top:$(mode):$(corner):$(pass))))
 export VIEWS_TOLERANCE        := 3
 export VIEWS_DRIVEN_TOLERANCE := 10
+# Constraints of each mode, as specified; the ideal pass reads copies
+# without the input drivers, written into the work folder. The 1.2 GHz
+# grade reads the same views under its own constraints (check-own-1200).
+export VIEWS_FUNC_SDC  ?= $(FUNC_SDC)
+export VIEWS_SHIFT_SDC ?= $(SHIFT_SDC)
 
 # $(1) LEF abstract, $(2) sessions, $(3) folder of the models and SPEF,
 # $(4) work folder, $(5) report
 define views_check
-rm -rf $(4) && mkdir -p $(4); \
-export VIEWS_WORK=$(4) VIEWS_DIR=$(3) VIEWS_LEF=$(1) VIEWS_SESSIONS="$(strip $(2))" \
+rm -rf $(4) && mkdir -p $(4)/sdc; \
+for mode in func shift; do \
+  sdc=$$([ $$mode = func ] && echo $(VIEWS_FUNC_SDC) || echo $(VIEWS_SHIFT_SDC)); \
+  grep -q '^set_driving_cell' $$sdc || { echo "views-check: no set_driving_cell in $$sdc"; exit 1; }; \
+  sed '/^set_driving_cell/d' $$sdc > $(4)/sdc/$(TOP)_$${mode}_views.sdc; \
+done; \
+export VIEWS_WORK=$(4) VIEWS_DIR=$(3) VIEWS_SDC_DIR=$(4)/sdc VIEWS_LEF=$(1) VIEWS_SESSIONS="$(strip $(2))" \
   VIEWS_NETLIST=$(FLOW_BUILD)/final.v VIEWS_REPORT=$(5); \
 for session in $(2); do \
   IFS=: read -r step mode corner pass <<< "$$session"; \
@@ -334,13 +360,13 @@ VIEWS_STEP=summary $(VIEWS_CHECK) scripts/check_views.tcl > $(4)/summary.log 2>&
 endef
 
 views-check: $(VIEWS_BUILD)/$(TOP)_fast.lib $(FLOW_BUILD)/final.v
-	@mkdir -p build/checks
-	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),$(VIEWS_BUILD),$(VIEWS_CHECK_BUILD),build/checks/views_check.txt); \
+	@mkdir -p $(dir $(VIEWS_CHECK_REPORT))
+	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),$(VIEWS_BUILD),$(VIEWS_CHECK_BUILD),$(VIEWS_CHECK_REPORT)); \
 	  status=$$?; \
 	  grep -E '^(FAIL|VIEWS|(func|shift) +(slow|fast) +(driven|ideal) +(tile|visibility|register|scan|resets) |[0-9]+ entries)' \
-	    build/checks/views_check.txt; \
-	  if [ $$status -eq 0 ] && grep -q '^VIEWS PASS' build/checks/views_check.txt; then true; \
-	  elif grep -q '^VIEWS FAIL' build/checks/views_check.txt; then false; \
+	    $(VIEWS_CHECK_REPORT); \
+	  if [ $$status -eq 0 ] && grep -q '^VIEWS PASS' $(VIEWS_CHECK_REPORT); then true; \
+	  elif grep -q '^VIEWS FAIL' $(VIEWS_CHECK_REPORT); then false; \
 	  else tail -20 $(VIEWS_CHECK_BUILD)/summary.log; echo "views-check did not run to its verdict"; false; fi
 
 # An abstract with tile_out_last moved to the north edge, and a shift model
@@ -402,7 +428,7 @@ unit-size: $(FLOW_BUILD)/synth/$(TOP).v $(KEPT_BUILD)/$(TOP)_flat.v scripts/unit
 	  echo "SIZE FAIL: no cell or register count in $(SYNTH_RESULTS)"; exit 1; \
 	fi; \
 	commit=$$(git rev-parse --short HEAD) || exit 1; \
-	git diff --quiet HEAD -- $(RTL_FILES) $(FUNC_SDC) tools Makefile || commit="$$commit with uncommitted changes"; \
+	git diff --quiet HEAD -- $(RTL_FILES) $(FLOW_SDC) tools Makefile || commit="$$commit with uncommitted changes"; \
 	$(UNIT_SIZE) --netlist $(FLOW_BUILD)/synth/$(TOP).v --label "make synth at commit $$commit" \
 	  --compare $(KEPT_BUILD)/$(TOP)_flat.v --compare-label "every module kept, make unit-size at commit $$commit" \
 	  --expect-cells $$cells --expect-registers $$registers \
@@ -518,21 +544,21 @@ timing-classes-bad: $(TIMING_BAD_CLASSES)
 	fi
 
 # The 1.2 GHz grade's constraints on the layout as it stands, with the SPEF
-# of sign-off's timing run of that grade, which must be run first:
-#   signoff run signoff/mce_1200.toml -j 8 --only timing --out build/signoff/t1200
+# of sign-off's run of that grade, which must be run first:
+#   signoff run signoff/mce_1200.toml -j 8
 # Empty TIMING_1200_SPEF_SLOW and _FAST extract the wires instead.
-TIMING_1200_SPEF_SLOW ?= build/signoff/t1200/parasitics/SS.spef
-TIMING_1200_SPEF_FAST ?= build/signoff/t1200/parasitics/FF.spef
+TIMING_1200_SPEF_SLOW ?= build/signoff/mce_1200/parasitics/SS.spef
+TIMING_1200_SPEF_FAST ?= build/signoff/mce_1200/parasitics/FF.spef
 
 timing-classes-1200:
-	@$(MAKE) --no-print-directory timing-classes TIMING_SDC=constraints/mce_1200_func.sdc TIMING_BUILD=build/checks/1200 \
+	@$(MAKE) --no-print-directory timing-classes TIMING_SDC=$(GRADE_FUNC_SDC) TIMING_BUILD=build/checks/1200 \
 	  TIMING_SPEF_SLOW=$(TIMING_1200_SPEF_SLOW) TIMING_SPEF_FAST=$(TIMING_1200_SPEF_FAST)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-bench signoff-bench-1200 signoff-early signoff
+.PHONY: signoff-bench signoff-bench-1200 signoff-early signoff-early-1200 signoff
 signoff-bench:
 	signoff run signoff/mce.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
@@ -543,25 +569,57 @@ signoff-bench-1200:
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
-# The whole sign-off: the routed layout and its views, the command, the
-# equivalence of the final netlist and the project's own checks, which run
-# even when the command fails. The command writes its figures to
-# runs/signoff.csv.
+# The same placed layout under the 1.2 GHz grade's constraints.
+signoff-early-1200: $(FLOW_BUILD)/5_scan_stitch.odb
+	signoff run signoff/mce_1200.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
+
+# The whole sign-off of both grades on the one layout: the routed layout and
+# its views, the command for each configuration, the equivalence of the
+# final netlist and the project's own checks at both periods, each run even
+# when an earlier one failed. The command writes each configuration's
+# figures to runs/signoff.csv. The two runs go one after the other, since
+# each takes most of the memory.
 signoff: final views
 	@status=0; \
 	signoff run signoff/mce.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/mce_1200.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory check-own-1200 || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# The 1.2 GHz grade's own checks
+# ----------------------------------------------------------------------------
+
+# The checks whose figures depend on the core period, run on the same layout
+# under the grade's constraints: the idle ratio from the bench's activity at
+# 0.833 ns, the clock trees against 5% of 833 ps, every bank's read within
+# its cycles, and the views read back under the grade's constraints. The
+# SLVT share and the scan chains are the layout's alone and are run again
+# beside them. The floorplan check is the same in both grades (CI).
+GRADE_PERIOD_NS   := 0.833
+GRADE_CHECK_BUILD := build/checks/1200
+GRADE_OWN_CHECKS  := check-scan check-idle check-slvt check-clocks check-bank-path views-check
+
+.PHONY: check-own-1200
+check-own-1200:
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_BUILD=$(GRADE_CHECK_BUILD) \
+	  CHECK_SDC=$(GRADE_FUNC_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# Every result from the committed files, the views, sign-off under the
-# release bars, the final netlist's equivalence, the own checks, the timing
-# record by path class on sign-off's parasitics and the picture, each run
-# even when an earlier one failed, and the record of all of them. A
+# Every result from the committed files, the views, sign-off of both grades,
+# the final netlist's equivalence, the own checks at both periods, the
+# timing record by path class on each run's parasitics and the picture,
+# each run even when an earlier one failed, and the record of all of them.
+# The 1.0 GHz configuration runs under the release bars. So does the 1.2
+# GHz grade, unless rows of its own stand in tb/pending: it then runs
+# without them, and the record says that the grade is not signed off. A
 # checkout with changes is built, but its record says so and fails.
 RELEASE_BUILD := build/release
 
@@ -575,13 +633,16 @@ release:
 	@cp $(FLOW_BUILD)/9_eco_record.txt $(RELEASE_BUILD)/eco_record.txt
 	-signoff run signoff/mce.toml -j $(THREADS) --release 2>&1 | tee $(RELEASE_BUILD)/signoff.log
 	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
+	-bars=$$(grep -q '^mce_1200:' tb/pending || echo --release); \
+	  signoff run signoff/mce_1200.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_1200.log
+	-cp build/signoff/mce_1200/report.json $(RELEASE_BUILD)/report_1200.json
 	-$(MAKE) --no-print-directory equivalence-final
 	-cp $(FLOW_BUILD)/equivalence_final/verdict.txt $(RELEASE_BUILD)/equivalence.log
 	-$(MAKE) --no-print-directory check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
+	-$(MAKE) --no-print-directory check-own-1200 2>&1 | tee $(RELEASE_BUILD)/own_1200.log
 	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
 	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
-	-$(MAKE) --no-print-directory timing-classes-1200 TIMING_1200_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
-	  TIMING_1200_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
+	-$(MAKE) --no-print-directory timing-classes-1200 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
 	-$(MAKE) --no-print-directory image
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
@@ -607,7 +668,8 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench signoff-bench signoff-bench-1200 placed equivalence signoff-early check-floorplan check-floorplan-bad \
+CI_STEPS := bench signoff-bench signoff-bench-1200 placed equivalence signoff-early signoff-early-1200 check-floorplan \
+            check-floorplan-bad \
             release-record-bad unit-size unit-size-bad
 
 # Each step runs even when an earlier one failed, and the last line counts them.

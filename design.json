@@ -84,7 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mce_func.sdc"
+      "constraints/mce_1200_func.sdc"
     ]
   },
   "goal": {

@@ -345,6 +345,12 @@ Clock          Period       Frequency  Domain
 
 In scan shift mode both clocks run at 10.000 ns.
 
+The 1.2 GHz speed grade runs ``clk`` at 0.833 ns with the same ``reg_clk``,
+port delays, outline and pins. One layout serves both grades: it is built
+for 0.833 ns, and each grade is signed off on it under its own constraints
+(``constraints/mce_func.sdc`` and ``mce_shift.sdc`` at 1.0 GHz,
+``constraints/mce_1200_func.sdc`` and ``mce_1200_shift.sdc`` at 1.2 GHz).
+
 5.2 Clock gates
 ---------------
 
@@ -394,7 +400,13 @@ covers every lane request and every stage of its read and write paths.
 Every crossing between ``clk`` and ``reg_clk`` is a level through a two-stage
 synchronizer (``mce_sync``) or a word held stable by the handshake, as listed
 in the next table. The constraints bound every path between the two clocks
-to one core period, with no hold check, rather than cutting them.
+to one core period of the grade, 1000 ps or 833 ps, with no hold check,
+rather than cutting them. The bound is the time that a level or a held word
+may take to reach its first synchronizer stage or its sampling register, so
+it follows the period that the destination samples at. The shift mode's
+constraints keep the same bound as the functional ones of their grade: the
+tester clocks of shift mode never run these paths faster, and one bound for
+both modes keeps the layout's crossings the same in both.
 
 ==========================================  =========  ========  =================================
 Signal                                      From       To        Method
@@ -473,7 +485,8 @@ M9 strap across its width, joined by via stacks to each of its 56 M4 supply
 stripes of that net. No strap is placed on M5 to M7.
 
 The static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV
-at 0.70 V, with 2.5 mW for each of the 18 macros. A macro then draws 3.6 mA,
+at 0.70 V, with 2.5 mW for each of the 18 macros at 1.0 GHz, and 3.0 mW at
+1.2 GHz. A macro then draws 3.6 mA,
 about 64 uA for each via stack. A stack from M4 to M9 drops about 3 mV (0.43%)
 at that current, which leaves about 2.1% for the mesh and the cell rails. The
 2.5% is the block's own share, measured from its M9 pins.
@@ -575,7 +588,8 @@ outer-column macro back across the band to the bank-side read register, which
 leaves about 730 ps of the 970 ps cycle for that wire and the register's
 setup. If a path of the farthest bank still misses, a fifth stage is added on
 every path alike, which meets the 5-cycle limit and changes INFLIGHT_AGES to
-D + 4 (section 4.3).
+D + 4 (section 4.3). At 0.833 ns the cycle leaves 803 ps, and the same
+limit of 5 cycles holds for the 1.2 GHz grade.
 
 The farthest bank is the one whose read runs farthest, from its macro out to
 the request registers of the lane that reads it and back from that lane's
@@ -599,8 +613,16 @@ Ports                 Period    External delay  Block's share
 ====================  ========  ==============  ===============
 Tile load and unload  1.0 ns    400 ps          570 ps
 Visibility streams    1.0 ns    550 ps          420 ps
+Tile load and unload  0.833 ns  400 ps          403 ps
+Visibility streams    0.833 ns  550 ps          253 ps
 Register port         10.0 ns   5 ns            4,970 ps
 ====================  ========  ==============  ===============
+
+The 0.833 ns rows are those of the 1.2 GHz grade, whose external delays are
+the 1.0 GHz grade's. Its visibility share of 253 ps holds the port buffer,
+the logic to the capture register and its setup, the 5% derates of both
+clock paths and any hold buffer on the path, which is why the layout is
+built for this grade (section 5.1).
 
 Every input enters a flop through at most a few gates and every output comes
 straight from a flop, so the share covers the clock insertion delay to the

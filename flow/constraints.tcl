@@ -11,14 +11,14 @@
 # A session must read only the copy, because a driver that the SDC itself
 # has set stays on the hold side when the copy is read after it.
 proc write_layout_sdc {copy} {
-  set sdc_file [open $::env(FUNC_SDC)]
+  set sdc_file [open $::env(FLOW_SDC)]
   set lines [split [read $sdc_file] "\n"]
   close $sdc_file
 
   set at [lsearch -all -regexp $lines {^set_driving_cell }]
   if {[llength $at] != 1 || ![regexp -- {-lib_cell (\S+) -pin (\S+) \[all_inputs\]$} \
         [lindex $lines $at] -> cell pin]} {
-    error "constraints: expected one set_driving_cell line on all inputs in $::env(FUNC_SDC)"
+    error "constraints: expected one set_driving_cell line on all inputs in $::env(FLOW_SDC)"
   }
 
   set clock_ports [list $::env(CORE_CLOCK_PORT) $::env(REGISTER_CLOCK_PORT)]
@@ -28,7 +28,7 @@ proc write_layout_sdc {copy} {
     "set_input_transition -min 0 \[all_inputs -no_clocks\]"]
 
   set copy_file [open $copy w]
-  puts $copy_file "# Written by flow/constraints.tcl from $::env(FUNC_SDC), with ideal input edges for hold."
+  puts $copy_file "# Written by flow/constraints.tcl from $::env(FLOW_SDC), with ideal input edges for hold."
   puts $copy_file [join $lines "\n"]
   close $copy_file
   return $copy
@@ -36,14 +36,14 @@ proc write_layout_sdc {copy} {
 
 # Hold uncertainty of the SDC
 proc sdc_hold_uncertainty {} {
-  set sdc_file [open $::env(FUNC_SDC)]
+  set sdc_file [open $::env(FLOW_SDC)]
   set lines [split [read $sdc_file] "\n"]
   close $sdc_file
 
   set found [lsearch -all -inline -regexp $lines {^set_clock_uncertainty -hold }]
   if {[llength $found] != 1 || ![regexp -- {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} \
         [lindex $found 0] -> uncertainty] || ![string is double -strict $uncertainty]} {
-    error "constraints: expected one set_clock_uncertainty -hold line on all clocks in $::env(FUNC_SDC)"
+    error "constraints: expected one set_clock_uncertainty -hold line on all clocks in $::env(FLOW_SDC)"
   }
   return $uncertainty
 }

@@ -42,7 +42,8 @@ clock_tree_synthesis \
   -buf_list $::env(CLOCK_BUFFER) \
   -root_buf $::env(CLOCK_BUFFER) \
   -sink_clustering_buffer $::env(CLOCK_BUFFER) \
-  -max_skew $::env(CLOCK_MAX_SKEW)
+  -max_skew $::env(CLOCK_MAX_SKEW) \
+  {*}$::env(CLOCK_TREE_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree

@@ -20,7 +20,7 @@ foreach library $::env(FAST_LIBS) {
 read_db $build/$::env(FINISH_INPUT).odb
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

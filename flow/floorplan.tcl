@@ -22,11 +22,11 @@ link_design $::env(TOP)
 # Every warning while the constraints are read counts as an error, so that
 # no constraint that matches nothing goes unseen.
 utl::redirectStringBegin
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
 if {[regexp {\[(WARNING|ERROR) } $sdc_messages]} {
-  error "floorplan: $::env(FUNC_SDC) gave warnings"
+  error "floorplan: $::env(FLOW_SDC) gave warnings"
 }
 
 set block [ord::get_db_block]

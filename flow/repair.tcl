@@ -13,7 +13,7 @@ foreach library $::env(SLOW_LIBS) {
   read_liberty $library
 }
 read_db $build/5_scan_stitch.odb
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -170,7 +170,7 @@ close $report
 # Checks
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -59,9 +59,9 @@ proc model_name {mode corner} {
 
 proc constraints {mode pass} {
   if {$pass eq "driven"} {
-    return $::env([string toupper $mode]_SDC)
+    return $::env(VIEWS_[string toupper $mode]_SDC)
   }
-  file join $::env(VIEWS_DIR) ${::top}_${mode}_views.sdc
+  file join $::env(VIEWS_SDC_DIR) ${::top}_${mode}_views.sdc
 }
 
 proc slack_text {value} {

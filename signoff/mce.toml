@@ -5,10 +5,16 @@
 include = "signoff/mce.limits.toml"
 design = "design.json"
 
+# One layout serves both grades: the flow builds it for 833 ps, and the
+# 1.0 GHz and 1.2 GHz configurations judge the same files. A trial layout
+# is judged in place of the flow's with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mce.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/mce.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

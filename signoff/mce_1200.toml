@@ -5,12 +5,16 @@
 include = "signoff/mce_1200.limits.toml"
 design = "design_1200.json"
 
-# The grade has no layout of its own yet. These are the 1.0 GHz layout's
-# files, so a run beyond the sources judges that layout at 833 ps.
+# One layout serves both grades: the flow builds it for 833 ps, and the
+# 1.0 GHz and 1.2 GHz configurations judge the same files. A trial layout
+# is judged in place of the flow's with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mce.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/mce.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -22,7 +26,7 @@ sdc = ["constraints/mce_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mce_shift.sdc"]
+sdc = ["constraints/mce_1200_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
@@ -68,6 +72,31 @@ output_ns = [0.0, 5.0]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The same views serve both grades (integration notes, section 9).
+[[rebuilt]]
+committed = "views/mce.lef"
+built = "build/views/mce.lef"
+
+[[rebuilt]]
+committed = "views/mce_slow.lib"
+built = "build/views/mce_slow.lib"
+
+[[rebuilt]]
+committed = "views/mce_fast.lib"
+built = "build/views/mce_fast.lib"
+
+[[rebuilt]]
+committed = "views/mce_shift_slow.lib"
+built = "build/views/mce_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/mce_shift_fast.lib"
+built = "build/views/mce_shift_fast.lib"
 
 # ----------------------------------------------------------------------------
 # Scan
