@@ -112,12 +112,13 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/finish
 # ----------------------------------------------------------------------------
 
 # Each mode's model at each corner comes from a session of its own, from the
-# constraints without set_driving_cell. The functional sessions extract the
-# SPEF of their corner, which the shift sessions read, so they go first.
+# constraints without set_driving_cell (VIEWS_SOURCE_FUNC_SDC and
+# VIEWS_SOURCE_SHIFT_SDC). The functional sessions extract the SPEF of their
+# corner, which the shift sessions read, so they go first.
 $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 	@rm -rf $(VIEWS_BUILD) && mkdir -p $(VIEWS_BUILD) $(LOGS)
 	@for mode in func shift; do \
-	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  sdc=$$([ $$mode = func ] && echo $(VIEWS_SOURCE_FUNC_SDC) || echo $(VIEWS_SOURCE_SHIFT_SDC)); \
 	  grep -q '^set_driving_cell' $$sdc || { echo "views: no set_driving_cell in $$sdc"; exit 1; }; \
 	  sed '/^set_driving_cell/d' $$sdc > $(VIEWS_BUILD)/$(TOP)_$${mode}_views.sdc; \
 	done
@@ -213,8 +214,9 @@ $(FLOW_BUILD)/equivalence_final/passed: $(FLOW_BUILD)/final.odb $(RTL_FILES)
 	$(call equivalence_job,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/equivalence_final,final netlist)
 
 # The placed netlist with the inverter or buffer that drives vis_in_ready
-# swapped for the other. The target passes only if the job ends with the
-# verdict not equivalent.
+# swapped for the other, as BUFx2 or INVx2 in RVT, since not every size of
+# the one has a twin of the other (there is no BUFx1). The target passes
+# only if the job ends with the verdict not equivalent.
 EQUIVALENCE_BAD_BUILD := $(FLOW_BUILD)/equivalence_bad
 
 $(EQUIVALENCE_BAD_BUILD)/netlist.v: $(FLOW_BUILD)/5_scan_stitch.odb
@@ -224,7 +226,8 @@ $(EQUIVALENCE_BAD_BUILD)/netlist.v: $(FLOW_BUILD)/5_scan_stitch.odb
 	  END { \
 	    if (!driver) exit 1; \
 	    line = lines[driver]; \
-	    if (line ~ /^ INV/) sub(/^ INV/, " BUF", line); else sub(/^ BUF/, " INV", line); \
+	    if (line ~ /^ INV/) sub(/^ INV[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ /, " BUFx2_ASAP7_75t_R ", line); \
+	    else sub(/^ BUF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ /, " INVx2_ASAP7_75t_R ", line); \
 	    lines[driver] = line; \
 	    for (number = 1; number <= NR; number++) print lines[number] }' \
 	  $(FLOW_BUILD)/5_scan_stitch.v > $@ || { rm -f $@; echo "no inverter or buffer drives vis_in_ready"; exit 1; }
