@@ -184,6 +184,13 @@ GDS_TECHNOLOGY         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export VIEWS_BUILD := build/views
 
+# The hand-off views serve both grades and are written from the 1.2 GHz
+# grade's constraints. Written from the 1.0 GHz ones, the functional models
+# differ only in the minimum period of clk, 854.3 ps against 833.0 ps, which
+# would bar the views from a 1.2 GHz top (run 012).
+VIEWS_SOURCE_FUNC_SDC  := $(GRADE_FUNC_SDC)
+VIEWS_SOURCE_SHIFT_SDC := $(GRADE_SHIFT_SDC)
+
 # ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
@@ -239,7 +246,7 @@ $(STAMPS)/finish: flow/finish.tcl $(FLOW_SDC) $(FLOW_BUILD)/$(FINISH_INPUT).odb 
 	$(call stamp,$(PLATFORM_SETTINGS) $(FINISH_SETTINGS))
 $(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
-$(STAMPS)/views: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
+$(STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
 
 # ----------------------------------------------------------------------------
@@ -655,7 +662,7 @@ release-record-bad:
 	@python3 scripts/release_record.py tests/cases/bad_release > $(RELEASE_BUILD)_bad/record.txt \
 	  2> $(RELEASE_BUILD)_bad/errors.txt; \
 	status=$$?; \
-	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: sign-off FAIL" ]; then \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: mce sign-off FAIL" ]; then \
 	  tail -1 $(RELEASE_BUILD)_bad/record.txt; echo "release_record refused the failed sign-off, as it must"; \
 	elif [ $$status -eq 0 ]; then \
 	  echo "release_record passed a failed sign-off"; exit 1; \

@@ -33,4 +33,8 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 010  Run 009's layout at 833 ps         sign-off timing     -127.1       -78,640      +17.3     --        --     12,690
 011  Release 1.0.1, clean checkout      release sign-off    +34.1        0            +16.1     0         0      12,621
 011  Release 1.0.1 layout at 833 ps     sign-off timing     -132.9       -96,680      +16.1     --        --     12,621
+012  Flow at 833 ps, 1.0.1 settings     global route        -51.1        -4,662       +6.1      0         --     --
+012  Tree aim 50 ps, hold margin 5 ps   sign-off timing     +4.0         0            +9.7      --        --     12,564
+012  Both grades on one layout, 833 ps  sign-off            +4.0         0            +9.7      0         0      12,564
+012  Both grades on one layout, 1 GHz   sign-off            +68.3        0            +9.7      0         0      12,564
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========

@@ -48,6 +48,43 @@ def own_steps(own_log):
     return steps
 
 
+# The two configurations that one layout serves: the files of each in the
+# release folder carry its suffix.
+CONFIGURATIONS = (
+    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps"},
+    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps"},
+)
+
+
+def signoff_result(folder, suffix):
+    """Group lines, verdict line and figures of one configuration's run."""
+    log_name = f"signoff{suffix}.log"
+    signoff_log = read(folder / log_name)
+    groups = re.findall(r"^(PASS|FAIL|N/A|OPEN)\s+(\S+)\s+(.*)$", signoff_log, re.M)
+    verdicts = re.findall(r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)\b.*$", signoff_log, re.M)
+    if not groups or len(verdicts) != 1:
+        fail(f"no group lines or no single verdict line in {log_name}")
+    verdict_line = next(line for line in signoff_log.splitlines() if line.startswith("SIGNOFF "))
+    report = json.loads(read(folder / f"report{suffix}.json"))
+    if report.get("verdict") != verdicts[0]:
+        fail(f"report{suffix}.json gives the verdict {report.get('verdict')}, {log_name} {verdicts[0]}")
+    return {"groups": groups, "verdict": verdicts[0], "line": verdict_line,
+            "release": bool(report.get("release")), "figures": report.get("figures", {})}
+
+
+def own_result(folder, suffix):
+    """Steps and totals of one configuration's own checks."""
+    log_name = f"own{suffix}.log"
+    own_log = read(folder / log_name)
+    own_total = re.findall(r"^(\d+) passed, (\d+) failed$", own_log, re.M)
+    steps = own_steps(own_log)
+    if len(own_total) != 1 or not steps:
+        fail(f"no summary or no check steps in {log_name}")
+    if int(own_total[0][0]) + int(own_total[0][1]) != len(steps):
+        fail(f"{log_name} counts {own_total[0][0]} and {own_total[0][1]} but holds {len(steps)} steps")
+    return {"passed": own_total[0][0], "failed": own_total[0][1], "steps": steps}
+
+
 def main():
     if len(sys.argv) != 2:
         fail("usage: release_record.py RELEASE_FOLDER")
@@ -57,34 +94,11 @@ def main():
     if len(commit) != 2 or not re.fullmatch(r"[0-9a-f]{40}", commit[0]) or commit[1] not in ("clean", "changed"):
         fail("commit.txt must hold the commit and clean or changed")
 
-    # Sign-off
-    signoff_log = read(folder / "signoff.log")
-    groups = re.findall(r"^(PASS|FAIL|N/A|OPEN)\s+(\S+)\s+(.*)$", signoff_log, re.M)
-    verdicts = re.findall(r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)\b.*$", signoff_log, re.M)
-    if not groups or len(verdicts) != 1:
-        fail("no group lines or no single verdict line in signoff.log")
-    verdict_line = next(line for line in signoff_log.splitlines() if line.startswith("SIGNOFF "))
-    report = json.loads(read(folder / "report.json"))
-    if not report.get("release"):
-        fail("report.json is not from a release run")
-    if report.get("verdict") != verdicts[0]:
-        fail(f"report.json gives the verdict {report.get('verdict')}, signoff.log {verdicts[0]}")
-    figures = report.get("figures", {})
-
     # Equivalence, as the equivalence job states it
     equivalence_log = read(folder / "equivalence.log")
     equivalence = re.findall(r"^EQUIVALENCE (PASS|FAIL) (.*)$", equivalence_log, re.M)
     if len(equivalence) != 1:
         fail("no single EQUIVALENCE line in equivalence.log")
-
-    # Own checks
-    own_log = read(folder / "own.log")
-    own_total = re.findall(r"^(\d+) passed, (\d+) failed$", own_log, re.M)
-    steps = own_steps(own_log)
-    if len(own_total) != 1 or not steps:
-        fail("no summary or no check steps in own.log")
-    if int(own_total[0][0]) + int(own_total[0][1]) != len(steps):
-        fail(f"own.log counts {own_total[0][0]} and {own_total[0][1]} but holds {len(steps)} steps")
 
     eco = read(folder / "eco_record.txt").splitlines()[:13]
     if len(eco) < 2:
@@ -96,18 +110,36 @@ def main():
             fail(f"no table '{title}' in {log_name}")
         return found.group(1).splitlines()
 
-    timing = {check: table("timing.log", f"Worst {check} slack by class") for check in ("setup", "hold")}
-    banks = table("timing.log", "Setup slack of class bank_read by bank")
-    grade = table("timing_1200.log", "Worst setup slack by class")
-
-    # Verdict
+    # Each configuration: sign-off, own checks and the timing by path class.
+    # The 1.0 GHz configuration must pass under the release bars. The 1.2
+    # GHz grade passes under them too, or, where rows of its own stand in
+    # tb/pending, is OPEN from a run without them and is not signed off.
     failures = []
-    if verdicts[0] != "PASS":
-        failures.append(f"sign-off {verdicts[0]}")
+    notes = []
+    results = []
+    for configuration in CONFIGURATIONS:
+        suffix = configuration["suffix"]
+        signoff = signoff_result(folder, suffix)
+        own = own_result(folder, suffix)
+        timing_log = f"timing{suffix}.log"
+        timing = {check: table(timing_log, f"Worst {check} slack by class") for check in ("setup", "hold")}
+        banks = table(timing_log, "Setup slack of class bank_read by bank")
+        results.append((configuration, signoff, own, timing, banks))
+
+        name = configuration["name"]
+        if signoff["verdict"] == "PASS" and signoff["release"]:
+            pass
+        elif signoff["verdict"] == "PASS":
+            failures.append(f"{name} sign-off PASS without the release bars")
+        elif signoff["verdict"] == "OPEN" and suffix and not signoff["release"]:
+            notes.append(f"{name} sign-off OPEN: the {configuration['grade']} grade is not signed off")
+        else:
+            failures.append(f"{name} sign-off {signoff['verdict']}")
+        if own["failed"] != "0":
+            failures.append(f"{own['failed']} own checks of {name} failed")
+
     if equivalence[0][0] != "PASS":
         failures.append("equivalence FAIL")
-    if own_total[0][1] != "0":
-        failures.append(f"{own_total[0][1]} own checks failed")
     if commit[1] != "clean":
         failures.append("the checkout had changes")
 
@@ -117,39 +149,51 @@ def main():
         "Written by make release (scripts/release_record.py) from the run's logs.",
         "",
         f"commit            {commit[0]} ({commit[1]})",
-        f"sign-off          {verdict_line}",
-        f"equivalence       EQUIVALENCE {equivalence[0][0]} {equivalence[0][1]}",
-        f"own checks        {own_total[0][0]} passed, {own_total[0][1]} failed",
-        "",
-        "Sign-off groups",
     ]
-    lines += [f"  {status:5} {group:12} {rest}" for status, group, rest in groups]
-    lines += ["", "Sign-off figures"]
-    lines += [f"  {name:34} {value}" for name, value in sorted(figures.items())]
+    for configuration, signoff, own, _, _ in results:
+        bars = "release bars" if signoff["release"] else "without the release bars"
+        lines.append(f"sign-off {configuration['name']:8} {signoff['line']} ({bars})")
+    lines.append(f"equivalence       EQUIVALENCE {equivalence[0][0]} {equivalence[0][1]}")
+    for configuration, _, own, _, _ in results:
+        lines.append(f"own {configuration['name']:13} {own['passed']} passed, {own['failed']} failed")
 
-    # A step named *-bad runs a check on a planted fault from tests/cases and
-    # passes when the check refuses it, so its FAIL lines are expected.
-    lines += ["", "Own checks on the design"]
-    for step in steps:
-        if not step["name"].endswith("-bad"):
-            lines.append(f"  {step['name']:22} {step['status']}")
-            lines += [f"    {line}" for line in step["lines"]]
-    lines += ["", "Own checks on bad inputs (tests/cases): each passes when its check refuses the planted fault"]
-    for step in steps:
-        if step["name"].endswith("-bad"):
-            lines.append(f"  {step['name']:22} {step['status']}")
-            lines += [f"    expected {line}" for line in step["lines"]]
+    for configuration, signoff, own, timing, banks in results:
+        heading = f"{configuration['name']}, the {configuration['grade']} grade (clk at {configuration['period']})"
+        lines += ["", "=" * len(heading), heading, "=" * len(heading)]
+        lines += ["", "Sign-off groups"]
+        lines += [f"  {status:5} {group:12} {rest}" for status, group, rest in signoff["groups"]]
+        lines += ["", "Sign-off figures"]
+        lines += [f"  {name:34} {value}" for name, value in sorted(signoff["figures"].items())]
 
-    for check, corner in (("setup", "SS"), ("hold", "FF")):
-        lines += ["", f"Worst {check} slack by path class at {corner}"]
-        lines += [f"  {line}" for line in timing[check]]
-    lines += ["", "Bank reads at SS, every bank's hops (ps)"]
-    lines += [f"  {line}" for line in banks]
-    lines += ["", "Worst setup slack by path class at SS with clk at 833 ps (the 1.2 GHz grade's study, not judged)"]
-    lines += [f"  {line}" for line in grade]
+        # A step named *-bad runs a check on a planted fault from tests/cases
+        # and passes when the check refuses it, so its FAIL lines are expected.
+        lines += ["", "Own checks on the design"]
+        for step in own["steps"]:
+            if not step["name"].endswith("-bad"):
+                lines.append(f"  {step['name']:22} {step['status']}")
+                lines += [f"    {line}" for line in step["lines"]]
+        bad_steps = [step for step in own["steps"] if step["name"].endswith("-bad")]
+        if bad_steps:
+            lines += ["", "Own checks on bad inputs (tests/cases): each passes when its check refuses the planted fault"]
+            for step in bad_steps:
+                lines.append(f"  {step['name']:22} {step['status']}")
+                lines += [f"    expected {line}" for line in step["lines"]]
+
+        for check, corner in (("setup", "SS"), ("hold", "FF")):
+            lines += ["", f"Worst {check} slack by path class at {corner}"]
+            lines += [f"  {line}" for line in timing[check]]
+        lines += ["", "Bank reads at SS, every bank's hops (ps)"]
+        lines += [f"  {line}" for line in banks]
+
     lines += ["", "ECO stage"]
     lines += [f"  {line}" for line in eco]
-    lines += ["", "RELEASE PASS" if not failures else "RELEASE FAIL: " + ", ".join(failures)]
+    lines += [""] + notes
+    if failures:
+        lines.append("RELEASE FAIL: " + ", ".join(failures))
+    elif notes:
+        lines.append("RELEASE PASS, with the 1.2 GHz grade not signed off")
+    else:
+        lines.append("RELEASE PASS")
     print("\n".join(lines))
 
     sys.exit(1 if failures else 0)
