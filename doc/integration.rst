@@ -10,12 +10,16 @@ Ormskirk-MCE integration notes
 ========
 
 ``mce`` is one flat ASAP7 hard block, the major-cycle engine of the imaging
-accelerator, and the chip carries 32 of them. It runs on ``clk`` at 1.0 GHz
-and on ``reg_clk`` at 100 MHz. Its ports, registers and reset behaviour are
-given in the interface specification, and its floorplan, clocking and port
-budgets in the block specification. These notes give what the chip needs
-beyond them. Figures marked run 011 come from the run of ``make release``
-for release 1.0.1 at commit fb03d95, whose layout is the one handed off.
+accelerator, and the chip carries 32 of them. It runs on ``clk`` at 1.0 GHz,
+or at 1.2 GHz (833 ps) in the faster speed grade, and on ``reg_clk`` at 100
+MHz. One layout and one set of views serve both grades (section 2). Its
+ports, registers and reset behaviour are given in the interface
+specification, and its floorplan, clocking and port budgets in the block
+specification. These notes give what the chip needs beyond them. Figures
+marked run 013 come from the run of ``make release`` for release 1.1 at
+commit 07a508c, whose layout is the one handed off. Where a figure differs
+between the grades, both are given, and the 1.2 GHz grade's alone is in
+section 12.
 
 2 Hand-off views
 ================
@@ -23,8 +27,20 @@ for release 1.0.1 at commit fb03d95, whose layout is the one handed off.
 ``make views`` writes the views in the next table into ``build/views/`` from
 the routed database. The abstract and the four timing models are also
 committed under ``views/``, and sign-off checks that they equal each rebuild
-(``[[rebuilt]]`` in ``signoff/mce.toml``). Two builds from one database give
-the same bytes.
+(``[[rebuilt]]`` in ``signoff/mce.toml`` and ``signoff/mce_1200.toml``). Two
+builds from one database give the same bytes.
+
+The views are written under the 1.2 GHz grade's constraints
+(``constraints/mce_1200_func.sdc`` and ``mce_1200_shift.sdc``) and serve
+both grades. Written under the 1.0 GHz constraints instead, the functional
+models differ in one value only, the minimum period of ``clk``, which is
+854.3 ps there and 833.0 ps here, and the abstract and the shift models are
+equal byte for byte (run 012). The arcs of the models do not depend on the
+period. The shift model at SS states a minimum period of 854.3 ps for
+``clk`` from either constraints, against the 10 ns of the shift clocks. The views check reads them back under each grade's own constraints
+(section 9). The two SDC files of the table are the 1.2 GHz grade's; a 1.0
+GHz chip takes ``constraints/mce_func.sdc`` and ``mce_shift.sdc`` of the
+repository, without their ``set_driving_cell`` lines.
 
 ============================  ============  ==================================================
 File                          View          Content
@@ -38,8 +54,10 @@ File                          View          Content
 ``mce.v``                     Netlist       Gate-level Verilog with the scan chains
 ``mce_slow.spef``             SPEF          Parasitics of both SS models
 ``mce_fast.spef``             SPEF          Parasitics of both FF models
-``mce_func.sdc``              SDC           Functional constraints, without input drivers
-``mce_shift.sdc``             SDC           Scan shift constraints, without input drivers
+``mce_func.sdc``              SDC           Functional constraints at 833 ps, without input
+                                            drivers
+``mce_shift.sdc``             SDC           Scan shift constraints of the 1.2 GHz grade,
+                                            without input drivers
 ============================  ============  ==================================================
 
 Each timing model comes from a session with its own corner alone, under the
@@ -58,8 +76,10 @@ the block.
 In scan shift mode both clocks run at 10 ns, ``test_mode`` and ``scan_en``
 are held at 1, and the eight chains shift from ``scan_in`` to ``scan_out``
 (block specification, section 10.1). The shift models time the block under
-``constraints/mce_shift.sdc``, which keeps the budgets of the functional
-ports, so a chip in shift mode still times the paths through them. The arcs
+``constraints/mce_1200_shift.sdc``, which differs from
+``constraints/mce_shift.sdc`` only in the bound of the crossings inside the
+block, and both keep the budgets of the functional ports, so a chip in
+shift mode still times the paths through them. The arcs
 of the shift models are given in the next table.
 
 ==============================  =====================  ====================================================
@@ -114,20 +134,21 @@ West    ``reg_*``, clocks, resets,            102   M6     y 1.024 to 152.192   
 ======  ====================================  ====  =====  ====================  ================  ======================  =========
 
 The input capacitances of the models include the block's wire from each pin
-to its first cell, and they span the ranges in the next table (run 011, SS).
+to its first cell, and they span the ranges in the next table (run 013, SS).
 
-====================  ==================
-Inputs                Capacitance (fF)
-====================  ==================
-``clk``               9.08
-``reg_clk``           11.33
-``tile_in_*``         0.70 to 21.11
-``vis_in_*``          up to 1.66
-``reg_*``             10.25 to 18.16
-``scan_in``           6.78 to 12.87
-``rst_n``             7.82
-``reg_rst_n``         10.61
-====================  ==================
+=================================  ==================
+Inputs                             Capacitance (fF)
+=================================  ==================
+``clk``                            9.22
+``reg_clk``                        12.18
+``tile_in_*``, ``tile_out_ready``  0.70 to 23.86
+``vis_in_*``, ``vis_out_ready``    up to 1.03
+``reg_*``                          8.49 to 16.83
+``scan_in``                        9.36 to 14.70
+``scan_en``, ``test_mode``         10.03, 8.37
+``rst_n``                          7.97
+``reg_rst_n``                      10.84
+=================================  ==================
 
 ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional use,
 and held at 1 during scan shift.
@@ -174,8 +195,11 @@ nets must be joined, since the block's share of the drop is measured from
 all its M9 pins.
 
 The specification gives the block a static IR drop of 2.5% of the supply on
-each rail, measured from its M9 straps with 2.5 mW for each of its 18 macros.
-The routed block reads 0.68% on VDD and 0.49% on VSS (run 011, sign-off).
+each rail, measured from its M9 straps with 2.5 mW for each of its 18 macros
+at 1.0 GHz and 3.0 mW at 1.2 GHz. The routed block reads 0.74% on VDD and
+0.52% on VSS at 1.0 GHz, and 0.79% and 0.62% at 1.2 GHz (run 013,
+sign-off). Its power in the workload at TT is 85.5 mW at 1.0 GHz and 97.5
+mW at 1.2 GHz (run 013, sign-off).
 The drop of the chip grid down to the straps comes on top and must be
 budgeted at the chip level.
 
@@ -185,28 +209,31 @@ budgeted at the chip level.
 ``clk`` and ``reg_clk`` are asynchronous to each other, and every crossing
 between them is inside the block. The port budgets count from the mean clock
 arrival at the block's registers, so the insertion delay in the next table is
-part of every port's timing (run 011, views check).
+part of every port's timing (run 013, views check). The tree is the same in
+both grades.
 
 ======  ===========  ====================  ====================  ====================
 Corner  Clock        Model arcs,           Mean arrival,         Mean arrival,
                      ideal edge (ps)       ideal edge (ps)       BUFx4 driver (ps)
 ======  ===========  ====================  ====================  ====================
-SS      ``clk``      265.6 to 317.3        291.6                 319.5
-SS      ``reg_clk``  84.7 to 107.4         92.5                  124.5
-FF      ``clk``      165.3 to 195.2        178.2                 188.9
-FF      ``reg_clk``  54.0 to 67.3          58.5                  70.1
+SS      ``clk``      281.7 to 325.4        303.3                 331.2
+SS      ``reg_clk``  127.4 to 138.7        132.7                 166.0
+FF      ``clk``      171.5 to 199.7        184.9                 195.3
+FF      ``reg_clk``  80.1 to 86.5          83.2                  94.9
 ======  ===========  ====================  ====================  ====================
 
 The model arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 groups of each model's clock pins. They give the early and late arrival, and
-their midpoint lies within 4 ps of the mean. The shift models give the same
-arcs for the rising clock edge, and arcs for the falling edge within 0.4 ps
-of the functional ones. The block has the same arrivals in shift mode
-(run 011, views check). Sign-off reads a clock arrival of 325.2 ps for
-``clk`` and 124.1 ps for ``reg_clk`` at SS with its derates (run 011).
-The project's clock check (``scripts/check_clocks.tcl``) reads a mean of
-340.3 ps for ``clk`` and 131.8 ps for ``reg_clk`` at SS, and a global skew
-of 49.9 ps and 17.4 ps, on OpenROAD's extraction (run 011).
+their midpoint lies within 1 ps of the mean for ``clk`` and 0.5 ps for
+``reg_clk``. The block has the same arrivals in shift mode (run 013, views
+check). Sign-off reads a mean arrival of 333.2 ps for ``clk`` and 166.5 ps
+for ``reg_clk`` at its port registers at SS, with every port register of
+``clk`` within 15.1 ps of the mean, against its limit of 5% of the period
+(50 ps at 1.0 GHz, 41.7 ps at 1.2 GHz), and a clock-pin slew of at most
+36.4 ps at TT (run 013). The project's clock check
+(``scripts/check_clocks.tcl``) reads a mean of 347.6 ps for ``clk`` and
+176.5 ps for ``reg_clk`` at SS, and a global skew of 36.7 ps and 7.5 ps, on
+OpenROAD's extraction (run 013).
 
 The chip's tree must clock the registers that face ``mce`` at the block's
 mean arrival. It must therefore reach the ``clk`` pin earlier than those
@@ -226,12 +253,14 @@ specification (section 7.1), and the effect of each reset is given there
 too.
 
 Inside the block each reset goes from its pin to a two-flop synchronizer.
-The block bounds that path to 500 ps from the mean clock arrival, and it met
-the bound with 81.0 ps to spare for ``rst_n`` at SS (run 011, views check).
+The block bounds that path to 500 ps from the mean clock arrival in both
+grades, since the bound is no share of the period, and it met the bound with
+70.3 ps to spare for ``rst_n`` at SS (run 013, views check; sign-off reads
+68.3 ps). The chip top repeats the 500 ps bound at both grades.
 The chip should time its reset distribution as asynchronous up to the pins.
 The models carry a setup arc for each reset with the synchronizer's clock
 insertion delay inside it, so a chip top that repeats the block's bound
-reads it about 270 ps (SS) and 170 ps (FF) looser than the block does
+reads it about 283 ps (SS) and 174 ps (FF) looser than the block does
 (section 9), and the arc is no check of that path.
 
 8 Floorplan record
@@ -241,37 +270,38 @@ The banks stand in two bands of macros against the west and east core edges,
 with the kernel tables at the north end of the west band (gather) and the
 south end of the east band (scatter). Their positions are in the next table,
 as macro centres from the die origin, with the read distance and the worst
-setup slack of each bank's gather read at SS (``scripts/check_bank_path.tcl``,
-run 011). The read is timed in four hops, from the lane request register
+setup slack of each bank's gather read at SS in each grade, in ps
+(``scripts/check_bank_path.tcl``, run 013). The read is timed in four hops, from the lane request register
 through the bank-side request register, the macro and the bank-side read
 register to the lane data register (block specification, sections 3.3 and
 8.5), and the worst slack is the least of the four. The read distance is the
 sum of two runs from the macro centre, out to the request registers of the
 lane that reads the bank and back to that lane's data registers.
 
-======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
-Bank    Band  x (um)    y (um)   Orient  Out     Back    Read    Worst read  Cycles
-                                         (um)    (um)    (um)    slack (ps)
-======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
-0       West  50.44     129.00   MY      66.0    148.3   214.3   +556.2      4
-1       West  50.44     75.00    MY      104.8   34.4    139.2   +546.2      4
-2       East  250.43    129.00   R0      134.0   64.9    199.0   +475.4      4
-3       East  250.43    75.00    R0      170.3   72.3    242.7   +383.4      4
-4       West  50.44     23.16    MY      156.3   82.1    238.5   +492.3      4
-5       West  33.72     129.00   R0      85.8    97.7    183.5   +551.6      4
-6       East  250.43    23.16    R0      225.4   148.7   374.1   +484.4      4
-7       East  267.15    129.00   MY      149.9   143.1   293.0   +395.2      4
-8       West  33.72     75.00    R0      121.2   111.1   232.3   +545.1      4
-9       West  33.72     23.16    R0      173.4   102.9   276.3   +539.1      4
-10      East  267.15    75.00    MY      190.3   113.5   303.9   +479.9      4
-11      East  267.15    23.16    MY      238.9   119.1   358.0   +351.7      4
-12      West  10.52     75.00    MY      144.4   134.3   278.7   +546.5      4
-13      West  10.52     23.16    MY      196.6   126.1   322.7   +530.5      4
-14      East  290.35    129.00   R0      173.9   104.9   278.8   +481.2      4
-15      East  290.35    75.00    R0      210.3   112.3   322.5   +387.0      4
-======  ====  ========  =======  ======  ======  ======  ======  ==========  ======
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ==========  ======
+Bank    Band  x (um)    y (um)   Orient  Out     Back    Read    Slack at    Slack at    Cycles
+                                         (um)    (um)    (um)    1000 ps     833 ps
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ==========  ======
+0       West  50.44     129.00   MY      54.7    176.5   231.2   +512.6      +345.6      4
+1       West  50.44     75.00    MY      99.2    63.5    162.7   +503.8      +336.8      4
+2       East  250.43    129.00   R0      146.1   108.2   254.3   +462.5      +295.5      4
+3       East  250.43    75.00    R0      193.9   84.0    277.9   +457.5      +290.5      4
+4       West  50.44     23.16    MY      153.4   72.2    225.6   +492.1      +325.1      4
+5       West  33.72     129.00   R0      71.5    134.2   205.7   +484.6      +317.6      4
+6       East  250.43    23.16    R0      247.2   112.1   359.3   +467.5      +300.5      4
+7       East  267.15    129.00   MY      166.8   154.7   321.5   +455.0      +288.0      4
+8       West  33.72     75.00    R0      118.3   139.2   257.5   +509.8      +342.8      4
+9       West  33.72     23.16    R0      167.8   81.8    249.6   +466.4      +299.4      4
+10      East  267.15    75.00    MY      212.1   77.0    289.1   +467.1      +300.1      4
+11      East  267.15    23.16    MY      262.5   79.1    341.6   +452.4      +285.4      4
+12      West  10.52     75.00    MY      141.5   162.4   303.9   +507.9      +340.9      4
+13      West  10.52     23.16    MY      191.0   105.0   296.0   +449.3      +282.3      4
+14      East  290.35    129.00   R0      186.0   148.1   334.2   +464.7      +297.7      4
+15      East  290.35    75.00    R0      233.8   123.9   357.7   +455.2      +288.2      4
+======  ====  ========  =======  ======  ======  ======  ======  ==========  ==========  ======
 
-Every bank's read takes 4 cycles, against the limit of 5. The farthest bank
+Every bank's read takes 4 cycles in both grades, against the limit of 5, and
+each slack at 833 ps is the one at 1000 ps less 167 ps. The farthest bank
 is the one whose gather read runs farthest, out and back, and not the one
 farthest from the core's centre, because the lanes sit beside the bands that
 they serve (block specification, section 8.5). Every bank is timed, and the
@@ -285,12 +315,16 @@ Item                                  Value
 ====================================  ==========================================
 Outline (die)                         300.888 x 153.360 um, core 296.568 x
                                       149.040 um, fixed at RTL freeze
-Farthest bank (longest gather read)   Bank 6, 374.1 um out and back, 4 cycles
-                                      (limit 5), +484.4 ps (run 011)
-Least read path slack                 Bank 11, 358.0 um out and back, 4 cycles,
-                                      +351.7 ps (run 011)
-Idle ratio (idle over full load)      6.84% of standard-cell power, limit 15%
-                                      (``scripts/check_idle.tcl``, run 011)
+Farthest bank (longest gather read)   Bank 6, 359.3 um out and back, 4 cycles
+                                      (limit 5), +467.5 ps at 1000 ps and
+                                      +300.5 ps at 833 ps (run 013)
+Least read path slack                 Bank 13, 296.0 um out and back, 4 cycles,
+                                      +449.3 ps at 1000 ps and +282.3 ps at
+                                      833 ps (run 013)
+Idle ratio (idle over full load)      7.63% of standard-cell power at 1.0 GHz
+                                      and 7.12% at 1.2 GHz, each from the
+                                      workload run at its period, limit 15%
+                                      (``scripts/check_idle.tcl``, run 013)
 ====================================  ==========================================
 
 9 Views read back
@@ -309,7 +343,9 @@ for hold, to each input delay and takes it off each output delay. The top's
 slack at each port is compared with the block's own, from the routed netlist
 with the views' SPEF under the same constraints, at each corner, with the
 ``BUFx4_ASAP7_75t_R`` drivers and again with ideal input edges. The report is
-``build/checks/views_check.txt``.
+``build/checks/views_check.txt``. ``make check-own-1200`` runs the same
+check under the 1.2 GHz grade's constraints into
+``build/checks/1200/views_check.txt`` (section 12).
 
 The top may read a port group's worst slack, or with ideal edges any port's
 slack, at most 3 ps better than the block. ``write_timing_model`` builds each
@@ -321,68 +357,65 @@ slew at the pin. With ideal edges the top reads the check
 arcs at their first point, where they were computed, so only the load axis
 of the output arcs (the 5 fF load falls between its first two points),
 rounding to 0.01 ps and the two timers separate the top from the block. With
-ideal edges no group reads more than 0.1 ps better at the top (run 011).
+ideal edges no group reads more than 0.2 ps better at the top (run 013).
 With the drivers the group bound is 10 ps. The model gives each input's wire
 as one lumped pin capacitance, so the driver at the top sees a lumped load
 where the block's driver sees the wire's resistance, and both the driver's
 delay and the slew that it hands on differ.
 
-The worst slack of each group with the drivers is in the next table (run 011,
-ps). The top reads better where the difference is positive.
+The worst slack of each group with the drivers under the 1.0 GHz
+constraints is in the next table (run 013, ps). The top reads better where
+the difference is positive.
 
 ==========  ======  =========  ========  ========  ==========
 Group       Check   Corner     Block     Top       Top-block
 ==========  ======  =========  ========  ========  ==========
-Tile        setup   SS         62.31     63.49     +1.18
-Tile        hold    SS         63.50     61.61     -1.89
-Tile        setup   FF         315.69    316.80    +1.11
-Tile        hold    FF         26.45     25.01     -1.44
-Visibility  setup   SS         51.50     45.59     -5.91
-Visibility  hold    SS         73.65     72.34     -1.31
-Visibility  setup   FF         225.61    224.80    -0.81
-Visibility  hold    FF         30.59     29.45     -1.14
-Register    setup   SS         4483.77   4483.29   -0.48
-Register    hold    SS         60.92     62.29     +1.37
-Register    setup   FF         4725.72   4725.62   -0.10
-Register    hold    FF         23.03     24.29     +1.26
-Scan        setup   SS         235.77    232.95    -2.82
-Scan        hold    SS         78.75     78.19     -0.56
-Scan        setup   FF         410.43    407.81    -2.62
-Scan        hold    FF         29.60     29.39     -0.21
-Resets      setup   SS         80.99     354.67    not compared
-Resets      setup   FF         258.21    424.19    not compared
+Tile        setup   SS         231.61    232.98    +1.37
+Tile        hold    SS         45.14     43.60     -1.54
+Tile        setup   FF         372.11    373.40    +1.29
+Tile        hold    FF         14.54     13.57     -0.97
+Visibility  setup   SS         170.58    170.78    +0.20
+Visibility  hold    SS         29.16     22.16     -7.00
+Visibility  setup   FF         278.59    279.53    +0.94
+Visibility  hold    FF         12.75     9.54      -3.21
+Register    setup   SS         4471.88   4472.60   +0.72
+Register    hold    SS         54.92     52.69     -2.23
+Register    setup   FF         4720.59   4721.68   +1.09
+Register    hold    FF         21.43     21.09     -0.34
+Scan        setup   SS         278.06    276.08    -1.98
+Scan        hold    SS         51.29     51.65     +0.36
+Scan        setup   FF         425.72    422.67    -3.05
+Scan        hold    FF         23.09     23.99     +0.90
+Resets      setup   SS         70.29     353.22    not compared
+Resets      setup   FF         251.17    425.33    not compared
 ==========  ======  =========  ========  ========  ==========
 
-With ideal input edges (run 011) every group agrees within 1 ps but the
-visibility group, whose setup reads 7.1 ps (SS) and 1.9 ps (FF) worse at the
-top, and no port reads more than 3 ps better at the top. The register port's
-worst hold at FF is then +13.53 ps in the block and +13.54 ps at the top
-(``reg_wdata[3]``), the least input hold of the block at FF, and every
-group's hold is positive at both corners with and without the drivers. The
-layout's hold repair times the data inputs with ideal edges from the clock
-tree on, and the ECO stage added one buffer and resized one cell (run 011).
-The ports that differ by more than 3 ps are of the following kinds.
+With ideal input edges (run 013) every group agrees within 1.3 ps but the
+visibility group's hold, which reads 5.3 ps (SS) and 1.6 ps (FF) worse at
+the top, and no port reads more than 3 ps better at the top. The least input
+hold at FF is then +9.84 ps in the block and +9.78 ps at the top
+(``tile_in_data[28]``), and every group's hold is positive at both corners
+with and without the drivers. The layout's hold repair times the data inputs
+with ideal edges from the clock tree on, with a margin of 5 ps before
+routing and 10 ps in the ECO stage, which added 323 cells and resized 35
+(run 013). The ports that differ by more than 3 ps are of the following
+kinds.
 
 - ``rst_n`` and ``reg_rst_n``. The block bounds them with
   ``-ignore_clock_latency``, while the model's setup arc holds the
   synchronizer's clock insertion delay, which no top constraint can take out.
   They are reported but not compared.
-- ``vis_out_ready`` setup at SS, 5.9 ps worse at the top with the drivers
-  and 7.1 ps with ideal edges. The model's arc lies above the worst path that
-  the block's own session reports, on the safe side. ``vis_in_valid`` setup
-  at SS is 4.8 ps (drivers) and 5.8 ps (ideal) worse for the same reason.
-  Both pins feed unit clock-gate enables.
-- ``vis_in_valid``, ``tile_in_sel``, ``vis_out_valid`` and 69
-  ``vis_in_data`` bits, 3 to 11.2 ps worse at the top, mostly in hold. The
-  ``vis_in_data`` bits differ at FF only. The layout tool's own timing of the
-  database agrees with the model within 1 ps at these inputs, so the
-  difference lies between that tool and OpenROAD, which times the block in
-  the check.
-- ``tile_in_data``, ``scan_in``, ``reg_wdata``, ``reg_addr`` and ``reg_we``
-  bits with 9 to 21 fF of wire behind the pin, with the drivers only. The top
-  reads setup up to 9.5 ps worse and hold up to 7.7 ps better
-  (``tile_in_data[186]`` at SS). These pins agree within 3 ps with ideal
-  edges.
+- ``vis_in_data`` bits and ``vis_out_ready`` in hold, 3 to 15.7 ps worse at
+  the top, at SS more than at FF, with the drivers and with ideal edges. The
+  model is the more pessimistic there, on the safe side (``tools/README.rst``
+  lists the same difference between the two timers).
+- ``tile_in_sel``, up to 5.5 ps worse at the top in setup and hold, with the
+  drivers and with ideal edges, also on the safe side.
+- ``tile_in_data``, ``scan_in``, ``reg_wdata`` and ``reg_addr`` bits with 10
+  to 24 fF of wire behind the pin, with the drivers only. The top reads hold
+  up to 10.9 ps better (``tile_in_data[184]`` at SS; 5.7 ps at FF,
+  ``tile_in_data[188]``) and setup up to 14.3 ps worse. These pins agree
+  within 3 ps with ideal edges.
 
 9.1 Shift mode
 --------------
@@ -408,29 +441,31 @@ views-check-bad`` reads a shift model at SS from which
 together with the bad abstract, and passes only if the check refuses both.
 
 The worst slack of the scan group in shift mode is given in the next table
-(run 011, ps). The top reads better where the difference is positive.
+(run 013, ps). The top reads better where the difference is positive.
 
 ======  ======  ======  ========  ========  ==========  =================
 Check   Corner  Inputs  Block     Top       Top-block   Worst port
 ======  ======  ======  ========  ========  ==========  =================
-Setup   SS      BUFx4   7635.77   7632.95   -2.82       ``scan_in[2]``
-Hold    SS      BUFx4   78.75     78.19     -0.56       ``scan_in[6]``
-Setup   FF      BUFx4   7810.44   7807.81   -2.63       ``scan_in[2]``
-Hold    FF      BUFx4   29.60     29.39     -0.21       ``scan_in[6]``
-Setup   SS      Ideal   7665.61   7665.65   +0.04       ``scan_in[2]``
-Hold    SS      Ideal   56.48     56.50     +0.02       ``scan_in[6]``
-Setup   FF      Ideal   7822.34   7822.43   +0.09       ``scan_in[2]``
-Hold    FF      Ideal   21.15     21.16     +0.01       ``scan_in[6]``
+Setup   SS      BUFx4   7678.06   7676.08   -1.98       ``scan_in[0]``
+Hold    SS      BUFx4   51.29     51.65     +0.36       ``scan_in[6]``
+Setup   FF      BUFx4   7825.72   7822.67   -3.05       ``scan_in[3]``
+Hold    FF      BUFx4   23.09     23.99     +0.90       ``scan_in[5]``
+Setup   SS      Ideal   7720.38   7720.23   -0.15       ``scan_in[0]``
+Hold    SS      Ideal   28.24     28.33     +0.09       ``scan_in[6]``
+Setup   FF      Ideal   7841.72   7841.79   +0.07       ``scan_in[3]``
+Hold    FF      Ideal   11.78     11.77     -0.01       ``scan_in[5]``
 ======  ======  ======  ========  ========  ==========  =================
 
 The scan paths are the functional ones. Their hold slack equals that of the
 functional sessions, and their setup slack is 7400 ps larger, which is the
-longer period less the larger budget. The tile, visibility and register
-groups read the block slacks of the functional sessions, with 9000 ps more
-setup at the ports of ``clk``, and at the top their worst hold lies within
-0.8 ps of the functional figures. Every group passes at both corners, with
-the drivers and with ideal edges, and the ports that differ by more than 3 ps
-are of the kinds listed above.
+longer period less the larger budget. The tile and visibility groups read
+the block slacks of the functional sessions, with 9000 ps more setup at the
+ports of ``clk``. The register group keeps its functional setup slack, and
+its hold at SS with the drivers reads +60.13 ps in the block and +60.27 ps
+at the top, against +54.92 ps and +52.69 ps in functional mode, since the
+held scan enable selects other paths in the register port. Every group
+passes at both corners, with the drivers and with ideal edges, and the
+ports that differ by more than 3 ps are of the kinds listed above.
 
 10 Host software sequence
 =========================
@@ -465,8 +500,8 @@ to a tile that holds its whole footprint.
 ====================
 
 - Hold read from the models with the specified driver can be better than
-  the block's own by up to 7.7 ps at the ``tile_in_data`` pins and 3.8 ps at
-  the ``scan_in`` and register port pins (section 9). The chip should keep
+  the block's own by up to 10.9 ps at the ``tile_in_data`` pins and 3.6 ps
+  at the ``scan_in`` and register port pins (section 9). The chip should keep
   that much hold margin there, or time those pins from the netlist and SPEF.
 - The models' reset arcs are no check of the path to the synchronizers
   (section 7).
@@ -481,3 +516,70 @@ to a tile that holds its whole footprint.
   reach the M9 straps from outside (section 5).
 - Timing that passes through the bank macros rests on their typical-only view
   with a 10% derate, so those figures in the models are estimates.
+
+12 The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade runs ``clk`` at 833 ps on the same layout, netlist and
+views as the 1.0 GHz grade, with the same ``reg_clk``, outline, pins, port
+delays, drivers, loads, uncertainty and derates. Sign-off passes both
+configurations, ``signoff/mce.toml`` and ``signoff/mce_1200.toml``, on the
+layout of release 1.1 (run 013).
+
+What the chip top repeats for the grade:
+
+- ``clk`` at 833 ps, with 30 ps of setup and 10 ps of hold uncertainty, and
+  its tree reaching the block's ``clk`` pin the block's insertion delay
+  (section 6) ahead of the registers that face the block.
+- The same external delays as at 1.0 GHz, which now leave the block the
+  shares of the block specification, section 9: 400 ps at the tile ports
+  (403 ps for the block), 550 ps at the visibility ports (253 ps) and 5 ns
+  at the register port, each counted from the block's mean clock arrival.
+- The 500 ps bound of the resets (section 7), unchanged.
+- In shift mode the same 10 ns clocks and 2.0 ns scan budgets. The bounds
+  between ``clk`` and ``reg_clk`` lie inside the block and are 833 ps in
+  both modes of the grade.
+
+Which views serve which grade:
+
+=====================================  =========================================================
+Files                                  Grades
+=====================================  =========================================================
+``mce.lef``, ``mce.gds``, ``mce.v``    both
+``mce_slow.lib``, ``mce_fast.lib``     both
+``mce_shift_slow.lib``,                both
+``mce_shift_fast.lib``
+``mce_slow.spef``, ``mce_fast.spef``   both
+``mce_func.sdc``, ``mce_shift.sdc``    1.2 GHz; at 1.0 GHz the chip takes
+(written beside the views)             ``constraints/mce_func.sdc`` and ``mce_shift.sdc``
+=====================================  =========================================================
+
+The functional models state the block's minimum period of ``clk`` as
+833.0 ps at SS and 479.0 ps at FF, so they admit both grades. The shift
+model at SS states 854.3 ps, against the 10 ns of the shift clocks. The
+ports with the least setup slack at SS at 833 ps are in the next table (run
+013, sign-off's SPEF, ``make timing-classes-1200``).
+The port with the least margin is ``vis_out_ready``, the same-cycle load
+enable of the visibility output register, which has two hold buffers on its
+path.
+
+==================  ============  =====  ====================================================
+Port                Setup (ps)    Cells  Register at the far end
+==================  ============  =====  ====================================================
+``vis_out_ready``   +4.05         7      ``u_subtract.vis_out_data[48]``
+``vis_in_data``     +11.11        5      ``u_input.tail_data[65]``
+``vis_in_valid``    +15.01        8      ``u_input.vis_in_ready``
+``tile_out_ready``  +66.95        9      ``u_tile.outstanding[1]``
+``rst_n``           +68.29        1      the reset synchronizer's first stage
+``vis_out_data``    +72.52        2      ``u_subtract.vis_out_data[39]``
+``tile_in_valid``   +87.64        4      a clock gate's enable
+``vis_in_ready``    +93.45        1      ``u_input.vis_in_ready``
+``tile_in_data``    +136.65       4      ``u_tile.tile_request_data[180]``
+``tile_out_data``   +207.24       2      ``u_tile.tile_out_data[246]``
+==================  ============  =====  ====================================================
+
+Hold does not depend on the period, and is the same as at 1.0 GHz
+(section 9). The views check under the grade's constraints
+(``build/checks/1200/views_check.txt``) compares the top and the block as
+in section 9, with the same tolerances, and passed (run 013). Its setup
+figures are those of the 1.0 GHz check less 167 ps at the ports of ``clk``.

@@ -10,8 +10,8 @@ Ormskirk-MCE block specification
 ========
 
 Ormskirk-MCE (``mce``) is the major-cycle engine of a radio imaging
-accelerator, a flat ASAP7 block at 1.0 GHz of about 65,000 standard cells and
-18 ``fakeram_256x64`` macros. For every visibility it predicts the sample from
+accelerator, a flat ASAP7 block at 1.0 GHz, or 1.2 GHz in its faster speed
+grade, of about 68,000 standard cells and 18 ``fakeram_256x64`` macros. For every visibility it predicts the sample from
 the model tile (gather), subtracts the prediction, sends the residual out and
 adds the weighted residual into the residual tile (scatter). Sixteen banks
 hold a 64 x 32 model tile and a 64 x 32 residual tile, and two more macros
@@ -25,14 +25,16 @@ specification and are not repeated here.
 ----------------
 
 The planned size is that of the netlist that synthesis makes from the RTL at
-four lanes: 65,045 standard cells and the 18 macros, 65,063 cells in all, with
-14,979 registers and 22,537.4 um2 of Liberty area with the macros. The
-requirements estimated about 50,000 standard cells. The netlist is the one
-frozen in section 11 (64,913 cells) with the padded copy of the tile engine's
-unload buffer (commit c6410b9), which added 150 cells.
+four lanes: 67,641 standard cells and the 18 macros, 67,659 cells in all, with
+14,979 registers and 22,770.4 um2 of Liberty area with the macros. The
+requirements estimated about 50,000 standard cells. Since release 1.1 the
+flow synthesizes for the 1.2 GHz grade's 833 ps (section 5.1), which builds
+products and sums for speed. The same RTL gave 65,063 cells and 22,537.4 um2
+for 1000 ps. The RTL is the one frozen in section 11 with the padded copy of
+the tile engine's unload buffer (commit c6410b9).
 
 The figures in the next two tables come from ``make unit-size`` at commit
-dfbfc5b, which splits the flat netlist of ``make synth`` by unit. Registers
+07a508c, which splits the flat netlist of ``make synth`` by unit. Registers
 and macros keep their RTL names and are counted by them. Every other cell
 counts with the unit whose registers it feeds, or, where it feeds several
 units, with the unit that feeds it. The 22 cells that neither rule places go
@@ -41,24 +43,24 @@ their neighbours. Logic between two units thus counts with the unit that
 registers its result. Macros count apart, and the logic in front of them
 counts with the unit that holds them. The last column repeats the split on a
 second synthesis that keeps every module as a group of cells. That run has
-65,563 cells, so it only checks the split, and it agrees to within 340 cells
-for each unit and 570 for each part.
+68,509 cells, so it only checks the split, and it agrees to within 1,020
+cells for each unit and 450 for each part.
 
 The next table gives the cells, registers, clock gates and area of each unit.
 
 ============================================  ======  =========  ===========  ==========  ===============
 Unit                                          Cells   Registers  Clock gates  Area (um2)  Cells, kept run
 ============================================  ======  =========  ===========  ==========  ===============
-Input stage                                   974     390        66           171.4       972
-Gather unit and its lanes                     29,134  4,923      344          4,303.4     29,468
-Subtract stage                                4,878   1,110      67           745.7       4,960
-Scatter unit, in-flight table and forwarding  16,530  3,306      141          2,480.9     16,507
-Crossbar and bank wrappers                    8,989   3,124      523          1,548.4     9,105
-Tile engine                                   3,613   1,845      310          761.6       3,610
-Clock gates and synchronizers                 63      14         7            9.9         60
-Register port and configuration               864     267        14           132.6       863
+Input stage                                   975     390        66           171.7       981
+Gather unit and its lanes                     30,735  4,923      344          4,439.1     31,755
+Subtract stage                                5,002   1,110      67           757.4       5,059
+Scatter unit, in-flight table and forwarding  17,402  3,306      141          2,556.6     17,048
+Crossbar and bank wrappers                    8,986   3,124      523          1,548.3     9,100
+Tile engine                                   3,614   1,845      310          771.8       3,619
+Clock gates and synchronizers                 61      14         7            9.4         62
+Register port and configuration               866     267        14           132.7       867
 Macros                                        18      0          0            12,383.5    18
-Total                                         65,063  14,979     1,472        22,537.4    65,563
+Total                                         67,659  14,979     1,472        22,770.4    68,509
 ============================================  ======  =========  ===========  ==========  ===============
 
 The gather, scatter and crossbar units hold 84% of the cells. The next table
@@ -67,33 +69,32 @@ splits them into their parts.
 ==============================================  ======  =========  ===========  ==========  ===============
 Part                                            Cells   Registers  Clock gates  Area (um2)  Cells, kept run
 ==============================================  ======  =========  ===========  ==========  ===============
-Gather lanes, partial products                  14,067  1,200      0            1,973.0     13,500
-Gather lanes, half sums and products            5,691   1,256      0            871.7       5,776
-Gather lanes, accumulators and hand-over        4,277   1,024      171          658.2       4,833
-Gather lanes, weights                           2,333   384        0            332.9       2,500
-Gather taps, footprint and control              2,766   1,059      173          467.6       2,859
-Scatter lanes, partial products                 6,588   600        0            950.5       6,670
-Scatter lanes, deltas and sums                  3,313   464        0            463.9       3,269
-Scatter lanes, weights                          1,946   192        0            268.0       1,978
-Scatter in-flight table and forwarding          2,369   1,136      0            392.5       2,352
-Scatter taps, footprint, queue and control      2,314   914        141          406.0       2,238
-Bank request multiplexers and wrappers          5,541   2,224      384          982.1       5,660
-Crossbar return registers, selects and pointer  3,448   900        139          566.2       3,445
+Gather lanes, partial products                  15,030  1,200      0            2,057.3     15,176
+Gather lanes, half sums and products            5,890   1,256      0            890.3       6,336
+Gather lanes, accumulators and hand-over        4,623   1,024      171          681.3       4,761
+Gather lanes, weights                           2,451   384        0            343.5       2,632
+Gather taps, footprint and control              2,741   1,059      173          466.7       2,850
+Scatter lanes, partial products                 7,169   600        0            1,004.7     7,157
+Scatter lanes, deltas and sums                  3,484   464        0            475.3       3,302
+Scatter lanes, weights                          2,072   192        0            278.4       2,005
+Scatter in-flight table and forwarding          2,368   1,136      0            392.3       2,353
+Scatter taps, footprint, queue and control      2,309   914        141          405.8       2,231
+Bank request multiplexers and wrappers          5,540   2,224      384          982.1       5,661
+Crossbar return registers, selects and pointer  3,446   900        139          566.2       3,439
 ==============================================  ======  =========  ===========  ==========  ===============
 
 The figures point to two causes of the excess over the estimate. The first
-is the size of the multiply lanes. The four gather lanes hold 26,368 cells,
+is the size of the multiply lanes. The four gather lanes hold 27,994 cells,
 41% of the block, of which their 48 partial products of 12 x 13 bits take
-14,067, the adders that join them 5,691, and their 64-bit accumulators and
-hand-over registers 4,277. The scatter lanes hold 11,847 more. The second is
+15,030, the adders that join them 5,890, and their 64-bit accumulators and
+hand-over registers 4,623. The scatter lanes hold 12,725 more. The second is
 the cost of registers in the cell library. Every register is a ``DFFHQN``,
-whose only output is inverted, so 7,581 inverters restore the true value
+whose only output is inverted, so 7,394 inverters restore the true value
 behind registers, and synthesis gates 1,465 groups of registers with clock
-gates of its own. These inverters and clock gates come to 9,046 cells, more
-than half of the 15,045 standard cells above the estimate. The in-flight
-table and forwarding (2,369 cells, 3.6%) and the crossbar's bank-side
-registers with their request multiplexers (5,541 cells, 8.5%) are smaller
-shares. Scan flops add no cells, because scan insertion swaps each flop for
+gates of its own. These inverters and clock gates come to 8,859 cells, half
+of the 17,641 standard cells above the estimate. The in-flight table and
+forwarding (2,368 cells, 3.5%) and the crossbar's bank-side registers with
+their request multiplexers (5,540 cells, 8.2%) are smaller shares. Scan flops add no cells, because scan insertion swaps each flop for
 its scan twin in the layout (section 10.1).
 
 2 Parameters
@@ -486,10 +487,10 @@ stripes of that net. No strap is placed on M5 to M7.
 
 The static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV
 at 0.70 V, with 2.5 mW for each of the 18 macros at 1.0 GHz, and 3.0 mW at
-1.2 GHz. A macro then draws 3.6 mA,
-about 64 uA for each via stack. A stack from M4 to M9 drops about 3 mV (0.43%)
-at that current, which leaves about 2.1% for the mesh and the cell rails. The
-2.5% is the block's own share, measured from its M9 pins.
+1.2 GHz. A macro then draws 3.6 mA (4.3 mA at 1.2 GHz), about 64 uA (77 uA)
+for each via stack. A stack from M4 to M9 drops about 3 mV (0.43%) at 64 uA
+and 3.6 mV (0.51%) at 77 uA, which leaves about 2.0% for the mesh and the
+cell rails. The 2.5% is the block's own share, measured from its M9 pins.
 
 8 Floorplan
 ===========
@@ -736,7 +737,9 @@ d2fde63    Assertions judged only after the     ``cold_start`` bench run from a 
 =========  ===================================  ========================================  ====================
 
 Both are recorded in runs/008-closure.rst. The outline below was kept, and
-the new netlist starts at 51.75% of the core.
+the new netlist starts at 51.75% of the core. Release 1.1 changes no RTL. Its
+netlist, synthesized for 833 ps (67,659 cells, run 012), starts at 52.27% of
+the same core.
 
 The outline is derived from the frozen netlist as section 8.1 describes. The
 core height is rounded to a grid of 2.16 um, on which both the 0.27 um rows

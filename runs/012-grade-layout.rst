@@ -78,15 +78,17 @@ scatter products                                2          -2.1
 Two causes stood behind them.
 
 - The tree was deeper than at 1000 ps: 1,606 buffers against 724, 11 levels
-  against 10, and a mean latency at SS of 420.2 ps against 345.1 ps. The
-  leaves drove 18 to 30 registers each, where the 1000 ps tree's drove 35
-  to 41. The reset's bound of 500 ps counts from the mean arrival, so 75 ps
+  against 10, and a mean latency at SS of 420.2 ps against 345.1 ps (the
+  1.0.1 flow at fb03d95 taken to its clock tree again). Most leaves drove 18
+  to 30 registers, where the 1000 ps tree's drove 35 to 41. The reset's bound of 500 ps counts from the mean arrival, so 75 ps
   more latency took 75 ps from it. At every port the reference register is
   timed late and the capture register early, so 5% of the latency is lost
   twice, 42 ps at 420 ps.
-- Hold buffers on the visibility inputs. ``vis_in_data[89]`` to
-  ``u_input.head_data[89]`` was a port buffer (22.0 ps) and an AO32 (49.7
-  ps) followed by four hold buffers (127.9 ps at SS). At FF the capture
+- Hold buffers on the visibility inputs. On the layout of run 012c with a
+  margin of 20 ps, timed on global routes before their repair,
+  ``vis_in_data[89]`` to ``u_input.head_data[89]`` was a port buffer (22.0
+  ps) and an AO32 (49.7 ps) followed by four hold buffers (127.9 ps at SS).
+  At FF the capture
   register was clocked 35.1 ps after the reference register, with the
   derates, so hold needed about 30 ps of padding at FF, and the repair's
   margin of 20 ps added two thirds again. A ``BUFx2`` takes about 30 ps at
@@ -97,7 +99,8 @@ Two causes stood behind them.
 ===========================
 
 Run 012b rebuilt the tree of run 012a with one setting changed at a time,
-and read the stage's own report after its repair. The tree builder's report
+and read the stage's own report after its repair and, as in section 2, the
+endpoints on global routes before their repair. The tree builder's report
 (LPN-0154) showed the leaves aiming at a slew of 37.5 ps, the libraries'
 default.
 
@@ -107,9 +110,9 @@ Tree builder setting                   Buffers     Mean latency  Setup after    
 =====================================  ==========  ============  ==============  =============
 as in 012a                             1,606       420.2         -52.7           -43.3
 ``-no_timing``                         1,714       380.0         -18.7           -29.5
-``-sink_clustering_size 40``           901         386.2         -42.0           not read
+``-sink_clustering_size 40``           901         386.2         -42.0           -44.9
 ``-max_slew 50``                       917         360.0         -18.7           -16.5
-``-sink_clustering_max_diameter 60``   934         371.5         -28.7           not read
+``-sink_clustering_max_diameter 60``   934         371.5         -28.7           -21.5
 =====================================  ==========  ============  ==============  =============
 
 A leaf slew aim of 50 ps gave the shortest tree. With it the reset met
@@ -145,7 +148,7 @@ goes only where the extracted wires need it. Sign-off's timing of that
 layout (run 012d) passed all eight timing groups with +4.0 ps of setup at
 SS (``vis_out_ready`` into ``u_subtract.vis_out_data[48]``) and +9.7 ps of
 hold at FF (a scan hop in the capture buffer). The flow's extraction had
-read the setup 2.3 ps better.
+read the setup 2.2 ps better.
 
 The hold repair still pads port paths where hold needs it. The worst path
 of the layout holds two hold buffers, 36.6 ps and 16.4 ps at SS, after the
@@ -184,7 +187,10 @@ layout in ``build/flow`` from them, and its ``final.def`` equals run 012d's
 (MD5 89c6933a6cc346ae119972d04ad6a800). Sign-off passed both
 configurations on it (run 012g): ``signoff/mce.toml`` at 1000 ps and
 ``signoff/mce_1200.toml`` at 833 ps, 29 checks each, with frozen, antenna,
-levels, faults and record not applicable (the runs wrote the record).
+levels, faults and record not applicable (the runs wrote the record). Run
+012g read the views written from the 1.0 GHz constraints, which section 7
+replaced afterwards, and the release run signs off both configurations with
+the committed views.
 
 The class table at SS, on sign-off's SPEF, is in the next table. The first
 column is the 1.0.1 layout at 833 ps (run 011c), the other two the new
@@ -239,12 +245,15 @@ release record of release 1.1.
 ===========
 
 The hand-off views serve both grades. Written from the 1.0 GHz
-constraints, the functional models differ from those written from the
-1.2 GHz constraints in one value, the minimum period of ``clk`` (854.3 ps
-against 833.0 ps), and the abstract and the shift models are equal byte for
-byte. A model that states 854.3 ps would bar the block from a 1.2 GHz top,
-so the views are written from the grade's constraints, and the views check
-reads them back under each grade's own constraints.
+constraints (``build/views1000``), the functional models differ from those
+written from the 1.2 GHz constraints in the minimum period of ``clk`` at SS
+(854.3 ps against 833.0 ps) and in the fifth decimal of that of ``reg_clk``
+at FF, and the abstract and the shift models are equal byte for byte. A
+functional model that states 854.3 ps would bar the block from a 1.2 GHz
+top, so the views are written from the grade's constraints, and the views
+check reads them back under each grade's own constraints. The shift model
+at SS states 854.3 ps for ``clk`` from either constraints, against the
+10 ns of the shift clocks.
 
 8 What was not run
 ==================

@@ -37,4 +37,6 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 012  Tree aim 50 ps, hold margin 5 ps   sign-off timing     +4.0         0            +9.7      --        --     12,564
 012  Both grades on one layout, 833 ps  sign-off            +4.0         0            +9.7      0         0      12,564
 012  Both grades on one layout, 1 GHz   sign-off            +68.3        0            +9.7      0         0      12,564
+013  Release 1.1 at 1 GHz, clean        release sign-off    +68.3        0            +9.7      0         0      12,564
+013  Release 1.1 at 833 ps, clean       release sign-off    +4.0         0            +9.7      0         0      12,564
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
