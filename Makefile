@@ -250,6 +250,23 @@ $(STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SD
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
 
 # ----------------------------------------------------------------------------
+# ECO folders
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is an ECO on the release 1.1 database (section ECO below).
+ECO_DIR       := eco/acc_sat
+ECO_BUILD     := build/eco
+ECO_SOURCE    := $(ECO_BUILD)/src
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_LOGS      := $(ECO_BUILD)/logs
+ECO_FLOW      := $(ECO_BUILD)/flow
+ECO_TAPS      := $(ECO_BUILD)/taps.tcl
+ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
+ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_DESIGNS   := design_eco.json design_1200_eco.json
+
+# ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
 
@@ -573,6 +590,15 @@ signoff-bench:
 signoff-bench-1200:
 	signoff run signoff/mce_1200.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200
 
+# The patched bench on the patched RTL, at both periods, as the ECO's
+# configurations judge it
+.PHONY: signoff-bench-eco signoff-bench-1200-eco
+signoff-bench-eco: eco-sources
+	signoff run signoff/mce_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_eco
+
+signoff-bench-1200-eco: eco-sources
+	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200_eco
+
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
@@ -615,6 +641,110 @@ check-own-1200:
 	  CHECK_SDC=$(GRADE_FUNC_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) FLOORPLAN_RECORD=$(GRADE_CHECK_BUILD)/floorplan_record.txt \
 	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
+
+# ----------------------------------------------------------------------------
+# ECO: accumulation saturation status (release 1.2)
+# ----------------------------------------------------------------------------
+
+# The ECO's changes to the RTL, the bench and the reference model are patches
+# in eco/acc_sat, applied to copies of rtl/, tb/ and model/ under
+# build/eco/src (ECO_SOURCE). The release 1.1 sources and their database stay
+# as they are.
+
+$(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
+	$(call stamp,)
+
+$(ECO_SOURCE)/applied: $(ECO_STAMPS)/sources
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb model $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+
+.PHONY: eco-sources eco-bench eco-synth eco-taps eco-layout
+eco-sources: $(ECO_SOURCE)/applied
+
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
+
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+# Overflow nets of the scatter adds in the release 1.1 netlist, found by
+# simulating each part's input cone (eco/acc_sat/find_taps.py)
+
+$(ECO_TAPS): $(FLOW_BUILD)/final.v $(ECO_DIR)/find_taps.py
+	@mkdir -p $(ECO_LOGS)
+	@python3 $(ECO_DIR)/find_taps.py --netlist $(FLOW_BUILD)/final.v --liberty $(SLOW_LIBS) --out $@.new \
+	  | tee $(ECO_LOGS)/taps.log; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+eco-taps: $(ECO_TAPS)
+
+# The ECO stage reads the 1.1 final database and writes its own under
+# build/eco/flow, with a database after each step.
+export ECO_FLOW_BUILD := $(ECO_FLOW)
+export ECO_START      := $(FLOW_BUILD)/final.odb
+export ECO_CHAINS_IN  := $(FLOW_BUILD)/scan_chains.txt
+export ECO_TAPS
+export FLOW_SCRIPTS   := flow
+
+$(ECO_STAMPS)/layout: $(ECO_DIR)/eco.tcl flow/constraints.tcl $(FLOW_SDC) $(ECO_START) $(ECO_CHAINS_IN) $(ECO_TAPS) FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) FILL_CELLS)
+
+eco-layout: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/scan_chains.txt: $(ECO_FLOW)/final.odb ;
+
+# The ECO database's GDS, merged as the release 1.1 one is
+ECO_GDS_BUILD := $(ECO_FLOW)/gds
+
+$(ECO_STAMPS)/gds: flow/gds.py $(ECO_FLOW)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
+	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
+
+$(ECO_FLOW)/final.gds: $(ECO_STAMPS)/gds
+	@mkdir -p $(ECO_GDS_BUILD) $(ECO_LOGS)
+	@echo "gds: flow/gds.py on the ECO database, log $(ECO_LOGS)/gds.log"
+	@sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),<lef-files>$(lef)</lef-files>)|' \
+	  -e "s|<base-path>[^<]*</base-path>|<base-path>$$(realpath $(ECO_GDS_BUILD))</base-path>|" \
+	  $(GDS_TECHNOLOGY) > $(ECO_GDS_BUILD)/technology.lyt
+	@GDS_DEF=$(ECO_FLOW)/final.def GDS_TECHNOLOGY=$(ECO_GDS_BUILD)/technology.lyt GDS_OUT=$@.new GDS_TOP=$(TOP) \
+	  klayout -zz -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^gds' $(ECO_LOGS)/gds.log | tail -3
+
+$(ECO_STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SDC) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
+
+.PHONY: eco-gds eco-views eco-views-copy eco
+eco-gds: $(ECO_FLOW)/final.gds
+eco-views: $(ECO_VIEWS)/$(TOP)_fast.lib
+
+# The ECO's abstract and models are committed in views/eco/ beside those of
+# release 1.1.
+eco-views-copy: eco-views
+	@mkdir -p views/eco
+	@cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/eco/
+	@ls -l $(addprefix views/eco/,$(COMMITTED_VIEWS))
+
+# Everything the ECO's sign-off reads
+eco: eco-synth eco-gds eco-views
+
+# The patched bench on the patched RTL, every entry of both ECO design
+# descriptions at its own period.
+eco-bench: eco-sources
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BUILD)/bench BENCH_DESIGNS="$(ECO_DESIGNS)" \
+	  BENCH_RTL="$(ECO_RTL_FILES)" \
+	  BENCH_SOURCES="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
+
+# One run of the patched bench: make eco-bench-NAME
+eco-bench-%: eco-sources
+	@$(MAKE) --no-print-directory bench-$* BENCH_DIR=$(ECO_BUILD)/bench BENCH_DESIGNS="$(ECO_DESIGNS)" \
+	  BENCH_RTL="$(ECO_RTL_FILES)" \
+	  BENCH_SOURCES="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
 
 # ----------------------------------------------------------------------------
 # Release
@@ -675,7 +805,8 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench signoff-bench signoff-bench-1200 placed equivalence signoff-early signoff-early-1200 check-floorplan \
+CI_STEPS := bench signoff-bench signoff-bench-1200 eco-bench signoff-bench-eco signoff-bench-1200-eco \
+            placed equivalence signoff-early signoff-early-1200 check-floorplan \
             check-floorplan-bad \
             release-record-bad unit-size unit-size-bad
 

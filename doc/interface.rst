@@ -16,6 +16,11 @@ observed at the ports and registers is specified here, fully enough to verify
 the block from its ports alone. The number of multiply lanes per unit is the
 package parameter ``LANES`` (written L below), legal from 3 to 5 and set to 4.
 
+This edition describes release 1.2. It differs from release 1.1 only in the
+accumulation status ACC_SAT and its clear CLEAR_SAT (sections 4.4 and 6.2)
+and in the ID register's version field, which reads 2 where release 1.1
+reads 1. Ports, formats and every other register are the same.
+
 Every port except the register port and the test inputs is synchronous to the
 rising edge of ``clk``. A transfer on a valid/ready port happens on a rising
 edge at which both ``valid`` and ``ready`` are high. A source that raises
@@ -176,6 +181,14 @@ of a cell sees every earlier update of that cell, including those still in
 flight inside the engine. The result is therefore exactly the serial result
 of the formulas above, in visibility order.
 
+An update limits a part when the exact sum R[lu][lv] + rnd(res w_ij, 14) lies
+outside -2^31 to 2^31 - 1, so that sat_32 stores the nearer bound. A sum of
+exactly -2^31 or 2^31 - 1 is not limited. Every update that limits either
+part of a cell sets the sticky status bit ACC_SAT (section 6.2). Only the
+updates defined above count: cells outside the tile and every cell of a
+clipped visibility are not updated, so they never set it, whatever values
+the engine's adders hold at the time.
+
 4.5 Throughput and latency
 --------------------------
 
@@ -256,9 +269,10 @@ registers are never refused, except as section 7 says.
 =======  ==========  ====  ==========  =============================================
 Addr     Name        Type  Reset       Fields
 =======  ==========  ====  ==========  =============================================
-0x000    ID          RO    0x4D430100  [31:16] 0x4D43, [15:8] version 1, [7:0] L
-0x001    CTRL        RW    0           [0] HOLD, [1] UNLOAD (reads 0), [2] UNLOAD_SEL
-0x002    STATUS      RO    --          [0] DRAINED, [1] HELD, [2] TILE_BUSY
+0x000    ID          RO    0x4D430200  [31:16] 0x4D43, [15:8] version 2, [7:0] L
+0x001    CTRL        RW    0           [0] HOLD, [1] UNLOAD (reads 0), [2] UNLOAD_SEL,
+                                       [3] CLEAR_SAT (reads 0)
+0x002    STATUS      RO    --          [0] DRAINED, [1] HELD, [2] TILE_BUSY, [3] ACC_SAT
 0x003    ORIGIN      RWH   0           [15:0] ou, [31:16] ov
 0x004    SCALE       RWH   30          [5:0] prediction shift s
 0x005    KADDR       RWH   0           [7:0] word, [8] table (0 gather, 1 scatter)
@@ -266,7 +280,7 @@ Addr     Name        Type  Reset       Fields
 0x007    KDATA_HI    RWH   0           [15:0] kernel word bits 47:32
 =======  ==========  ====  ==========  =============================================
 
-The ID register's low byte is L, so ID reads 0x4D430104 at L = 4. Unlisted
+The ID register's low byte is L, so ID reads 0x4D430204 at L = 4. Unlisted
 bits read 0 and are ignored on writes.
 
 - HOLD high stops the engine taking visibilities (``vis_in_ready`` low).
@@ -278,6 +292,19 @@ bits read 0 and are ignored on writes.
   count.
 - HELD is HOLD and DRAINED together.
 - TILE_BUSY is high while a transfer is pending or running.
+- ACC_SAT is set by every accumulation update that limits a part (section
+  4.4) and stays set until it is cleared. Its reset value is 0.
+- CLEAR_SAT written as 1 clears ACC_SAT when the write takes effect. An
+  update whose status arrives in that same cycle leaves ACC_SAT set, so a
+  limited cell is never missed. Updates still in flight when the write takes
+  effect may set ACC_SAT again afterwards, so the host clears while HELD to
+  start a tile with ACC_SAT low. A CTRL write also writes HOLD and
+  UNLOAD_SEL, so a clear while held is written as 0x9 (0xD with the residual
+  tile selected for unload). A refused CTRL write does not clear.
+- A STATUS read that returns DRAINED high returns ACC_SAT set if any update
+  of a visibility taken before ``reg_req`` rose for that read limited a part
+  since the last clear or core reset. A visibility taken while the read is
+  in progress may or may not be counted.
 - Registers of type RWH take a write only while HELD is high, and refuse it
   at other times, so that no visibility sees a partial kernel or geometry
   change.
@@ -315,7 +342,8 @@ does the following while it is in force.
 - A beat of a load already taken may or may not have been written, so the
   cells of that load's beats are unknown afterwards.
 - The core's registers (CTRL, ORIGIN, SCALE, KADDR, KDATA_LO, KDATA_HI)
-  return to their reset values.
+  return to their reset values, and ACC_SAT is cleared. An update dropped by
+  the reset does not set it.
 - The register port sees the reset through a two-stage synchronizer on
   ``reg_clk``, and refuses (``reg_err``) every request that it samples while
   the synchronized level is high. An access already passed to the core ends
@@ -337,7 +365,7 @@ out of reset.
 change. While it is in force ``reg_ack`` is low and ``reg_req`` is ignored.
 An access in progress when it started may or may not have taken effect in
 the core, and is never acknowledged. The core and its traffic are not
-affected. After it ends, the next access is served normally, including one
+affected, and ACC_SAT keeps its value. After it ends, the next access is served normally, including one
 already requested in the first cycle after the reset.
 
 8 Meeting requests
@@ -363,6 +391,10 @@ Visibility offered in the same cycle as a load   Taken if ``vis_in_ready`` was h
 request                                          before the load
 Gather read of the model tile and scatter write  No interaction (different tiles)
 of the residual tile in the same cycle
+Limiting update whose status arrives in the      ACC_SAT stays set
+cycle in which a CLEAR_SAT write takes effect
+CLEAR_SAT written while visibilities are in      Clears the updates that arrived before the
+flight                                           write took effect, later ones set it again
 ===============================================  ==================================================
 
 9 Measured figures
