@@ -143,7 +143,8 @@ $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 # at 0. An x of the reference is free, so the netlist must agree whatever it
 # holds. The keys that the hints ask for (clock gates as enables) are added.
 # $(1) netlist, $(2) folder, $(3) what is compared, and optionally $(4) the
-# RTL files (the release 1.1 RTL without it).
+# RTL files and $(5) the synthesis hints (those of the release 1.1 RTL
+# without them).
 define equivalence_job
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(1) against the RTL, in $(2)"
@@ -154,7 +155,7 @@ define equivalence_job
 	  -e '/^ assign scan_out\[/d' -e '/^ FILLER[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$/d' \
 	  $(1) > $(2)/in/net.v
 	@! grep -q scan_out $(2)/in/net.v
-	@cp -r $(FLOW_BUILD)/synth/hints $(2)/in/hints
+	@cp -r $(or $(5),$(FLOW_BUILD)/synth/hints) $(2)/in/hints
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -270,13 +271,13 @@ $(ECO_FLOW)/final.odb: $(ECO_STAMPS)/layout
 	  || { grep -E 'ERROR|Error' $(ECO_LOGS)/eco.log | tail -20; tail -5 $(ECO_LOGS)/eco.log; exit 1; }
 	@grep -E '^(eco:|antenna|drc)' $(ECO_LOGS)/eco.log || true
 
-# The ECO's final netlist against the patched RTL. Its clock gates are those
-# of the release 1.1 synthesis, whose hints it reads.
+# The ECO's final netlist against the patched RTL, guided by the stages of
+# the patched RTL's own synthesis
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_BUILD)/equivalence/passed
 
-$(ECO_BUILD)/equivalence/passed: $(ECO_FLOW)/final.odb $(ECO_SOURCE)/applied
-	$(call equivalence_job,$(ECO_FLOW)/final.v,$(ECO_BUILD)/equivalence,ECO netlist,$(ECO_RTL_FILES))
+$(ECO_BUILD)/equivalence/passed: $(ECO_FLOW)/final.odb $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/$(TOP).v
+	$(call equivalence_job,$(ECO_FLOW)/final.v,$(ECO_BUILD)/equivalence,ECO netlist,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/hints)
 
 # The ECO database's views, written as the release 1.1 ones are, from the
 # same constraints. The generated-file note names the ECO's folders.
