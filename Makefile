@@ -261,8 +261,8 @@ ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_LOGS      := $(ECO_BUILD)/logs
 ECO_FLOW      := $(ECO_BUILD)/flow
 ECO_TAPS      := $(ECO_BUILD)/taps.tcl
-ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
-ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv
+ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch
+ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv scripts/path_classes.txt
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_DESIGNS   := design_eco.json design_1200_eco.json
 
@@ -350,6 +350,10 @@ views-copy: views
 # input's wire lumped into one pin capacitance.
 VIEWS_CHECK_BUILD  ?= build/checks/views
 VIEWS_CHECK_REPORT ?= build/checks/views_check.txt
+# The views and the routed netlist that they are compared with: the release
+# 1.1 ones, or the ECO's (check-own-eco)
+VIEWS_CHECK_DIR     ?= $(VIEWS_BUILD)
+VIEWS_CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 VIEWS_CHECK       := openroad -exit -no_splash -threads 4
 VIEWS_SESSIONS    := abstract \
                      $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach pass,driven ideal, \
@@ -372,7 +376,7 @@ for mode in func shift; do \
   sed '/^set_driving_cell/d' $$sdc > $(4)/sdc/$(TOP)_$${mode}_views.sdc; \
 done; \
 export VIEWS_WORK=$(4) VIEWS_DIR=$(3) VIEWS_SDC_DIR=$(4)/sdc VIEWS_LEF=$(1) VIEWS_SESSIONS="$(strip $(2))" \
-  VIEWS_NETLIST=$(FLOW_BUILD)/final.v VIEWS_REPORT=$(5); \
+  VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) VIEWS_REPORT=$(5); \
 for session in $(2); do \
   IFS=: read -r step mode corner pass <<< "$$session"; \
   log=$(4)/$$(echo $$session | tr : _).log; \
@@ -383,9 +387,9 @@ done; \
 VIEWS_STEP=summary $(VIEWS_CHECK) scripts/check_views.tcl > $(4)/summary.log 2>&1
 endef
 
-views-check: $(VIEWS_BUILD)/$(TOP)_fast.lib $(FLOW_BUILD)/final.v
+views-check: $(VIEWS_CHECK_DIR)/$(TOP)_fast.lib $(VIEWS_CHECK_NETLIST)
 	@mkdir -p $(dir $(VIEWS_CHECK_REPORT))
-	@$(call views_check,$(VIEWS_BUILD)/$(TOP).lef,$(VIEWS_SESSIONS),$(VIEWS_BUILD),$(VIEWS_CHECK_BUILD),$(VIEWS_CHECK_REPORT)); \
+	@$(call views_check,$(VIEWS_CHECK_DIR)/$(TOP).lef,$(VIEWS_SESSIONS),$(VIEWS_CHECK_DIR),$(VIEWS_CHECK_BUILD),$(VIEWS_CHECK_REPORT)); \
 	  status=$$?; \
 	  grep -E '^(FAIL|VIEWS|(func|shift) +(slow|fast) +(driven|ideal) +(tile|visibility|register|scan|resets) |[0-9]+ entries)' \
 	    $(VIEWS_CHECK_REPORT); \
@@ -430,6 +434,15 @@ $(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
 	@IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
+
+# The picture of the ECO's layout, which the release 1.2 README shows
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/layout.png
+$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.def scripts/image.tcl
+	@mkdir -p $(ECO_LOGS)
+	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(ECO_LOGS)/image.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Unit size
@@ -646,10 +659,10 @@ check-own-1200:
 # ECO: accumulation saturation status (release 1.2)
 # ----------------------------------------------------------------------------
 
-# The ECO's changes to the RTL, the bench and the reference model are patches
-# in eco/acc_sat, applied to copies of rtl/, tb/ and model/ under
-# build/eco/src (ECO_SOURCE). The release 1.1 sources and their database stay
-# as they are.
+# The ECO's changes to the RTL, the bench, the reference model and the path
+# classes of the timing record are patches in eco/acc_sat, applied to copies
+# under build/eco/src (ECO_SOURCE). The release 1.1 sources and their
+# database stay as they are.
 
 $(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
 	$(call stamp,)
@@ -657,6 +670,7 @@ $(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
 $(ECO_SOURCE)/applied: $(ECO_STAMPS)/sources
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb model $(ECO_SOURCE)/
+	@mkdir -p $(ECO_SOURCE)/scripts && cp scripts/path_classes.txt $(ECO_SOURCE)/scripts/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
@@ -733,6 +747,42 @@ eco-views-copy: eco-views
 # Everything the ECO's sign-off reads
 eco: eco-synth eco-gds eco-views
 
+# The project's own checks on the ECO's database at both periods, with the
+# patched bench's activity and the ECO's chains and views. The bad inputs of
+# each check are the release 1.1 ones (check-own), since the scripts are the
+# same.
+ECO_CHECKS       := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path views-check
+ECO_CHECK_FILES  := CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_CHAINS=$(ECO_FLOW)/scan_chains.txt \
+                    CHECK_LAYOUT_DEF=$(ECO_FLOW)/final.def VIEWS_CHECK_DIR=$(ECO_VIEWS) \
+                    VIEWS_CHECK_NETLIST=$(ECO_FLOW)/final.v \
+                    SIM_MODELS="$(ECO_SOURCE)/rtl/mce_pkg.sv $(sort $(wildcard tb/models/*.sv))" \
+                    POWER_BENCH="$(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
+
+.PHONY: check-own-eco check-own-1200-eco timing-classes-eco timing-classes-1200-eco
+check-own-eco: eco
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS)" CHECK_BUILD=build/checks/eco \
+	  FLOORPLAN_RECORD=build/checks/eco/floorplan_record.txt $(ECO_CHECK_FILES) \
+	  VIEWS_CHECK_BUILD=build/checks/eco/views VIEWS_CHECK_REPORT=build/checks/eco/views_check.txt
+
+check-own-1200-eco: eco
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS)" CHECK_BUILD=build/checks/eco_1200 \
+	  CHECK_SDC=$(GRADE_FUNC_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  FLOORPLAN_RECORD=build/checks/eco_1200/floorplan_record.txt $(ECO_CHECK_FILES) \
+	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+	  VIEWS_CHECK_BUILD=build/checks/eco_1200/views VIEWS_CHECK_REPORT=build/checks/eco_1200/views_check.txt
+
+# Timing by path class on the ECO's database, with the class table that
+# names the new registers and each ECO configuration's parasitics
+timing-classes-eco: eco-sources
+	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco \
+	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt \
+	  TIMING_SPEF_SLOW=build/signoff/mce_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_eco/parasitics/FF.spef
+
+timing-classes-1200-eco: eco-sources
+	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco_1200 \
+	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt TIMING_SDC=$(GRADE_FUNC_SDC) \
+	  TIMING_SPEF_SLOW=build/signoff/mce_1200_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_1200_eco/parasitics/FF.spef
+
 # The patched bench on the patched RTL, every entry of both ECO design
 # descriptions at its own period.
 eco-bench: eco-sources
@@ -750,14 +800,16 @@ eco-bench-%: eco-sources
 # Release
 # ----------------------------------------------------------------------------
 
-# Every result from the committed files, the views, sign-off of both grades,
-# the final netlist's equivalence, the own checks at both periods, the
-# timing record by path class on each run's parasitics and the picture,
-# each run even when an earlier one failed, and the record of all of them.
-# The 1.0 GHz configuration runs under the release bars. So does the 1.2
-# GHz grade, unless rows of its own stand in tb/pending: it then runs
-# without them, and the record says that the grade is not signed off. A
-# checkout with changes is built, but its record says so and fails.
+# Every result from the committed files: the release 1.1 database and its
+# views, sign-off of both grades, the final netlist's equivalence, the own
+# checks at both periods and the timing record by path class on each run's
+# parasitics; then the same for the release 1.2 ECO on that database, and
+# the picture of the ECO's layout. Each runs even when an earlier one
+# failed, and the record reads all of them. The 1.0 GHz configuration runs
+# under the release bars. So does every other configuration, unless rows of
+# its own stand in tb/pending: it then runs without them, and the record
+# says that it is not signed off. A checkout with changes is built, but its
+# record says so and fails.
 RELEASE_BUILD := build/release
 
 .PHONY: release
@@ -780,16 +832,31 @@ release:
 	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
 	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
 	-$(MAKE) --no-print-directory timing-classes-1200 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
-	-$(MAKE) --no-print-directory image
+	-$(MAKE) --no-print-directory eco
+	-cp $(ECO_FLOW)/eco_record.txt $(RELEASE_BUILD)/acc_sat_record.txt
+	-bars=$$(grep -q '^mce_eco:' tb/pending || echo --release); \
+	  signoff run signoff/mce_eco.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_eco.log
+	-cp build/signoff/mce_eco/report.json $(RELEASE_BUILD)/report_eco.json
+	-bars=$$(grep -q '^mce_1200_eco:' tb/pending || echo --release); \
+	  signoff run signoff/mce_1200_eco.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_1200_eco.log
+	-cp build/signoff/mce_1200_eco/report.json $(RELEASE_BUILD)/report_1200_eco.json
+	-$(MAKE) --no-print-directory eco-equivalence
+	-cp $(ECO_BUILD)/equivalence/verdict.txt $(RELEASE_BUILD)/equivalence_eco.log
+	-$(MAKE) --no-print-directory check-own-eco 2>&1 | tee $(RELEASE_BUILD)/own_eco.log
+	-$(MAKE) --no-print-directory check-own-1200-eco 2>&1 | tee $(RELEASE_BUILD)/own_1200_eco.log
+	-$(MAKE) --no-print-directory timing-classes-eco 2>&1 | tee $(RELEASE_BUILD)/timing_eco.log
+	-$(MAKE) --no-print-directory timing-classes-1200-eco 2>&1 | tee $(RELEASE_BUILD)/timing_1200_eco.log
+	-$(MAKE) --no-print-directory image eco-image
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
 
 # Run 009's logs with a failed sign-off planted. The record must read every
-# log and fail for that verdict alone.
+# log and fail for that verdict alone. The logs are of the release 1.1
+# layout alone, which is what the record reads of them.
 .PHONY: release-record-bad
 release-record-bad:
 	@mkdir -p $(RELEASE_BUILD)_bad
-	@python3 scripts/release_record.py tests/cases/bad_release > $(RELEASE_BUILD)_bad/record.txt \
+	@python3 scripts/release_record.py tests/cases/bad_release --layouts "release 1.1" > $(RELEASE_BUILD)_bad/record.txt \
 	  2> $(RELEASE_BUILD)_bad/errors.txt; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: mce sign-off FAIL" ]; then \

@@ -143,3 +143,105 @@ reviewed the same way and added here.
      - A pending transfer first lowers ``vis_in_ready``, every visibility
        taken drains, and then the transfer starts. Unload goes before load.
      - tiles, bank protocol model
+
+2 Review of the release 1.2 ECO
+===============================
+
+The accumulation saturation status (interface specification, sections 4.4
+and 6.2) was planned as an ECO on the release 1.1 database. The plan was
+read for faults once (E1 to E6), and after it was fixed, a second review
+worked concrete cases through it against the release 1.1 RTL before the RTL
+patch was written (E7 to E9). The next table gives both. The saturation run
+is the patched testbench's run of that name (``eco/acc_sat/tb.patch``), and
+run 014 is the ECO's trial and sign-off record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A status register clocked with CTRL loses a set between register
+       accesses: with HOLD low and no access in progress the register
+       block's gate is closed, so a limiting add leaves no trace, and a
+       STATUS read after HELD shows ACC_SAT low.
+     - Serious
+     - The status register is on the free-running core clock. No lane flag
+       enters a gate enable.
+     - saturation (limiting add with no register traffic, read after HELD)
+   * - E2
+     - Qualifying the overflow with the lanes' write enables pairs each add
+       with the operation at age 7. One unclipped visibility after idle
+       whose slot-0 cell limits is missed, and a clipped visibility after a
+       real one sets the bit from the lanes' free-running add.
+     - Serious
+     - The overflow is qualified by the add age's own valid entry (age 4,
+       with the reset applied).
+     - saturation (slot-0 limit after idle, clipped visibility after a real
+       one)
+   * - E3
+     - One cycle from the add through the qualifier, an OR of eight and the
+       set and clear gate to a register in the register block, over 100 um
+       or more, can't meet 833 ps beside the scatter loop's +29.9 ps.
+     - Serious
+     - A flag register beside each lane at age 5 on the scatter clock, ORed
+       into the status register a cycle later.
+     - run 014, setup of the new paths at 833 ps and 1000 ps
+   * - E4
+     - A CTRL write also writes HOLD and UNLOAD_SEL, so a clear written as
+       0x8 while held releases HOLD.
+     - Minor
+     - The interface specification tells the host to clear with 0x9 (0xD
+       with the residual tile selected) while held.
+     - saturation (clear as 0x9 while held, HELD stays high)
+   * - E5
+     - The bench and the reference model compared ID with the package
+       constant, so a wrong version field would pass.
+     - Minor
+     - The patched bench and model read ID as the literal 0x4D430204.
+     - saturation, registers
+   * - E6
+     - A nets-rerouted goal taken from the changed nets alone would be
+       exceeded, since the router also moves neighbouring wires.
+     - Minor
+     - The goal is a ceiling from a trial ECO run with a margin of 20%.
+     - frozen goals of ``signoff/mce_eco.toml`` and ``mce_1200_eco.toml``
+   * - E7
+     - A core reset that acts on one edge only, while an add that limits is
+       at age 4, clears the status register but loads the lane flag with 1.
+       The scatter gate then closes, the flag stays 1, and it sets ACC_SAT
+       again at every edge, also after a clear.
+     - Serious
+     - Each lane flag is cleared by the core reset. The reset term of the
+       scatter unit's clock enable opens the gate for that edge.
+     - saturation (one-edge core resets swept over a limiting visibility)
+   * - E8
+     - "Every visibility taken before the read" had no boundary: a
+       visibility taken on the edge after the core sampled DRAINED for a
+       STATUS read counts as taken before the read, yet none of its adds
+       can be in it.
+     - Minor
+     - The interface specification counts visibilities taken before
+       ``reg_req`` rose for the read, and leaves one taken during the read
+       open.
+     - saturation (reads after HELD)
+   * - E9
+     - The lane flag is a new endpoint with the whole add behind it, which
+       the path classes of the timing record would have put into the rest.
+     - Minor
+     - The ECO's class table adds a flag step to the scatter loop and a
+       class for the status register (``eco/acc_sat/path_classes.patch``).
+     - timing by path class on the ECO's database (run 014)
+
+The second review also worked these cases through and found them to hold:
+a clear meeting a flag in the cycle in which it acts, a clear during
+traffic, a core reset of two or more cycles and a register reset alone in
+mid-traffic, cells outside the tile and clipped visibilities, long idle
+after a clear, the cycle count from an add to a STATUS read that shows
+DRAINED (four cycles of margin), and scan and test mode. It read the RTL
+and ran a copy of it with the release 1.1 bench and a run of its own at 1.0
+ns. It did not check 3 or 5 lanes, 833 ps, the netlist or the layout.

@@ -766,3 +766,90 @@ Die area                                46,144.2 um2
 The flow holds the core at these dimensions (CORE_WIDTH and CORE_HEIGHT in the
 Makefile), so that a later netlist moves neither the outline nor the pin
 edges. The outline is a limit of the specification from freeze on.
+
+12 Release 1.2: accumulation status
+===================================
+
+Release 1.2 adds the sticky status bit ACC_SAT and its clear CLEAR_SAT
+(interface specification, sections 4.4 and 6.2) and sets the ID register's
+version field to 2. Everything else is release 1.1. The change is made as an
+ECO on the release 1.1 routed database, so that the chip top keeps its
+floorplan, pins and views, and the release 1.1 RTL, constraints and flow
+scripts stay as they are.
+
+12.1 Logic
+----------
+
+Each scatter lane registers a saturation flag beside its sum registers, on
+the scatter unit's gated clock. The flags are ORed into the status register
+a cycle later. The status register sits in the register block but is
+clocked by the free-running core clock, because the block's own gate opens
+only for register traffic and a flag can arrive at any time. The next table
+gives the timing by age (section 4.1).
+
+====  ==========================================================================
+Age   Content
+====  ==========================================================================
+4     Add of the lane. A part limits when its 33-bit sum differs in its two top
+      bits. The overflow is qualified by the age-4 valid entry with the reset
+      applied (the next state of the age-5 entry)
+5     Lane flag, cleared by the core reset
+6     Status register: set by any flag, cleared by the core reset and by an
+      accepted CTRL write with bit 3 set, where a flag in that cycle wins
+====  ==========================================================================
+
+A flag reloads on every edge of the scatter clock, and that clock runs
+until the last valid entry has passed age D (section 5.2), so a flag is low
+whenever the gate is closed. A core reset that acts on one edge alone would
+otherwise leave a flag loaded from the dropped add with the gate closed
+after it (design review, E7). DRAINED can rise no earlier than 5 cycles
+after the last add, while the status register is set 2 cycles after it.
+
+The register block decodes the clear from the decided access (a listed
+CTRL write with bit 3 set that is not refused), and adds the status to bit
+3 of a STATUS read and the new version to bits 8 and 9 of an ID read.
+
+12.2 ECO
+--------
+
+The RTL, testbench and reference model changes are patches in
+``eco/acc_sat`` that ``make eco-sources`` applies to copies under
+``build/eco/src``. The patched RTL is synthesized alone as the reference of
+the equivalence check. The layout is changed by ``eco/acc_sat/eco.tcl`` on
+the release 1.1 final database, which finds every object by name and adds
+the cells of the next table.
+
+==============================  =====  ==================================================
+Cells                           Count  Purpose
+==============================  =====  ==================================================
+Lane flag registers             4      SDFHx1, on the clock net of the lane's nearest sum
+                                       register
+Lane flag gates                 5      OR of the lane's overflow nets with the valid entry
+Status register                 1      SDFHx1, on the clock net of the request synchronizer
+Status gates                    5      Reset, OR of the flags, hold and clear
+Register decode and response    19     Decided access, clear, STATUS and ID reads, and one
+                                       gate in front of each of response bits 3, 8 and 9
+Scan link buffers               10     One on each link into and out of a new flop
+Total                           44
+==============================  =====  ==================================================
+
+The saturating add has no named net in the netlist, since synthesis folds
+the overflow into the sum register's input logic. ``eco/acc_sat/find_taps.py``
+therefore simulates each part's input cone from its registers, with random
+states biased towards the limits, and takes a net that equals the overflow
+on every vector, or two nets that equal its halves above and below the
+limits. The same states with the delta registers at zero give the operand,
+since the sum of the operand and zero never limits, and the search first
+checks that the cone gives the saturated sum on every vector. Four parts
+have an overflow net and four have two half nets, so a lane's flag gate has
+two to four inputs. The equivalence check of the ECO's netlist against the
+patched RTL proves the taps.
+
+The new cells are placed at the centre of the cells that they connect to,
+the flag gates at the centre of their taps' drivers, and the legalizer moves
+them into free sites with every release 1.1 cell held in place. The fillers
+are taken out first and put back into the gaps that are left. Each new flop
+is stitched into the core clock's chain where it lengthens the chain least,
+with a buffer on each of its two links, because its neighbours in the chain
+are a micron or two away. The nets that gained or lost a pin are routed
+again, and the chain lengths are written for the scan shift simulation.

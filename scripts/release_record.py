@@ -48,11 +48,20 @@ def own_steps(own_log):
     return steps
 
 
-# The two configurations that one layout serves: the files of each in the
-# release folder carry its suffix.
+# The two configurations of the release 1.1 layout and the two of the
+# release 1.2 ECO on it: the files of each in the release folder carry its
+# suffix, and each layout has its equivalence log and stage record.
 CONFIGURATIONS = (
-    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps"},
-    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps"},
+    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "release 1.1"},
+    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "release 1.1"},
+    {"name": "mce_eco", "grade": "1.0 GHz", "suffix": "_eco", "period": "1000 ps", "layout": "release 1.2 ECO"},
+    {"name": "mce_1200_eco", "grade": "1.2 GHz", "suffix": "_1200_eco", "period": "833 ps", "layout": "release 1.2 ECO"},
+)
+LAYOUTS = (
+    {"name": "release 1.1", "equivalence": "equivalence.log", "record": "eco_record.txt",
+     "title": "Timing repair stage of the release 1.1 layout"},
+    {"name": "release 1.2 ECO", "equivalence": "equivalence_eco.log", "record": "acc_sat_record.txt",
+     "title": "ECO stage of release 1.2 on the release 1.1 layout"},
 )
 
 
@@ -86,23 +95,35 @@ def own_result(folder, suffix):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: release_record.py RELEASE_FOLDER")
-    folder = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    layouts = [layout["name"] for layout in LAYOUTS]
+    if len(arguments) == 3 and arguments[1] == "--layouts":
+        layouts = arguments[2].split(",")
+        arguments = arguments[:1]
+    if len(arguments) != 1 or not set(layouts) <= {layout["name"] for layout in LAYOUTS}:
+        fail("usage: release_record.py RELEASE_FOLDER [--layouts 'release 1.1,release 1.2 ECO']")
+    folder = Path(arguments[0])
+    configurations = [configuration for configuration in CONFIGURATIONS if configuration["layout"] in layouts]
 
     commit = read(folder / "commit.txt").split()
     if len(commit) != 2 or not re.fullmatch(r"[0-9a-f]{40}", commit[0]) or commit[1] not in ("clean", "changed"):
         fail("commit.txt must hold the commit and clean or changed")
 
-    # Equivalence, as the equivalence job states it
-    equivalence_log = read(folder / "equivalence.log")
-    equivalence = re.findall(r"^EQUIVALENCE (PASS|FAIL) (.*)$", equivalence_log, re.M)
-    if len(equivalence) != 1:
-        fail("no single EQUIVALENCE line in equivalence.log")
-
-    eco = read(folder / "eco_record.txt").splitlines()[:13]
-    if len(eco) < 2:
-        fail("eco_record.txt holds no table")
+    # Equivalence of each layout's final netlist, as the equivalence job
+    # states it, and the record of its last stage
+    equivalence = {}
+    stage_records = {}
+    for layout in LAYOUTS:
+        if layout["name"] not in layouts:
+            continue
+        found = re.findall(r"^EQUIVALENCE (PASS|FAIL) (.*)$", read(folder / layout["equivalence"]), re.M)
+        if len(found) != 1:
+            fail(f"no single EQUIVALENCE line in {layout['equivalence']}")
+        equivalence[layout["name"]] = found[0]
+        stage_record = read(folder / layout["record"]).splitlines()[:13]
+        if len(stage_record) < 2:
+            fail(f"{layout['record']} holds no table")
+        stage_records[layout["name"]] = stage_record
 
     def table(log_name, title):
         found = re.search(rf"^{title}.*?\n\n(.*?)\n\n", read(folder / log_name), re.M | re.S)
@@ -111,13 +132,14 @@ def main():
         return found.group(1).splitlines()
 
     # Each configuration: sign-off, own checks and the timing by path class.
-    # The 1.0 GHz configuration must pass under the release bars. The 1.2
-    # GHz grade passes under them too, or, where rows of its own stand in
-    # tb/pending, is OPEN from a run without them and is not signed off.
+    # The 1.0 GHz configuration of release 1.1 must pass under the release
+    # bars. Every other one passes under them too, or, where rows of its own
+    # stand in tb/pending, is OPEN from a run without them and is not signed
+    # off.
     failures = []
     notes = []
     results = []
-    for configuration in CONFIGURATIONS:
+    for configuration in configurations:
         suffix = configuration["suffix"]
         signoff = signoff_result(folder, suffix)
         own = own_result(folder, suffix)
@@ -132,14 +154,16 @@ def main():
         elif signoff["verdict"] == "PASS":
             failures.append(f"{name} sign-off PASS without the release bars")
         elif signoff["verdict"] == "OPEN" and suffix and not signoff["release"]:
-            notes.append(f"{name} sign-off OPEN: the {configuration['grade']} grade is not signed off")
+            notes.append(f"{name} sign-off OPEN: the {configuration['grade']} grade of the "
+                         f"{configuration['layout']} is not signed off")
         else:
             failures.append(f"{name} sign-off {signoff['verdict']}")
         if own["failed"] != "0":
             failures.append(f"{own['failed']} own checks of {name} failed")
 
-    if equivalence[0][0] != "PASS":
-        failures.append("equivalence FAIL")
+    for layout, (verdict, _) in equivalence.items():
+        if verdict != "PASS":
+            failures.append(f"equivalence of the {layout} FAIL")
     if commit[1] != "clean":
         failures.append("the checkout had changes")
 
@@ -153,12 +177,14 @@ def main():
     for configuration, signoff, own, _, _ in results:
         bars = "release bars" if signoff["release"] else "without the release bars"
         lines.append(f"sign-off {configuration['name']:8} {signoff['line']} ({bars})")
-    lines.append(f"equivalence       EQUIVALENCE {equivalence[0][0]} {equivalence[0][1]}")
+    for layout, (verdict, rest) in equivalence.items():
+        lines.append(f"equivalence       {layout}: EQUIVALENCE {verdict} {rest}")
     for configuration, _, own, _, _ in results:
         lines.append(f"own {configuration['name']:13} {own['passed']} passed, {own['failed']} failed")
 
     for configuration, signoff, own, timing, banks in results:
-        heading = f"{configuration['name']}, the {configuration['grade']} grade (clk at {configuration['period']})"
+        heading = (f"{configuration['name']}, the {configuration['grade']} grade of the {configuration['layout']} "
+                   f"(clk at {configuration['period']})")
         lines += ["", "=" * len(heading), heading, "=" * len(heading)]
         lines += ["", "Sign-off groups"]
         lines += [f"  {status:5} {group:12} {rest}" for status, group, rest in signoff["groups"]]
@@ -185,13 +211,15 @@ def main():
         lines += ["", "Bank reads at SS, every bank's hops (ps)"]
         lines += [f"  {line}" for line in banks]
 
-    lines += ["", "ECO stage"]
-    lines += [f"  {line}" for line in eco]
+    for layout in LAYOUTS:
+        if layout["name"] in stage_records:
+            lines += ["", layout["title"]]
+            lines += [f"  {line}" for line in stage_records[layout["name"]]]
     lines += [""] + notes
     if failures:
         lines.append("RELEASE FAIL: " + ", ".join(failures))
     elif notes:
-        lines.append("RELEASE PASS, with the 1.2 GHz grade not signed off")
+        lines.append("RELEASE PASS, with " + str(len(notes)) + " configurations not signed off")
     else:
         lines.append("RELEASE PASS")
     print("\n".join(lines))

@@ -114,8 +114,10 @@ except = ["u_scatter.g_lane[0].u_lane.saturated$_DFF_P_", "u_scatter.g_lane[1].u
           "u_config.saturated_status$_DFF_P_"]
 reason = "the ECO's new flops are new sinks of the clock tree"
 
-# Cells from the ECO's plan (integration notes, section ECO), none removed
-# or moved, and a ceiling on rerouted nets from the trial run with a margin
+# Cells from the ECO's plan (integration notes, section 13), none removed
+# or moved, and a ceiling on rerouted nets: the trial run rerouted 105
+# (run 014), and the router may also move neighbouring wires, so the
+# ceiling keeps a margin of 20%.
 [[goal]]
 figure = "cells_added"
 min = 44
@@ -131,7 +133,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 126
 
 # ----------------------------------------------------------------------------
 # Scan
