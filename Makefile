@@ -706,7 +706,7 @@ export ECO_TAPS
 export FLOW_SCRIPTS   := flow
 
 $(ECO_STAMPS)/layout: $(ECO_DIR)/eco.tcl flow/constraints.tcl $(FLOW_SDC) $(ECO_START) $(ECO_CHAINS_IN) $(ECO_TAPS) FORCE
-	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) FILL_CELLS)
+	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) FILL_CELLS ECO_HOLD_MARGIN)
 
 eco-layout: $(ECO_FLOW)/final.odb
 

@@ -637,6 +637,93 @@ foreach corner {slow fast} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Repair of the new paths
+# ----------------------------------------------------------------------------
+
+# The new paths are judged on the extracted wires: setup at zero or more,
+# and hold at the ECO's hold margin or more. Where one misses, timing repair
+# runs with every release 1.1 cell and net untouchable, so that it can only
+# size and buffer the ECO's own, and its cells are placed and routed as the
+# others were.
+proc new_path_slack {endpoints} {
+  set setup {}
+  set hold {}
+  foreach pin $endpoints {
+    lappend setup [get_property $pin slack_max]
+    lappend hold [get_property $pin slack_min]
+  }
+  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+
+lassign [new_path_slack $new_endpoints] new_setup new_hold
+puts "eco: new paths, setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
+if {$new_setup < 0 || $new_hold < $::env(ECO_HOLD_MARGIN)} {
+  foreach inst [$block getInsts] {
+    if {[info exists location_before([$inst getName])]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  global_route -start_incremental
+  remove_fillers
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  set hold_uncertainty [sdc_hold_uncertainty]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {![info exists location_before([$inst getName])] && [lsearch -exact $added $inst] < 0
+        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend repaired $inst
+    }
+  }
+  place_new $repaired
+  set added [concat $added $repaired]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach inst $added {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/eco_repair_congestion.rpt
+  detailed_route \
+    -bottom_routing_layer [lindex $layers 0] \
+    -top_routing_layer [lindex $layers 1] \
+    -output_drc $build/eco_repair_drc.rpt \
+    -verbose 1
+
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  lassign [extracted_slack] setup_after hold_after
+  lassign [new_path_slack $new_endpoints] new_setup new_hold
+  puts "eco: [llength $repaired] cells from repair, new paths now setup [format %.1f $new_setup] ps,\
+    hold [format %.1f $new_hold] ps"
+  if {$new_setup < 0 || $new_hold < 0} {
+    error "eco: repair left the new paths at setup $new_setup ps and hold $new_hold ps"
+  }
+} else {
+  puts "eco: the new paths meet setup and the hold margin of $::env(ECO_HOLD_MARGIN) ps, so nothing is repaired"
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
@@ -672,6 +759,7 @@ puts $record "cells moved: $moved"
 puts $record "cells resized: $resized"
 puts $record "cells removed: $removed"
 puts $record "nets routed again: [dict size $touched]"
+puts $record [format "new paths: setup %.1f ps, hold %.1f ps" $new_setup $new_hold]
 foreach inst $added {
   puts $record "added [$inst getName] [[$inst getMaster] getName]"
 }
