@@ -621,9 +621,10 @@ signoff-early-1200: $(FLOW_BUILD)/5_scan_stitch.odb
 
 # The whole sign-off of both grades on the one layout: the routed layout and
 # its views, the command for each configuration, the equivalence of the
-# final netlist and the project's own checks at both periods, each run even
-# when an earlier one failed. The command writes each configuration's
-# figures to runs/signoff.csv. The two runs go one after the other, since
+# final netlist and the project's own checks at both periods, then the same
+# for the release 1.2 ECO on that layout, each run even when an earlier one
+# failed. The command writes each configuration's
+# figures to runs/signoff.csv. The runs go one after the other, since
 # each takes most of the memory.
 signoff: final views
 	@status=0; \
@@ -632,6 +633,12 @@ signoff: final views
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-own-1200 || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/mce_eco.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-own-eco || status=1; \
+	$(MAKE) --no-print-directory check-own-1200-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
