@@ -39,4 +39,9 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 012  Both grades on one layout, 1 GHz   sign-off            +68.3        0            +9.7      0         0      12,564
 013  Release 1.1 at 1 GHz, clean        release sign-off    +68.3        0            +9.7      0         0      12,564
 013  Release 1.1 at 833 ps, clean       release sign-off    +4.0         0            +9.7      0         0      12,564
+014  ECO trial, flags at cell centres   ECO stage, 833 ps   -36.4        -36.4        +1.1      --        0      --
+014  ECO with link buffers, 1 GHz       sign-off            +67.4        0            +9.7      0         0      12,570
+014  ECO with link buffers, 833 ps      sign-off            +2.0         0            +9.7      0         0      12,570
+014  Release 1.2 at 1 GHz, clean        release sign-off    +67.4        0            +9.7      0         0      12,570
+014  Release 1.2 at 833 ps, clean       release sign-off    +2.0         0            +9.7      0         0      12,570
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
