@@ -739,7 +739,9 @@ d2fde63    Assertions judged only after the     ``cold_start`` bench run from a 
 Both are recorded in runs/008-closure.rst. The outline below was kept, and
 the new netlist starts at 51.75% of the core. Release 1.1 changes no RTL. Its
 netlist, synthesized for 833 ps (67,659 cells, run 012), starts at 52.27% of
-the same core.
+the same core. Release 1.2 changes the RTL only by the ECO's patch (section
+12), on copies, and its layout is the release 1.1 layout with 44 cells
+added.
 
 The outline is derived from the frozen netlist as section 8.1 describes. The
 core height is rounded to a grid of 2.16 um, on which both the 0.27 um rows
@@ -853,3 +855,39 @@ is stitched into the core clock's chain where it lengthens the chain least,
 with a buffer on each of its two links, because its neighbours in the chain
 are a micron or two away. The nets that gained or lost a pin are routed
 again, and the chain lengths are written for the scan shift simulation.
+
+12.3 Verification
+-----------------
+
+The patched testbench and reference model (``eco/acc_sat/tb.patch`` and
+``model.patch``) check ACC_SAT against the model at every STATUS read that
+shows DRAINED, and ID as the literal 0x4D430204. They add the directed run
+``saturation``, joined to the bypass run (``+test=bypass+saturation`` in
+``design_eco.json`` and ``design_1200_eco.json``), since sign-off takes at
+most twelve runs. Its tests are in the next table.
+
+==========================================  ==================================================
+Test                                        Outcome checked
+==========================================  ==================================================
+Limiting add with no register traffic       ACC_SAT set in a STATUS read after HELD
+One visibility after idle, slot-0 cell      ACC_SAT set, at all four bank-pointer phases
+limits
+Clipped visibility after a real one, cells  ACC_SAT stays low
+near the limits
+Sums one short of, at and one past each     Set only one past, for each part, positive and
+bound                                       negative
+Clear as 0x9 and as 0xD while held          ACC_SAT low, HELD stays high
+Refused clear (0xA during an unload)        ACC_SAT stays set
+Clear swept against a visibility's adds     No add taken after the clear's acknowledge is lost
+Clear during traffic                        Cleared, then set again by later limiting adds
+Long idle after a clear, gates closed       ACC_SAT stays low
+One-edge core resets over a visibility      ACC_SAT low after each reset and 200 cycles later
+whose every cell limits
+Register reset alone in traffic             ACC_SAT stays set, also in the first access after
+Core reset alone in traffic                 ACC_SAT low in the first access after it
+ID read                                     0x4D430204
+==========================================  ==================================================
+
+The same runs check the new logic on the ECO's netlist in sign-off's
+gate-level simulation, and the scan shift simulation shifts every chain at
+its new length.
