@@ -250,23 +250,6 @@ $(STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SD
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
 
 # ----------------------------------------------------------------------------
-# ECO folders
-# ----------------------------------------------------------------------------
-
-# Release 1.2 is an ECO on the release 1.1 database (section ECO below).
-ECO_DIR       := eco/acc_sat
-ECO_BUILD     := build/eco
-ECO_SOURCE    := $(ECO_BUILD)/src
-ECO_STAMPS    := $(ECO_BUILD)/stamps
-ECO_LOGS      := $(ECO_BUILD)/logs
-ECO_FLOW      := $(ECO_BUILD)/flow
-ECO_TAPS      := $(ECO_BUILD)/taps.tcl
-ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch
-ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv scripts/path_classes.txt
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
-ECO_DESIGNS   := design_eco.json design_1200_eco.json
-
-# ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
 
@@ -350,8 +333,7 @@ views-copy: views
 # input's wire lumped into one pin capacitance.
 VIEWS_CHECK_BUILD  ?= build/checks/views
 VIEWS_CHECK_REPORT ?= build/checks/views_check.txt
-# The views and the routed netlist that they are compared with: the release
-# 1.1 ones, or the ECO's (check-own-eco)
+# The views and the routed netlist that they are compared with
 VIEWS_CHECK_DIR     ?= $(VIEWS_BUILD)
 VIEWS_CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 VIEWS_CHECK       := openroad -exit -no_splash -threads 4
@@ -434,15 +416,6 @@ $(FLOW_BUILD)/layout.png: $(IMAGE_DEF) scripts/image.tcl
 	@IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/image.log; exit 1; }
-
-# The picture of the ECO's layout, which the release 1.2 README shows
-.PHONY: eco-image
-eco-image: $(ECO_FLOW)/layout.png
-$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.def scripts/image.tcl
-	@mkdir -p $(ECO_LOGS)
-	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(ECO_LOGS)/image.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Unit size
@@ -603,15 +576,6 @@ signoff-bench:
 signoff-bench-1200:
 	signoff run signoff/mce_1200.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200
 
-# The patched bench on the patched RTL, at both periods, as the ECO's
-# configurations judge it
-.PHONY: signoff-bench-eco signoff-bench-1200-eco
-signoff-bench-eco: eco-sources
-	signoff run signoff/mce_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_eco
-
-signoff-bench-1200-eco: eco-sources
-	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200_eco
-
 signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
@@ -621,9 +585,8 @@ signoff-early-1200: $(FLOW_BUILD)/5_scan_stitch.odb
 
 # The whole sign-off of both grades on the one layout: the routed layout and
 # its views, the command for each configuration, the equivalence of the
-# final netlist and the project's own checks at both periods, then the same
-# for the release 1.2 ECO on that layout, each run even when an earlier one
-# failed. The command writes each configuration's
+# final netlist and the project's own checks at both periods, each run even
+# when an earlier one failed. The command writes each configuration's
 # figures to runs/signoff.csv. The runs go one after the other, since
 # each takes most of the memory.
 signoff: final views
@@ -633,12 +596,6 @@ signoff: final views
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-own-1200 || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run signoff/mce_eco.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory check-own-eco || status=1; \
-	$(MAKE) --no-print-directory check-own-1200-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -663,156 +620,14 @@ check-own-1200:
 	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
 
 # ----------------------------------------------------------------------------
-# ECO: accumulation saturation status (release 1.2)
-# ----------------------------------------------------------------------------
-
-# The ECO's changes to the RTL, the bench, the reference model and the path
-# classes of the timing record are patches in eco/acc_sat, applied to copies
-# under build/eco/src (ECO_SOURCE). The release 1.1 sources and their
-# database stay as they are.
-
-$(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
-	$(call stamp,)
-
-$(ECO_SOURCE)/applied: $(ECO_STAMPS)/sources
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model $(ECO_SOURCE)/
-	@mkdir -p $(ECO_SOURCE)/scripts && cp scripts/path_classes.txt $(ECO_SOURCE)/scripts/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
-
-.PHONY: eco-sources eco-bench eco-synth eco-taps eco-layout
-eco-sources: $(ECO_SOURCE)/applied
-
-$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied $(FLOW_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
-
-eco-synth: $(ECO_BUILD)/synth/$(TOP).v
-
-# Overflow nets of the scatter adds in the release 1.1 netlist, found by
-# simulating each part's input cone (eco/acc_sat/find_taps.py)
-
-$(ECO_TAPS): $(FLOW_BUILD)/final.v $(ECO_DIR)/find_taps.py
-	@mkdir -p $(ECO_LOGS)
-	@python3 $(ECO_DIR)/find_taps.py --netlist $(FLOW_BUILD)/final.v --liberty $(SLOW_LIBS) --out $@.new \
-	  | tee $(ECO_LOGS)/taps.log; status=$${PIPESTATUS[0]}; \
-	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
-	@mv $@.new $@
-
-eco-taps: $(ECO_TAPS)
-
-# The ECO stage reads the 1.1 final database and writes its own under
-# build/eco/flow, with a database after each step.
-export ECO_FLOW_BUILD := $(ECO_FLOW)
-export ECO_START      := $(FLOW_BUILD)/final.odb
-export ECO_CHAINS_IN  := $(FLOW_BUILD)/scan_chains.txt
-export ECO_TAPS
-export FLOW_SCRIPTS   := flow
-
-$(ECO_STAMPS)/layout: $(ECO_DIR)/eco.tcl flow/constraints.tcl $(FLOW_SDC) $(ECO_START) $(ECO_CHAINS_IN) $(ECO_TAPS) FORCE
-	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) FILL_CELLS ECO_HOLD_MARGIN)
-
-eco-layout: $(ECO_FLOW)/final.odb
-
-$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/scan_chains.txt: $(ECO_FLOW)/final.odb ;
-
-# The ECO database's GDS, merged as the release 1.1 one is
-ECO_GDS_BUILD := $(ECO_FLOW)/gds
-
-$(ECO_STAMPS)/gds: flow/gds.py $(ECO_FLOW)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
-	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
-
-$(ECO_FLOW)/final.gds: $(ECO_STAMPS)/gds
-	@mkdir -p $(ECO_GDS_BUILD) $(ECO_LOGS)
-	@echo "gds: flow/gds.py on the ECO database, log $(ECO_LOGS)/gds.log"
-	@sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),<lef-files>$(lef)</lef-files>)|' \
-	  -e "s|<base-path>[^<]*</base-path>|<base-path>$$(realpath $(ECO_GDS_BUILD))</base-path>|" \
-	  $(GDS_TECHNOLOGY) > $(ECO_GDS_BUILD)/technology.lyt
-	@GDS_DEF=$(ECO_FLOW)/final.def GDS_TECHNOLOGY=$(ECO_GDS_BUILD)/technology.lyt GDS_OUT=$@.new GDS_TOP=$(TOP) \
-	  klayout -zz -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
-	@mv $@.new $@
-	@grep -E '^gds' $(ECO_LOGS)/gds.log | tail -3
-
-$(ECO_STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SDC) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds FORCE
-	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
-
-.PHONY: eco-gds eco-views eco-views-copy eco
-eco-gds: $(ECO_FLOW)/final.gds
-eco-views: $(ECO_VIEWS)/$(TOP)_fast.lib
-
-# The ECO's abstract and models are committed in views/eco/ beside those of
-# release 1.1.
-eco-views-copy: eco-views
-	@mkdir -p views/eco
-	@cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/eco/
-	@ls -l $(addprefix views/eco/,$(COMMITTED_VIEWS))
-
-# Everything the ECO's sign-off reads
-eco: eco-synth eco-gds eco-views
-
-# The project's own checks on the ECO's database at both periods, with the
-# patched bench's activity and the ECO's chains and views. The bad inputs of
-# each check are the release 1.1 ones (check-own), since the scripts are the
-# same.
-ECO_CHECKS       := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path views-check
-ECO_CHECK_FILES  := CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_CHAINS=$(ECO_FLOW)/scan_chains.txt \
-                    CHECK_LAYOUT_DEF=$(ECO_FLOW)/final.def VIEWS_CHECK_DIR=$(ECO_VIEWS) \
-                    VIEWS_CHECK_NETLIST=$(ECO_FLOW)/final.v \
-                    SIM_MODELS="$(ECO_SOURCE)/rtl/mce_pkg.sv $(sort $(wildcard tb/models/*.sv))" \
-                    POWER_BENCH="$(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
-
-.PHONY: check-own-eco check-own-1200-eco timing-classes-eco timing-classes-1200-eco
-check-own-eco: eco
-	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS)" CHECK_BUILD=build/checks/eco \
-	  FLOORPLAN_RECORD=build/checks/eco/floorplan_record.txt $(ECO_CHECK_FILES) \
-	  VIEWS_CHECK_BUILD=build/checks/eco/views VIEWS_CHECK_REPORT=build/checks/eco/views_check.txt
-
-check-own-1200-eco: eco
-	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS)" CHECK_BUILD=build/checks/eco_1200 \
-	  CHECK_SDC=$(GRADE_FUNC_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	  FLOORPLAN_RECORD=build/checks/eco_1200/floorplan_record.txt $(ECO_CHECK_FILES) \
-	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-	  VIEWS_CHECK_BUILD=build/checks/eco_1200/views VIEWS_CHECK_REPORT=build/checks/eco_1200/views_check.txt
-
-# Timing by path class on the ECO's database, with the class table that
-# names the new registers and each ECO configuration's parasitics
-timing-classes-eco: eco-sources
-	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco \
-	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt \
-	  TIMING_SPEF_SLOW=build/signoff/mce_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_eco/parasitics/FF.spef
-
-timing-classes-1200-eco: eco-sources
-	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco_1200 \
-	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt TIMING_SDC=$(GRADE_FUNC_SDC) \
-	  TIMING_SPEF_SLOW=build/signoff/mce_1200_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_1200_eco/parasitics/FF.spef
-
-# The patched bench on the patched RTL, every entry of both ECO design
-# descriptions at its own period.
-eco-bench: eco-sources
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BUILD)/bench BENCH_DESIGNS="$(ECO_DESIGNS)" \
-	  BENCH_RTL="$(ECO_RTL_FILES)" \
-	  BENCH_SOURCES="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
-
-# One run of the patched bench: make eco-bench-NAME
-eco-bench-%: eco-sources
-	@$(MAKE) --no-print-directory bench-$* BENCH_DIR=$(ECO_BUILD)/bench BENCH_DESIGNS="$(ECO_DESIGNS)" \
-	  BENCH_RTL="$(ECO_RTL_FILES)" \
-	  BENCH_SOURCES="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
-
-# ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# Every result from the committed files: the release 1.1 database and its
+# Every result from the committed files: the final database and its
 # views, sign-off of both grades, the final netlist's equivalence, the own
 # checks at both periods and the timing record by path class on each run's
-# parasitics; then the same for the release 1.2 ECO on that database, and
-# the picture of the ECO's layout. Each runs even when an earlier one
-# failed, and the record reads all of them. The 1.0 GHz configuration runs
+# parasitics, and the picture of the layout. Each runs even when an earlier
+# one failed, and the record reads all of them. The 1.0 GHz configuration runs
 # under the release bars. So does every other configuration, unless rows of
 # its own stand in tb/pending: it then runs without them, and the record
 # says that it is not signed off. A checkout with changes is built, but its
@@ -839,31 +654,16 @@ release:
 	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
 	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
 	-$(MAKE) --no-print-directory timing-classes-1200 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
-	-$(MAKE) --no-print-directory eco
-	-cp $(ECO_FLOW)/eco_record.txt $(RELEASE_BUILD)/acc_sat_record.txt
-	-bars=$$(grep -q '^mce_eco:' tb/pending || echo --release); \
-	  signoff run signoff/mce_eco.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_eco.log
-	-cp build/signoff/mce_eco/report.json $(RELEASE_BUILD)/report_eco.json
-	-bars=$$(grep -q '^mce_1200_eco:' tb/pending || echo --release); \
-	  signoff run signoff/mce_1200_eco.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_1200_eco.log
-	-cp build/signoff/mce_1200_eco/report.json $(RELEASE_BUILD)/report_1200_eco.json
-	-$(MAKE) --no-print-directory eco-equivalence
-	-cp $(ECO_BUILD)/equivalence/verdict.txt $(RELEASE_BUILD)/equivalence_eco.log
-	-$(MAKE) --no-print-directory check-own-eco 2>&1 | tee $(RELEASE_BUILD)/own_eco.log
-	-$(MAKE) --no-print-directory check-own-1200-eco 2>&1 | tee $(RELEASE_BUILD)/own_1200_eco.log
-	-$(MAKE) --no-print-directory timing-classes-eco 2>&1 | tee $(RELEASE_BUILD)/timing_eco.log
-	-$(MAKE) --no-print-directory timing-classes-1200-eco 2>&1 | tee $(RELEASE_BUILD)/timing_1200_eco.log
-	-$(MAKE) --no-print-directory image eco-image
+	-$(MAKE) --no-print-directory image
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
 
 # Run 009's logs with a failed sign-off planted. The record must read every
-# log and fail for that verdict alone. The logs are of the release 1.1
-# layout alone, which is what the record reads of them.
+# log and fail for that verdict alone.
 .PHONY: release-record-bad
 release-record-bad:
 	@mkdir -p $(RELEASE_BUILD)_bad
-	@python3 scripts/release_record.py tests/cases/bad_release --layouts "release 1.1" > $(RELEASE_BUILD)_bad/record.txt \
+	@python3 scripts/release_record.py tests/cases/bad_release > $(RELEASE_BUILD)_bad/record.txt \
 	  2> $(RELEASE_BUILD)_bad/errors.txt; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: mce sign-off FAIL" ]; then \
@@ -879,7 +679,7 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench signoff-bench signoff-bench-1200 eco-bench signoff-bench-eco signoff-bench-1200-eco \
+CI_STEPS := bench signoff-bench signoff-bench-1200 \
             placed equivalence signoff-early signoff-early-1200 check-floorplan \
             check-floorplan-bad \
             release-record-bad unit-size unit-size-bad

@@ -68,7 +68,7 @@
       "+test=registers",
       "+test=tiles",
       "+test=latency+wake",
-      "+test=bypass",
+      "+test=bypass+saturation",
       "+test=cold_start+random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=cold_start+random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=phases+drift"

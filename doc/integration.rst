@@ -590,39 +590,18 @@ figures are those of the 1.0 GHz check less 167 ps at the ports of ``clk``.
 Release 1.2 adds the accumulation status ACC_SAT (STATUS bit 3) and its
 clear CLEAR_SAT (CTRL bit 3), and the ID register reads version 2
 (0x4D430204). The interface specification, sections 4.4 and 6.2, gives
-their function, and the block specification, section 12, the logic. The
-change is an ECO on the release 1.1 routed database (``make eco``), so the
-chip top keeps everything that it placed for release 1.1:
+their function, and the block specification, section 12, the logic. Ports,
+pins, constraints and every other register are those of release 1.1.
 
-- the outline, the pins with their shapes, layers and order, and the
-  placement of every release 1.1 cell, which sign-off's frozen check
-  compares with the release 1.1 database;
-- the clock trees, to which the ECO adds five sinks on existing leaf nets;
-- the power grid, the keep-outs and the floorplan record of section 8.
+Host software clears ACC_SAT with 0x9 written to CTRL while the engine is
+held, before a tile is scattered, and reads it with STATUS after the last
+visibility of the tile has drained.
 
-The ECO adds 44 cells and moves or removes none, and routes 98 nets again,
-which sign-off counts as 105 rerouted nets (run 014).
-
-The views of release 1.2 are written from the ECO's database by ``make
-eco-views`` into ``build/eco/views/``, and the abstract and the four timing
-models are committed under ``views/eco/``. The release 1.1 views stay in
-``views/`` and are still built by ``make views``. The next table says how
-the two sets differ.
-
-=====================================  ==========================================================
-Files                                  Release 1.2 against release 1.1
-=====================================  ==========================================================
-``mce.lef``                            equal but for the generated-file note
-``mce_slow.lib``, ``mce_fast.lib``,    the same 2,543 arcs on the same pins; the largest change
-``mce_shift_slow.lib``,                of an arc's largest table value is 0.86 ps, the minimum
-``mce_shift_fast.lib``                 period of ``reg_clk`` at SS (586.0 to 586.8 ps)
-``mce.gds``, ``mce.v``,                the ECO's cells and wires in addition
-``mce_slow.spef``, ``mce_fast.spef``
-``mce_func.sdc``, ``mce_shift.sdc``    equal
-=====================================  ==========================================================
-
-The chip top therefore changes no constraint, pin or placement for release
-1.2. It replaces the GDS, the netlist and the parasitics, and may keep the
-release 1.1 models or take the new ones. Host software clears ACC_SAT with
-0x9 written to CTRL while the engine is held, before a tile is scattered,
-and reads it with STATUS after the last visibility of the tile has drained.
+Release 1.2 was made as an ECO on the release 1.1 routed database. It added
+44 cells and kept the outline, the pins, the clock trees, the power grid and
+the placement of every release 1.1 cell, so a chip top that moved to it
+changed no constraint, pin or placement. Its views are built from its
+release commit 034a687, in which the abstract and the four timing models
+are committed under ``views/eco/``. From release 2.0 the status logic is
+part of the RTL, and the block's views come from its own layout as section
+2 describes.

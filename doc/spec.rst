@@ -739,9 +739,10 @@ d2fde63    Assertions judged only after the     ``cold_start`` bench run from a 
 Both are recorded in runs/008-closure.rst. The outline below was kept, and
 the new netlist starts at 51.75% of the core. Release 1.1 changes no RTL. Its
 netlist, synthesized for 833 ps (67,659 cells, run 012), starts at 52.27% of
-the same core. Release 1.2 changes the RTL only by the ECO's patch (section
-12), on copies, and its layout is the release 1.1 layout with 44 cells
-added.
+the same core. Release 1.2 adds the accumulation status of section 12 to
+the RTL. That release placed it as an ECO on the release 1.1 layout, and
+from release 2.0 the block is laid out again from the merged RTL in the same
+outline.
 
 The outline is derived from the frozen netlist as section 8.1 describes. The
 core height is rounded to a grid of 2.16 um, on which both the 0.27 um rows
@@ -769,25 +770,26 @@ The flow holds the core at these dimensions (CORE_WIDTH and CORE_HEIGHT in the
 Makefile), so that a later netlist moves neither the outline nor the pin
 edges. The outline is a limit of the specification from freeze on.
 
-12 Release 1.2: accumulation status
-===================================
+12 Accumulation status
+======================
 
-Release 1.2 adds the sticky status bit ACC_SAT and its clear CLEAR_SAT
-(interface specification, sections 4.4 and 6.2) and sets the ID register's
-version field to 2. Everything else is release 1.1. The change is made as an
-ECO on the release 1.1 routed database, so that the chip top keeps its
-floorplan, pins and views, and the release 1.1 RTL, constraints and flow
-scripts stay as they are.
+The block keeps a sticky status bit ACC_SAT, which is set when a scatter
+add limits, and its clear CLEAR_SAT (interface specification, sections 4.4
+and 6.2). The ID register's version field reads 2. Release 1.2 added this
+logic as an ECO on the release 1.1 routed database, and remains buildable
+from its release commit 034a687. From release 2.0 the logic is part of the
+RTL and is synthesized and laid out with the rest of the block.
 
 12.1 Logic
 ----------
 
-Each scatter lane registers a saturation flag beside its sum registers, on
-the scatter unit's gated clock. The flags are ORed into the status register
-a cycle later. The status register sits in the register block but is
-clocked by the free-running core clock, because the block's own gate opens
-only for register traffic and a flag can arrive at any time. The next table
-gives the timing by age (section 4.1).
+The overflow is the add's own limit condition, which also selects the
+saturated sum. Each scatter lane registers a saturation flag beside its sum
+registers, on the scatter unit's gated clock. The flags are ORed into the
+status register a cycle later. The status register sits in the register
+block but is clocked by the free-running core clock, because the block's
+own gate opens only for register traffic and a flag can arrive at any time.
+The next table gives the timing by age (section 4.1).
 
 ====  ==========================================================================
 Age   Content
@@ -796,8 +798,8 @@ Age   Content
       bits. The overflow is qualified by the age-4 valid entry with the reset
       applied (the next state of the age-5 entry)
 5     Lane flag, cleared by the core reset
-6     Status register: set by any flag, cleared by the core reset and by an
-      accepted CTRL write with bit 3 set, where a flag in that cycle wins
+6     Status register, set by any flag and cleared by the core reset and by an
+      accepted CTRL write with bit 3 set. A flag in the cycle of the clear wins
 ====  ==========================================================================
 
 A flag reloads on every edge of the scatter clock, and that clock runs
@@ -808,63 +810,18 @@ after it (design review, E7). DRAINED can rise no earlier than 5 cycles
 after the last add, while the status register is set 2 cycles after it.
 
 The register block decodes the clear from the decided access (a listed
-CTRL write with bit 3 set that is not refused), and adds the status to bit
-3 of a STATUS read and the new version to bits 8 and 9 of an ID read.
+CTRL write with bit 3 set that is not refused). It adds the status to bit
+3 of a STATUS read and the version to bits 8 and 9 of an ID read.
 
-12.2 ECO
---------
-
-The RTL, testbench and reference model changes are patches in
-``eco/acc_sat`` that ``make eco-sources`` applies to copies under
-``build/eco/src``. The patched RTL is synthesized alone as the reference of
-the equivalence check. The layout is changed by ``eco/acc_sat/eco.tcl`` on
-the release 1.1 final database, which finds every object by name and adds
-the cells of the next table.
-
-==============================  =====  ==================================================
-Cells                           Count  Purpose
-==============================  =====  ==================================================
-Lane flag registers             4      SDFHx1, on the clock net of the lane's nearest sum
-                                       register
-Lane flag gates                 5      OR of the lane's overflow nets with the valid entry
-Status register                 1      SDFHx1, on the clock net of the request synchronizer
-Status gates                    5      Reset, OR of the flags, hold and clear
-Register decode and response    19     Decided access, clear, STATUS and ID reads, and one
-                                       gate in front of each of response bits 3, 8 and 9
-Scan link buffers               10     One on each link into and out of a new flop
-Total                           44
-==============================  =====  ==================================================
-
-The saturating add has no named net in the netlist, since synthesis folds
-the overflow into the sum register's input logic. ``eco/acc_sat/find_taps.py``
-therefore simulates each part's input cone from its registers, with random
-states biased towards the limits, and takes a net that equals the overflow
-on every vector, or two nets that equal its halves above and below the
-limits. The same states with the delta registers at zero give the operand,
-since the sum of the operand and zero never limits, and the search first
-checks that the cone gives the saturated sum on every vector. Four parts
-have an overflow net and four have two half nets, so a lane's flag gate has
-two to four inputs. The equivalence check of the ECO's netlist against the
-patched RTL proves the taps.
-
-The new cells are placed at the centre of the cells that they connect to,
-the flag gates at the centre of their taps' drivers, and the legalizer moves
-them into free sites with every release 1.1 cell held in place. The fillers
-are taken out first and put back into the gaps that are left. Each new flop
-is stitched into the core clock's chain where it lengthens the chain least,
-with a buffer on each of its two links, because its neighbours in the chain
-are a micron or two away. The nets that gained or lost a pin are routed
-again, and the chain lengths are written for the scan shift simulation.
-
-12.3 Verification
+12.2 Verification
 -----------------
 
-The patched testbench and reference model (``eco/acc_sat/tb.patch`` and
-``model.patch``) check ACC_SAT against the model at every STATUS read that
-shows DRAINED, and ID as the literal 0x4D430204. They add the directed run
-``saturation``, joined to the bypass run (``+test=bypass+saturation`` in
-``design_eco.json`` and ``design_1200_eco.json``), since sign-off takes at
-most twelve runs. Its tests are in the next table.
+The testbench checks ACC_SAT against the reference model at every STATUS
+read that shows DRAINED, and reads ID as the literal 0x4D430204. The
+directed run ``saturation`` is joined to the bypass run
+(``+test=bypass+saturation`` in ``design.json`` and ``design_1200.json``),
+because sign-off takes at most twelve runs. Its tests are in the next
+table.
 
 ==========================================  ==================================================
 Test                                        Outcome checked
@@ -888,6 +845,5 @@ Core reset alone in traffic                 ACC_SAT low in the first access afte
 ID read                                     0x4D430204
 ==========================================  ==================================================
 
-The same runs check the new logic on the ECO's netlist in sign-off's
-gate-level simulation, and the scan shift simulation shifts every chain at
-its new length.
+The same runs check the logic in sign-off's gate-level simulation of the
+routed netlist.

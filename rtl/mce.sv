@@ -168,6 +168,7 @@ module mce
   logic [CELL_BITS-1:0]             kernel_write_data;
 
   logic                             engine_drained;
+  logic [LANES-1:0]                 lane_saturated;
   logic                             tile_busy;
 
   mce_register_port u_register_port (
@@ -204,6 +205,7 @@ module mce
     .response_error             (response_error),
     .engine_drained             (engine_drained),
     .tile_busy                  (tile_busy),
+    .lane_saturated             (lane_saturated),
     .hold                       (hold),
     .origin_u                   (origin_u),
     .origin_v                   (origin_v),
@@ -407,6 +409,7 @@ module mce
     .kernel_write_valid           (scatter_kernel_write_valid),
     .kernel_write_address         (kernel_write_address),
     .kernel_write_data            (kernel_write_data),
+    .saturated                    (lane_saturated),
     .idle                         (scatter_idle),
     .clock_enable                 (scatter_enable)
   );

@@ -21,6 +21,7 @@ module mce_config
   // Engine state
   input  logic                             engine_drained,
   input  logic                             tile_busy,
+  input  logic [LANES-1:0]                 lane_saturated,
 
   // Configuration
   output logic                             hold,
@@ -69,6 +70,8 @@ module mce_config
   logic                             drained_status;
   logic                             busy_status;
   logic                             held;
+  logic                             saturated_status;
+  logic                             clear_saturated;
 
   logic [8:0]                       kernel_address;
   logic [31:0]                      kernel_low;
@@ -195,7 +198,7 @@ module mce_config
         read_value = {29'd0, unload_select, 1'b0, hold};
       end
       ADDRESS_STATUS: begin
-        read_value = {29'd0, busy_status, held, drained_status};
+        read_value = {28'd0, saturated_status, busy_status, held, drained_status};
       end
       ADDRESS_ORIGIN: begin
         read_value = {origin_v, origin_u};
@@ -245,6 +248,20 @@ module mce_config
         unload_select <= captured_data[2];
         unload_request <= captured_data[1];
       end
+    end
+  end
+
+  // Accumulation saturation status
+  // The status register is on the free clock, because this block's gate
+  // opens only for register traffic and a flag may arrive at any time. A
+  // flag that meets the clear keeps the status set.
+  assign clear_saturated = write_enable && index == ADDRESS_CTRL && captured_data[3];
+
+  always_ff @(posedge clk_free) begin
+    if (reset) begin
+      saturated_status <= 1'b0;
+    end else begin
+      saturated_status <= (saturated_status && !clear_saturated) || (lane_saturated != '0);
     end
   end
 

@@ -13,10 +13,11 @@ module mce_inflight
   input  logic [LANES-1:0][3:0]                   request_bank,
   input  logic [LANES-1:0][WORD_ADDRESS_BITS-1:0] request_address,
 
-  // Lane data registers and add operands, age 4
+  // Lane data registers, add operands and their valid entries, age 4
   input  logic [LANES-1:0]                        read_valid,
   input  logic [LANES-1:0][CELL_BITS-1:0]         read_data,
   output logic [LANES-1:0][CELL_BITS-1:0]         operand,
+  output logic [LANES-1:0]                        add_valid,
 
   // Sum registers, age 5
   input  logic [LANES-1:0][CELL_BITS-1:0]         sum,
@@ -158,6 +159,8 @@ module mce_inflight
       entry_sum[age] <= entry_sum[age-1];
     end
   end
+
+  assign add_valid = entry_valid[ADD_AGE];
 
   // Write request registers
   assign write_valid = entry_valid[WRITE_DELAY];

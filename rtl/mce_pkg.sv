@@ -40,7 +40,7 @@ package mce_pkg;
 
   // Register port
   localparam int REGISTER_ADDRESS_BITS = 12;
-  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'h02, 8'(LANES)};
   localparam logic [5:0] SCALE_RESET = 6'd30;
 
   // Scan

@@ -36,6 +36,9 @@ module mce_scatter
   input  logic [7:0]                              kernel_write_address,
   input  logic [63:0]                             kernel_write_data,
 
+  // Saturation flags of the lanes, age 5
+  output logic [LANES-1:0]                        saturated,
+
   output logic                                    idle,
   output logic                                    clock_enable
 );
@@ -217,12 +220,14 @@ module mce_scatter
   // ==========================================================================
 
   logic [LANES-1:0][CELL_BITS-1:0] operand;
+  logic [LANES-1:0]                add_valid;
   logic [LANES-1:0][CELL_BITS-1:0] sum;
   logic                            inflight_busy;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mce_scatter_lane u_lane (
       .clk         (clk),
+      .reset       (reset),
       .taps_u      (working_u),
       .taps_v      (working_v),
       .index_u     (request_tap_u[lane]),
@@ -230,7 +235,9 @@ module mce_scatter
       .residual_re (product_re),
       .residual_im (product_im),
       .operand     (operand[lane]),
-      .sum         (sum[lane])
+      .add_valid   (add_valid[lane]),
+      .sum         (sum[lane]),
+      .saturated   (saturated[lane])
     );
   end
 
@@ -243,6 +250,7 @@ module mce_scatter
     .read_valid      (scatter_read_valid),
     .read_data       (scatter_read_data),
     .operand         (operand),
+    .add_valid       (add_valid),
     .sum             (sum),
     .write_valid     (scatter_write_valid),
     .write_address   (scatter_write_address),

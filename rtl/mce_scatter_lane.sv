@@ -6,6 +6,7 @@ module mce_scatter_lane
   import mce_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          reset,
 
   // Working taps and request register, age 0
   input  logic [TAPS-1:0][TAP_BITS-1:0] taps_u,
@@ -17,11 +18,13 @@ module mce_scatter_lane
   input  logic [SAMPLE_BITS-1:0]        residual_re,
   input  logic [SAMPLE_BITS-1:0]        residual_im,
 
-  // Cell or forwarded sum, age 4
+  // Cell or forwarded sum and the entry's valid, age 4
   input  logic [CELL_BITS-1:0]          operand,
+  input  logic                          add_valid,
 
-  // Sum register, age 5
-  output logic [CELL_BITS-1:0]          sum
+  // Sum register and saturation flag, age 5
+  output logic [CELL_BITS-1:0]          sum,
+  output logic                          saturated
 );
 
   localparam int PRODUCT_BITS = 40;
@@ -45,6 +48,8 @@ module mce_scatter_lane
   // ==========================================================================
   // Delta and add per part
   // ==========================================================================
+
+  logic [1:0] limited;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [SAMPLE_BITS-1:0] residual;
@@ -97,9 +102,10 @@ module mce_scatter_lane
 
     assign base = operand[PART_BITS*part +: PART_BITS];
     assign wide = {base[PART_BITS-1], base} + {{(PART_BITS + 1 - DELTA_BITS){delta[DELTA_BITS-1]}}, delta};
+    assign limited[part] = wide[PART_BITS] != wide[PART_BITS-1];
 
     always_ff @(posedge clk) begin
-      if (wide[PART_BITS] != wide[PART_BITS-1]) begin
+      if (limited[part]) begin
         part_sum <= {wide[PART_BITS], {(PART_BITS - 1){!wide[PART_BITS]}}};
       end else begin
         part_sum <= wide[PART_BITS-1:0];
@@ -107,6 +113,19 @@ module mce_scatter_lane
     end
 
     assign sum[PART_BITS*part +: PART_BITS] = part_sum;
+  end
+
+  // Saturation flag, age 5
+  // Only an add with a valid entry counts, since the lanes also add during
+  // bubbles and clipped visibilities. The flag reloads every cycle while the
+  // scatter clock runs, and that clock runs until the last entry has passed
+  // the write age, so the flag is low whenever the clock stops.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= add_valid && (limited != '0);
+    end
   end
 
 endmodule

@@ -48,20 +48,16 @@ def own_steps(own_log):
     return steps
 
 
-# The two configurations of the release 1.1 layout and the two of the
-# release 1.2 ECO on it: the files of each in the release folder carry its
-# suffix, and each layout has its equivalence log and stage record.
+# The two configurations of the one layout: the files of each in the
+# release folder carry its suffix, and the layout has its equivalence log
+# and stage record.
 CONFIGURATIONS = (
-    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "release 1.1"},
-    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "release 1.1"},
-    {"name": "mce_eco", "grade": "1.0 GHz", "suffix": "_eco", "period": "1000 ps", "layout": "release 1.2 ECO"},
-    {"name": "mce_1200_eco", "grade": "1.2 GHz", "suffix": "_1200_eco", "period": "833 ps", "layout": "release 1.2 ECO"},
+    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "final layout"},
+    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "final layout"},
 )
 LAYOUTS = (
-    {"name": "release 1.1", "equivalence": "equivalence.log", "record": "eco_record.txt",
-     "title": "Timing repair stage of the release 1.1 layout"},
-    {"name": "release 1.2 ECO", "equivalence": "equivalence_eco.log", "record": "acc_sat_record.txt",
-     "title": "ECO stage of release 1.2 on the release 1.1 layout"},
+    {"name": "final layout", "equivalence": "equivalence.log", "record": "eco_record.txt",
+     "title": "Timing repair stage of the final layout"},
 )
 
 
@@ -97,11 +93,8 @@ def own_result(folder, suffix):
 def main():
     arguments = sys.argv[1:]
     layouts = [layout["name"] for layout in LAYOUTS]
-    if len(arguments) == 3 and arguments[1] == "--layouts":
-        layouts = arguments[2].split(",")
-        arguments = arguments[:1]
-    if len(arguments) != 1 or not set(layouts) <= {layout["name"] for layout in LAYOUTS}:
-        fail("usage: release_record.py RELEASE_FOLDER [--layouts 'release 1.1,release 1.2 ECO']")
+    if len(arguments) != 1:
+        fail("usage: release_record.py RELEASE_FOLDER")
     folder = Path(arguments[0])
     configurations = [configuration for configuration in CONFIGURATIONS if configuration["layout"] in layouts]
 
