@@ -96,6 +96,9 @@ export BANK_INDEX_REGEXP      := bank[^0-9]*([0-9]+)
 
 export PIN_LAYER_WEST        := M6
 export PIN_LAYER_NORTH_SOUTH := M5
+# Pin shapes of the released abstract (scripts/pin_table.py). Empty, the pin
+# placer places them again within their edges.
+export PIN_TABLE             ?= flow/pins.txt
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -122,6 +125,30 @@ export SYNC_FIRST_STAGE_PATTERN := *first_stage*
 
 export PLACE_DENSITY := 0.6
 export PLACE_SEED    := 1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells for metal-only changes (doc/spec.rst, section 13):
+# a checkerboard of pitch SPARE_REACH (um) over the area between the macro
+# bands, which puts every point of it within that distance of a cluster, two
+# clusters beside the register block and each scatter lane, and one on
+# reg_clk beside the register port. The make-up of a cluster is one table.
+export SPARE_CELLS          := flow/spare_cells.txt
+export SPARE_REACH          := 20
+export SPARE_REGISTER_BLOCK := ^u_config\.
+export SPARE_REGISTER_PORT  := ^u_register_port\.
+export SPARE_LANE           := ^u_scatter\.g_lane\[%LANE%\]\.
+export SPARE_LANES          := 4
+# Delay cell on each scan link into and out of a spare flop, whose hold the
+# repair stages can't see (scan_stitch.tcl)
+export SPARE_LINK_CELL      := HB2xp67_ASAP7_75t_R
+# The spare check's table of release 1.2's change on the spare kinds, and
+# its bound on the distance from a register to the nearest cluster (um):
+# the checkerboard's reach with a tenth for the snap to free sites.
+export SPARE_MAPPING        := scripts/spare_mapping.txt
+export SPARE_DISTANCE_LIMIT := 22
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -211,9 +238,11 @@ FORCE:
 PLATFORM_SETTINGS := SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEF SITE DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT DIE_MARGIN \
   MACRO_CHANNEL MACRO_HALO TAP_DISTANCE TAP_CELL POWER_STRIP_HEIGHT GATHER_KERNEL_PATTERN \
-  SCATTER_KERNEL_PATTERN BANK_INDEX_REGEXP PIN_LAYER_WEST PIN_LAYER_NORTH_SOUTH MACRO_CELL
+  SCATTER_KERNEL_PATTERN BANK_INDEX_REGEXP PIN_LAYER_WEST PIN_LAYER_NORTH_SOUTH PIN_TABLE MACRO_CELL
 SCAN_SETTINGS := SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT CORE_SCAN_CHAINS \
-  CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN
+  CLOCK_GATE_PATTERN SYNC_FIRST_STAGE_PATTERN SPARE_LINK_CELL
+SPARE_SETTINGS := SPARE_CELLS SPARE_REACH SPARE_REGISTER_BLOCK SPARE_REGISTER_PORT SPARE_LANE SPARE_LANES \
+  SCAN_ENABLE_PORT CORE_CLOCK_PORT REGISTER_CLOCK_PORT
 PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED
 CTS_SETTINGS := FAST_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFER CLOCK_MAX_SKEW CLOCK_TREE_OPTIONS PORT_BUFFER SCAN_ENABLE_PORT \
   CORE_CLOCK_PORT REGISTER_CLOCK_PORT CLOCK_GATE_PATTERN SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN
@@ -224,7 +253,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 
 $(STAMPS)/synth: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
-$(STAMPS)/floorplan: flow/floorplan.tcl $(FLOW_SDC) $(FLOW_BUILD)/synth/$(TOP).v FORCE
+$(STAMPS)/floorplan: flow/floorplan.tcl $(FLOW_SDC) $(FLOW_BUILD)/synth/$(TOP).v $(PIN_TABLE) FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS))
 $(STAMPS)/pdn: flow/pdn.tcl $(FLOW_BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) MACRO_CELL)
@@ -232,7 +261,9 @@ $(STAMPS)/scan_insert: flow/scan_insert.tcl $(FLOW_BUILD)/2_pdn.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
 $(STAMPS)/place: flow/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/3_scan_insert.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
-$(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/4_place.odb FORCE
+$(STAMPS)/spares: flow/spares.tcl $(SPARE_CELLS) $(FLOW_BUILD)/4_place.odb FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) $(SPARE_SETTINGS))
+$(STAMPS)/scan_stitch: flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_BUILD)/4_1_spares.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS))
 $(STAMPS)/repair: flow/repair.tcl $(FLOW_SDC) $(FLOW_BUILD)/5_scan_stitch.odb FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS))
@@ -264,13 +295,14 @@ model:
 # Flow
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan-insert place scan-stitch repair flow placed cts route eco finish gds final views
+.PHONY: synth floorplan pdn scan-insert place spares scan-stitch repair flow placed cts route eco finish gds final views
 
 synth: $(FLOW_BUILD)/synth/$(TOP).v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 scan-insert: $(FLOW_BUILD)/3_scan_insert.odb
 place: $(FLOW_BUILD)/4_place.odb
+spares: $(FLOW_BUILD)/4_1_spares.odb
 scan-stitch: $(FLOW_BUILD)/5_scan_stitch.odb
 repair: $(FLOW_BUILD)/6_repair.odb
 cts: $(FLOW_BUILD)/7_cts.odb
@@ -284,6 +316,7 @@ views: $(VIEWS_BUILD)/$(TOP)_fast.lib
 final: gds
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/spare_clusters.txt: $(FLOW_BUILD)/4_1_spares.odb ;
 
 # The placed design with its chains, as CI judges it.
 placed: scan-stitch
@@ -610,12 +643,14 @@ signoff: final views
 # beside them. The floorplan check is the same in both grades (CI).
 GRADE_PERIOD_NS   := 0.833
 GRADE_CHECK_BUILD := build/checks/1200
-GRADE_OWN_CHECKS  := check-scan check-idle check-slvt check-clocks check-bank-path views-check
+GRADE_OWN_CHECKS  := check-scan check-idle check-slvt check-clocks check-bank-path check-spares check-spare-timing \
+                     views-check
 
 .PHONY: check-own-1200
 check-own-1200:
 	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_BUILD=$(GRADE_CHECK_BUILD) \
-	  CHECK_SDC=$(GRADE_FUNC_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) FLOORPLAN_RECORD=$(GRADE_CHECK_BUILD)/floorplan_record.txt \
+	  CHECK_SDC=$(GRADE_FUNC_SDC) SPARE_TIMING_SDC=$(GRADE_SHIFT_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  FLOORPLAN_RECORD=$(GRADE_CHECK_BUILD)/floorplan_record.txt \
 	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
 	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
 
@@ -627,10 +662,9 @@ check-own-1200:
 # views, sign-off of both grades, the final netlist's equivalence, the own
 # checks at both periods and the timing record by path class on each run's
 # parasitics, and the picture of the layout. Each runs even when an earlier
-# one failed, and the record reads all of them. The 1.0 GHz configuration runs
-# under the release bars. So does every other configuration, unless rows of
-# its own stand in tb/pending: it then runs without them, and the record
-# says that it is not signed off. A checkout with changes is built, but its
+# one failed, and the record reads all of them. Each configuration runs under
+# the release bars, unless rows of its own stand in tb/pending: it then runs
+# without them, and the record says that it is not signed off. A checkout with changes is built, but its
 # record says so and fails.
 RELEASE_BUILD := build/release
 
@@ -642,7 +676,8 @@ release:
 	@cat $(RELEASE_BUILD)/commit.txt
 	$(MAKE) --no-print-directory final views
 	@cp $(FLOW_BUILD)/9_eco_record.txt $(RELEASE_BUILD)/eco_record.txt
-	-signoff run signoff/mce.toml -j $(THREADS) --release 2>&1 | tee $(RELEASE_BUILD)/signoff.log
+	-bars=$$(grep -q '^mce:' tb/pending || echo --release); \
+	  signoff run signoff/mce.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff.log
 	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
 	-bars=$$(grep -q '^mce_1200:' tb/pending || echo --release); \
 	  signoff run signoff/mce_1200.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_1200.log

@@ -278,16 +278,48 @@ foreach inst $macros {
 
 # Tile ports on the south edge and visibility streams on the north edge, both
 # between the bands. The register port, clocks, resets and test pins are on
-# the west edge, on M6 over the west band.
-set centre_left [expr {$band_inner(west) + $halo}]
-set centre_right [expr {$band_inner(east) - $halo}]
-set tile_ports [get_ports {tile_*}]
-set visibility_ports [get_ports {vis_*}]
-set west_ports [get_ports {clk rst_n reg_* test_mode scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $tile_ports -region bottom:$centre_left-$centre_right
-set_io_pin_constraint -pin_names $visibility_ports -region top:$centre_left-$centre_right
-set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers $::env(PIN_LAYER_WEST) -ver_layers $::env(PIN_LAYER_NORTH_SOUTH)
+# the west edge, on M6 over the west band. Once released, the pins keep their
+# shapes from the pin table, since the pin placer moves them with every
+# netlist.
+if {$::env(PIN_TABLE) ne ""} {
+  set tech [ord::get_db_tech]
+  set placed 0
+  set file [open $::env(PIN_TABLE)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+    lassign [regexp -all -inline {\S+} $line] name layer_name low_x low_y high_x high_y
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "floorplan: pin table line names no port or layer: $line"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $low_x $low_y $high_x $high_y] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] != 1} {
+      error "floorplan: port [$bterm getName] is not in the pin table"
+    }
+  }
+  puts "floorplan: $placed pins from $::env(PIN_TABLE)"
+} else {
+  set centre_left [expr {$band_inner(west) + $halo}]
+  set centre_right [expr {$band_inner(east) - $halo}]
+  set tile_ports [get_ports {tile_*}]
+  set visibility_ports [get_ports {vis_*}]
+  set west_ports [get_ports {clk rst_n reg_* test_mode scan_en scan_in[*] scan_out[*]}]
+  set_io_pin_constraint -pin_names $tile_ports -region bottom:$centre_left-$centre_right
+  set_io_pin_constraint -pin_names $visibility_ports -region top:$centre_left-$centre_right
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  place_pins -hor_layers $::env(PIN_LAYER_WEST) -ver_layers $::env(PIN_LAYER_NORTH_SOUTH)
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

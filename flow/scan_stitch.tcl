@@ -12,7 +12,7 @@ read_lef $::env(MACRO_LEF)
 foreach library $::env(SLOW_LIBS) {
   read_liberty $library
 }
-read_db $build/4_place.odb
+read_db $build/4_1_spares.odb
 
 set block [ord::get_db_block]
 
@@ -167,6 +167,56 @@ foreach chain $ordered {
 close $report
 
 # ----------------------------------------------------------------------------
+# Spare flop links
+# ----------------------------------------------------------------------------
+
+# The timer sees no clock at a spare flop, so hold repair never sees the
+# scan links into and out of one, which missed hold at FF in shift by up to
+# 13 ps (run 015). Each such link gets a delay cell, kept from repair.
+set link_master [[ord::get_db] findMaster $::env(SPARE_LINK_CELL)]
+if {$link_master eq "NULL"} {
+  error "scan_stitch: no cell $::env(SPARE_LINK_CELL)"
+}
+set links 0
+set link_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach {pin side} {SI in QN out} {
+    set net [[$inst findITerm $pin] getNet]
+    set name link_[$inst getName]_$side
+    set buffer [odb::dbInst_create $block $link_master $name]
+    set link [odb::dbNet_create $block $name]
+    if {$side eq "in"} {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $link
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $link
+        }
+      }
+      foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $link
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend link_buffers $buffer
+    incr links
+  }
+}
+foreach buffer $link_buffers {
+  $buffer setDoNotTouch 1
+}
+global_connect
+puts "scan: $links delay cells on the links of the spare flops"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -174,14 +224,42 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Every endpoint is timed, and every supply pin reaches the grid.
+# Every endpoint is timed, and every supply pin reaches the grid. The spare
+# flops' gates are closed in functional use, so the flops' own pins and the
+# scan inputs that they drive are the only gaps allowed.
+proc spare_gap {pin} {
+  global block
+  if {[regexp {^spare_[A-Za-z0-9_]+_flop_[0-9]+/(CLK|SI|SE|D)$} $pin]
+      || [regexp {^link_spare_[A-Za-z0-9_]+_flop_[0-9]+_in/A$} $pin]} {
+    return 1
+  }
+  if {![regexp {^(.*)/SI$} $pin -> name]} {
+    return 0
+  }
+  set net [[[$block findInst $name] findITerm SI] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match link_spare_*_flop_*_out [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 utl::redirectStringBegin
 check_setup -verbose
 set setup_messages [utl::redirectStringEnd]
 puts -nonewline $setup_messages
-if {[string trim $setup_messages] ne ""} {
-  error "scan_stitch: the constraints leave gaps"
+set spare_gaps 0
+foreach line [split $setup_messages "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There are [0-9]+ (unclocked register/latch pins|unconstrained endpoints)\.$} $line]} continue
+  if {[regexp {^  (\S+)$} $line -> pin] && [spare_gap [string map {\\ {}} $pin]]} {
+    incr spare_gaps
+    continue
+  }
+  error "scan_stitch: the constraints leave gaps ($line)"
 }
+puts "scan: $spare_gaps gaps at spare flops, closed in functional use"
 
 # Cells are not legal yet, so the grid is checked as a floorplan, and each
 # supply pin by its net.

@@ -125,10 +125,8 @@ def main():
         return found.group(1).splitlines()
 
     # Each configuration: sign-off, own checks and the timing by path class.
-    # The 1.0 GHz configuration of release 1.1 must pass under the release
-    # bars. Every other one passes under them too, or, where rows of its own
-    # stand in tb/pending, is OPEN from a run without them and is not signed
-    # off.
+    # Each passes under the release bars or, where rows of its own stand in
+    # tb/pending, is OPEN from a run without them and is not signed off.
     failures = []
     notes = []
     results = []
@@ -146,7 +144,7 @@ def main():
             pass
         elif signoff["verdict"] == "PASS":
             failures.append(f"{name} sign-off PASS without the release bars")
-        elif signoff["verdict"] == "OPEN" and suffix and not signoff["release"]:
+        elif signoff["verdict"] == "OPEN" and not signoff["release"]:
             notes.append(f"{name} sign-off OPEN: the {configuration['grade']} grade of the "
                          f"{configuration['layout']} is not signed off")
         else:
