@@ -21,7 +21,8 @@ SIM_THREADS             := 2
 CHECK_CASES := tests/cases
 
 .PHONY: check-own check-scan check-scan-bad check-xprop check-xprop-bad check-idle check-idle-bad \
-        check-slvt check-slvt-bad check-clocks check-clocks-bad check-bank-path check-bank-path-bad
+        check-slvt check-slvt-bad check-clocks check-clocks-bad check-bank-path check-bank-path-bad \
+        check-spares check-spares-bad check-spare-timing check-spare-timing-bad
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -210,12 +211,62 @@ check-bank-path-bad:
 	    || { echo "BANK PATH did not name the planted fault, the macro_out hop of bank 0"; false; }; }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+export SPARE_CLUSTERS ?= $(FLOW_BUILD)/spare_clusters.txt
+
+check-spares: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
+	@mkdir -p $(CHECK_BUILD)
+	@echo "check-spares: $(CHECK_LAYOUT_DEF)"
+	@$(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares.log 2>&1; \
+	  $(call verdict,SPARES,$(CHECK_BUILD)/spares.log)
+
+# The final layout with cluster grid07 removed and an input of grid08 left
+# open, written by tests/cases/bad_spares.tcl. It passes only if the check
+# refused both faults.
+check-spares-bad: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
+	@mkdir -p $(CHECK_BUILD)
+	@BAD_SPARES_DEF=$(CHECK_BUILD)/bad_spares.def $(LAYOUT_CHECK) $(CHECK_CASES)/bad_spares.tcl \
+	  > $(CHECK_BUILD)/spares_bad_input.log 2>&1 || { tail -5 $(CHECK_BUILD)/spares_bad_input.log; exit 1; }
+	@CHECK_LAYOUT_DEF=$(CHECK_BUILD)/bad_spares.def \
+	  $(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares_bad.log 2>&1; \
+	  $(call refusal,SPARES,$(CHECK_BUILD)/spares_bad.log) && \
+	  { grep -q '^FAIL cluster grid07 is missing' $(CHECK_BUILD)/spares_bad.log \
+	    && grep -q '^FAIL spare_grid08_nand2_0/A is not on spare_grid08_one' $(CHECK_BUILD)/spares_bad.log \
+	    || { echo "SPARES did not name both planted faults"; false; }; }
+
+# Shift timing into and out of the spare flops at SS (setup) and FF (hold),
+# with the spare gates opened by their test input, where sign-off's own
+# timing leaves these paths out (tb/pending).
+SPARE_TIMING_SDC ?= $(SHIFT_SDC)
+
+check-spare-timing: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(CHECK_BUILD)
+	@for corner in slow fast; do \
+	  echo "check-spare-timing: $(CHECK_LAYOUT_DEF) under $(SPARE_TIMING_SDC) at the $$corner corner"; \
+	  CHECK_SDC=$(SPARE_TIMING_SDC) TIMING_CORNER=$$corner \
+	    $(LAYOUT_CHECK) scripts/check_spare_timing.tcl > $(CHECK_BUILD)/spare_timing_$$corner.log 2>&1; \
+	  $(call verdict,SPARE TIMING,$(CHECK_BUILD)/spare_timing_$$corner.log) || exit 1; \
+	done
+
+# The shift constraints with the scan input of one spare flop cut by a
+# false path. It passes only if the check refused it at SS.
+check-spare-timing-bad: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(CHECK_BUILD)
+	@{ cat $(SHIFT_SDC); echo 'set_false_path -to [get_pins spare_grid05_flop_0/SI]'; } > $(CHECK_BUILD)/bad_spare_timing.sdc
+	@CHECK_SDC=$(CHECK_BUILD)/bad_spare_timing.sdc TIMING_CORNER=slow \
+	  $(LAYOUT_CHECK) scripts/check_spare_timing.tcl > $(CHECK_BUILD)/spare_timing_bad.log 2>&1; \
+	  $(call refusal,SPARE TIMING,$(CHECK_BUILD)/spare_timing_bad.log)
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path views-check \
+OWN_CHECKS := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path check-spares \
+              check-spare-timing views-check \
               check-scan-bad check-xprop-bad check-idle-bad check-slvt-bad check-clocks-bad check-bank-path-bad \
-              views-check-bad equivalence-bad
+              check-spares-bad check-spare-timing-bad views-check-bad equivalence-bad
 
 # Each check runs even when an earlier one failed, and the last line counts them.
 check-own:

@@ -16,7 +16,7 @@ define layout_stage
 	@echo "layout: flow/$(1).tcl, log $(LOGS)/$(1).log"
 	@$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOGS)/$(1).log | tail -20; tail -5 $(LOGS)/$(1).log; exit 1; }
-	@grep -E '^(outline|macro|scan|clock:|corner|worst slack|tns|congestion|overflow|drc|antenna|gds|eco)' $(LOGS)/$(1).log || true
+	@grep -E '^(outline|macro|spares|scan|clock:|corner|worst slack|tns|congestion|overflow|drc|antenna|gds|eco)' $(LOGS)/$(1).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -87,6 +87,9 @@ $(FLOW_BUILD)/3_scan_insert.odb: $(STAMPS)/scan_insert
 
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/place
 	$(call layout_stage,place)
+
+$(FLOW_BUILD)/4_1_spares.odb: $(STAMPS)/spares
+	$(call layout_stage,spares)
 
 $(FLOW_BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call layout_stage,scan_stitch)
