@@ -186,7 +186,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm $pin] getNet]
     set name link_[$inst getName]_$side
     set buffer [odb::dbInst_create $block $link_master $name]
-    set link [odb::dbNet_create $block $name]
+    set link [odb::dbNet_create $block ${name}_net]
     if {$side eq "in"} {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $link
