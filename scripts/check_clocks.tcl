@@ -42,7 +42,18 @@ proc latency {pin} {
 # record; the timing checks hold the skew between the registers of a path.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set sinks {}
+  set spare_sinks 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+      incr spare_sinks
+    } else {
+      lappend sinks $pin
+    }
+  }
+  if {$spare_sinks} {
+    puts "clock $name: $spare_sinks spare flops left out, their gates closed in functional use"
+  }
   if {[llength $sinks] == 0} {
     result 0 "clock $name reaches no sink"
     continue
