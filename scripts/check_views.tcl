@@ -412,8 +412,15 @@ if {$step eq "block"} {
   puts $out "session block $mode $corner $pass $sdc"
 
   # Every register here is clocked on the rising edge, so a clock pin without
-  # a rising arrival is a register that the session leaves untimed.
-  set clock_pins [all_registers -edge_triggered -clock_pins]
+  # a rising arrival is a register that the session leaves untimed. The
+  # spare flops are left out, since their gates have the enable tied low,
+  # which the timer reads as closed in both modes.
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend clock_pins $pin
+    }
+  }
   set unclocked {}
   foreach pin $clock_pins {
     set vertex [lindex [$pin vertices] 0]
