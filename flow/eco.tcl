@@ -82,6 +82,28 @@ set hold_uncertainty [sdc_hold_uncertainty]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
 repair_timing -hold -hold_margin -0.1
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# A hold buffer on a path left under the setup margin goes to its SLVT twin,
+# which has the same footprint, where the hold slack behind it keeps the
+# hold margin after the swap. At 833 ps two such buffers held the
+# vis_in_valid path 0.5 ps short at sign-off (run 015).
+set swapped_buffers 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver]} continue
+    set name [get_full_name [$pin instance]]
+    if {![string match hold* $name]} continue
+    set master [get_property [$pin instance] ref_name]
+    if {![regexp {^(BUF[A-Za-z0-9]+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack < $::env(ECO_HOLD_MARGIN) + 5} continue
+    replace_cell [$pin instance] ${stem}SL
+    puts [format "eco: %s %s to %sSL, hold slack %.1f ps before" $name $master $stem $hold_slack]
+    incr swapped_buffers
+  }
+}
+puts "eco: $swapped_buffers hold buffers on setup paths swapped to SLVT"
 detailed_placement
 check_placement -verbose
 
