@@ -6,19 +6,19 @@ mce,bench_latency_cycles,40
 mce,bench_load_end_ns,19954.3
 mce,bench_load_start_ns,12162.4
 mce,bench_vis_cycles,16
-mce,cell_area_um2,12564.4
+mce,cell_area_um2,12782.1
 mce,core_area_um2,26019.7
 mce,die_area_um2,46144.2
 mce,excepted_endpoints,330
 mce,exceptions,16
-mce,hold_slack_ns,0.009713
+mce,hold_slack_ns,0.008198
 mce,max_delays_ns,1.5
 mce,period_ns,1
-mce,power_mw,85.5286
-mce,setup_slack_ns,0.068293
-mce,synth_cells,67641
-mce,timed_endpoints,66101
-mce,wire_length_um,616594
+mce,power_mw,85.7238
+mce,setup_slack_ns,0.071714
+mce,synth_cells,68128
+mce,timed_endpoints,65999
+mce,wire_length_um,617710
 mce_1200,bench_idle_end_ns,21540.3
 mce_1200,bench_idle_start_ns,19040.3
 mce_1200,bench_lanes,4
@@ -26,56 +26,16 @@ mce_1200,bench_latency_cycles,40
 mce_1200,bench_load_end_ns,18573.7
 mce_1200,bench_load_start_ns,12083
 mce_1200,bench_vis_cycles,16
-mce_1200,cell_area_um2,12564.4
+mce_1200,cell_area_um2,12782.1
 mce_1200,core_area_um2,26019.7
 mce_1200,die_area_um2,46144.2
 mce_1200,excepted_endpoints,330
 mce_1200,exceptions,16
-mce_1200,hold_slack_ns,0.009713
+mce_1200,hold_slack_ns,0.008192
 mce_1200,max_delays_ns,1.333
 mce_1200,period_ns,0.833
-mce_1200,power_mw,97.491
-mce_1200,setup_slack_ns,0.004048
-mce_1200,synth_cells,67641
-mce_1200,timed_endpoints,66101
-mce_1200,wire_length_um,616594
-mce_1200_eco,bench_idle_end_ns,21540.3
-mce_1200_eco,bench_idle_start_ns,19040.3
-mce_1200_eco,bench_lanes,4
-mce_1200_eco,bench_latency_cycles,40
-mce_1200_eco,bench_load_end_ns,18573.7
-mce_1200_eco,bench_load_start_ns,12083
-mce_1200_eco,bench_vis_cycles,16
-mce_1200_eco,cell_area_um2,12569.6
-mce_1200_eco,core_area_um2,26019.7
-mce_1200_eco,die_area_um2,46144.2
-mce_1200_eco,excepted_endpoints,330
-mce_1200_eco,exceptions,16
-mce_1200_eco,hold_slack_ns,0.009713
-mce_1200_eco,max_delays_ns,1.333
-mce_1200_eco,period_ns,0.833
-mce_1200_eco,power_mw,97.4994
-mce_1200_eco,setup_slack_ns,0.002046
-mce_1200_eco,synth_cells,68128
-mce_1200_eco,timed_endpoints,66121
-mce_1200_eco,wire_length_um,618016
-mce_eco,bench_idle_end_ns,23025.5
-mce_eco,bench_idle_start_ns,20525.5
-mce_eco,bench_lanes,4
-mce_eco,bench_latency_cycles,40
-mce_eco,bench_load_end_ns,19954.3
-mce_eco,bench_load_start_ns,12162.4
-mce_eco,bench_vis_cycles,16
-mce_eco,cell_area_um2,12569.6
-mce_eco,core_area_um2,26019.7
-mce_eco,die_area_um2,46144.2
-mce_eco,excepted_endpoints,330
-mce_eco,exceptions,16
-mce_eco,hold_slack_ns,0.009713
-mce_eco,max_delays_ns,1.5
-mce_eco,period_ns,1
-mce_eco,power_mw,85.536
-mce_eco,setup_slack_ns,0.0674
-mce_eco,synth_cells,68128
-mce_eco,timed_endpoints,66121
-mce_eco,wire_length_um,618016
+mce_1200,power_mw,97.7394
+mce_1200,setup_slack_ns,0.004101
+mce_1200,synth_cells,68128
+mce_1200,timed_endpoints,65999
+mce_1200,wire_length_um,617712
