@@ -152,7 +152,7 @@ and 6.2) was planned as an ECO on the release 1.1 database. The plan was
 read for faults once (E1 to E6), and after it was fixed, a second review
 worked concrete cases through it against the release 1.1 RTL before the RTL
 patch was written (E7 to E9). The next table gives both. The saturation run
-is the patched testbench's run of that name (``eco/acc_sat/tb.patch``), and
+is the testbench's run of that name (in release 1.2, ``eco/acc_sat/tb.patch``), and
 run 014 is the ECO's trial and sign-off record.
 
 .. list-table::
@@ -245,3 +245,152 @@ after a clear, the cycle count from an add to a STATUS read that shows
 DRAINED (four cycles of margin), and scan and test mode. It read the RTL
 and ran a copy of it with the release 1.1 bench and a run of its own at 1.0
 ns. It did not check 3 or 5 lanes, 833 ps, the netlist or the layout.
+
+3 Review of the new base (release 2.0)
+======================================
+
+Release 2.0 takes the release 1.2 function into the sources and lays the
+block out again with spare cells for metal-only changes (block
+specification, section 13). The plan was read against the requirements, the
+flow's scan and tree stages and the release 1.2 ECO stage, and a metal-only
+redo of release 1.2 was worked through the planned spares (S1 to S9). Rows
+N1 to N5 came from building it. Run 015 is the record of the trials and the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Release 1.2's register-block logic (24 gates and the sticky flop)
+       takes 40 to 47 NAND2, NOR2 and inverters, while the four or five
+       clusters of ten gates within 20 um of a point hold 8 to 10 NAND2.
+       Each lane flag needs an OAI22 of its own.
+     - Serious
+     - The make-up is sized by mapping release 1.2's 44 cells onto the
+       spare kinds (``scripts/spare_mapping.txt``), with AND4 and OR4 gates
+       that serve as 2-, 3- and 4-input gates through their tied inputs.
+       Two clusters stand beside the register block and beside each
+       scatter lane.
+     - ``make check-spares``, mapping lines (run 015)
+   * - S2
+     - With no spare flop on ``reg_clk``, a fix of the register port's
+       handshake would move a core-clock spare onto the ``reg_clk`` tree,
+       leaving it in a core-clock chain.
+     - Minor
+     - Cluster ``port`` hangs its gate and flops on ``reg_clk`` beside the
+       register port, in that domain's chain.
+     - ``make check-spares`` (chain of its own clock), ``check-floorplan``
+   * - S3
+     - One tie cell a cluster can't give an XOR2 used as an inverter, or an
+       AOI22 used as an AOI21, its logic 1.
+     - Minor
+     - Each cluster has a TIEHI and a TIELO. AND, NAND and the AOI22's B2
+       and the XOR2's B input are tied high, the rest low.
+     - ``make check-spares`` (every input on the tie the make-up gives)
+   * - S4
+     - Spares made at the head of the repair stage come after the chains
+       are written, so no spare flop is stitched. Clusters on a plain grid
+       can land on the rows cut under the straps or on tap cells.
+     - Minor
+     - The spare stage runs between global placement and the stitching, and
+       places each cluster on consecutive rows of free sites.
+     - ``make check-spares``, sign-off placement check
+   * - S5
+     - The lock holds release 1.2's bench and model, so CI fails until the
+       sources take in the patches, and a sign-off of 034a687 fails its lock
+       check.
+     - Minor
+     - The fold-in is the first commit of the release (c8fc105, CI 12
+       passed). The README says that an older commit is judged against the
+       lock of its own time.
+     - CI at c8fc105 (run 015)
+   * - S6
+     - An unmatched spare flop left to a record would stop the release,
+       since only a clean equivalence verdict passes.
+     - Serious
+     - Both equivalence checks must pass with the spares. The project's
+       own job proves the final netlist, spares included, without cutting
+       them. Sign-off's check leaves 59 spare flops undecided, which stands
+       as a tool row in ``tb/pending`` (N4).
+     - ``make equivalence-final`` (run 015)
+   * - S7
+     - Spare flops with QN open break the stitching, and once stitched
+       every spare flop drives a scan input, so "every output open" can't
+       hold for them.
+     - Serious
+     - Spare flops get a QN net when made. "Output open" is checked for
+       spare gates only.
+     - ``make check-spares``, ``check-scan`` (every chain at its length)
+   * - S8
+     - All spare flops on the free-running clock can't serve a lane flag on
+       the scatter unit's gated clock without unbalancing two leaves.
+     - Serious
+     - Each cluster's flops sit behind a spare clock gate with its enable
+       tied low and its test input on ``scan_en``.
+     - ``make check-spares`` (every flop behind its cluster's gate),
+       ``check-scan``, ``check-idle``
+   * - S9
+     - Tie cells that are not dont_touch can be buffered or cloned by a
+       repair stage, which moves a tie out of its cluster.
+     - Minor
+     - Spare gates, tie cells and tie nets are dont_touch.
+     - ``make check-spares`` (ties inside their clusters)
+   * - N1
+     - The pin placer places every pin again for a new netlist: 771 of the
+       787 pins moved, by up to a few microns, against release 1.2.
+     - Serious
+     - The floorplan places the pins from ``flow/pins.txt``, taken from the
+       release 1.1 abstract by ``scripts/pin_table.py``.
+     - the rebuilt LEF equals release 1.2's (run 015)
+   * - N2
+     - The timer sees no clock at a spare flop, so hold repair never sees
+       the scan links into and out of one. At FF in shift they missed hold
+       by up to 13.1 ps.
+     - Serious
+     - A delay cell (HB2xp67) on each link, kept from repair.
+     - ``make check-spare-timing`` at FF (+4.8 ps, run 015)
+   * - N3
+     - Sign-off's constrained check finds the scan inputs behind the spare
+       flops unconstrained: in functional mode because the closed gates are
+       true to the design, in shift mode because it does not open a gate
+       whose enable is tied low.
+     - Minor
+     - A tool row in ``tb/pending``. ``make check-spare-timing`` times the
+       shift paths of every spare flop at SS and FF.
+     - run 015
+   * - N4
+     - Sign-off's equivalence check leaves 59 of the 112 spare flops
+       undecided. Holding the gates' enables and the flops' D at 0 changed
+       nothing, and a chain order with no spare flop behind another left
+       108 undecided.
+     - Minor
+     - A tool row in ``tb/pending``. The project's own job proves the
+       netlist.
+     - ``make equivalence-final`` (run 015)
+   * - N5
+     - On the first trial layout, with the pins placed again, the clock
+       tree's mean arrival at SS was 414.5 ps against release 1.1's 360.0
+       ps. The port budgets count from it, so the reset's 500 ps bound
+       missed by 28 ps at global route and detailed routing did not start.
+     - Serious
+     - The released pins (N1) brought it to 385.4 ps, and the final layout,
+       with the link cells of N2, has 363.6 ps. No change was aimed at the
+       tree itself.
+     - sign-off slack at both grades (run 015)
+   * - N6
+     - At 833 ps the ``vis_in_valid`` path into the input stage's ready
+       register held two hold buffers and missed setup at sign-off by 0.5
+       ps (by 0.6 ps once the first hold buffers elsewhere had been
+       swapped).
+     - Serious
+     - The ECO stage swaps a hold buffer on a path under the setup margin
+       for its SLVT twin where the hold slack behind it is at least the
+       hold margin plus 5 ps (14 buffers).
+     - sign-off slack of ``mce_1200`` (+4.1 ps, run 015)
+

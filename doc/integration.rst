@@ -17,7 +17,9 @@ ports, registers and reset behaviour are given in the interface
 specification, and its floorplan, clocking and port budgets in the block
 specification. These notes give what the chip needs beyond them. Figures
 marked run 013 come from the run of ``make release`` for release 1.1 at
-commit 07a508c, whose layout is the one handed off. Where a figure differs
+commit 07a508c. Release 2.0 hands off a new layout with the same outline,
+pins, macro placement and constraints, and section 14 gives what it
+changes. The figures of run 013 elsewhere in these notes are release 1.1's. Where a figure differs
 between the grades, both are given, and the 1.2 GHz grade's alone is in
 section 12.
 
@@ -605,3 +607,57 @@ release commit 034a687, in which the abstract and the four timing models
 are committed under ``views/eco/``. From release 2.0 the status logic is
 part of the RTL, and the block's views come from its own layout as section
 2 describes.
+
+14 Release 2.0
+==============
+
+Release 2.0 is a new layout of the release 1.2 function, built by the same
+flow at 833 ps, with spare cells for later metal-only changes (block
+specification, section 13). For the chip top, the next table gives what it
+changes against release 1.2.
+
+==========================================  ==================================================
+Item                                        Release 2.0 against release 1.2
+==========================================  ==================================================
+Function, registers, ID (0x4D430204)        equal
+Outline, pins (shape, layer and order)      equal, ``mce.lef`` is byte for byte release 1.1's
+Macro placement, keep-outs, power grid      equal
+Constraints and port budgets                equal (``constraints/``)
+``mce_slow.lib``, ``mce_fast.lib``,         the same 785 pins; new values, and 1,927 arcs at SS
+``mce_shift_slow.lib``,                     and 1,925 at FF against 1,929 and 1,938 (counted as
+``mce_shift_fast.lib``                      ``related_pin`` entries)
+``mce.gds``, ``mce.v``, SPEF                new layout, with the spare cells
+==========================================  ==================================================
+
+The chip top therefore keeps its floorplan, pin access and constraints, and
+takes the new GDS, netlist, parasitics and timing models. Section 14.1
+gives the figures of the new layout.
+
+The block carries 56 clusters of spare cells for metal-only ECOs: 45 on a
+checkerboard over the standard-cell area that puts every register within
+about 20 um of one, two beside the register block and beside each scatter
+lane, and one on ``reg_clk`` beside the register port. Each holds 21 cells:
+two scan flops behind a clock gate with its enable tied low, logic gates
+with every input tied and every output open, and a TIEHI and a TIELO. All
+are named ``spare_``. The 112 spare flops are on the scan chains, which
+now hold 2,143 or 2,144 flops each on ``clk`` and 93 on ``reg_clk`` (two of
+them spares). A metal-only change uses them with every base layer
+kept. The top needs no constraint for them: their gates are closed in
+functional mode, and in shift mode they shift with the rest.
+
+14.1 Figures of the new layout
+------------------------------
+
+The next table gives sign-off's figures of the trial runs 015b. Release 2.0
+is not signed off, and its release run has not been made.
+
+=============================  ==============  ==============
+Figure                         1.0 GHz         1.2 GHz
+=============================  ==============  ==============
+Setup at SS                    +71.7 ps        +4.1 ps
+Hold at FF                     +8.2 ps         +8.2 ps
+Clock arrival at SS (clk)      334.3 ps        334.3 ps
+Power at TT                    85.7 mW         97.7 mW
+Static IR drop                 0.79%           0.84%
+=============================  ==============  ==============
+

@@ -562,6 +562,11 @@ South   Tile load and tile unload                        519     M5 or M7
 West    Register port, clocks, resets, test and scan     102     M6
 ======  ===============================================  ======  ============
 
+The pins keep the shapes of the release 1.1 abstract in every later
+release. The floorplan places them from ``flow/pins.txt``, which
+``scripts/pin_table.py`` took from that abstract, because the pin placer
+moves them with every new netlist.
+
 Signals use M1 to M7. M1 to M4 are blocked over the macros, and M5 and M7 run
 north to south, so M6 is the only layer that carries buses across a band. A
 macro has 139 signal pins (8 address, 64 write data, 64 read data, clock, chip
@@ -847,3 +852,146 @@ ID read                                     0x4D430204
 
 The same runs check the logic in sign-off's gate-level simulation of the
 routed netlist.
+
+13 Spare cells
+==============
+
+The block carries clusters of spare cells, so that a later change of
+function can be made in metal alone, with every cell, filler and base layer
+kept. A cluster holds gates that make any two-level function of a few
+inputs, two scan flops behind a clock gate, and a tie cell of each
+polarity. Every spare cell is named with the prefix ``spare_``, followed by
+its cluster, its kind and its number (``spare_grid07_nand2_3``).
+
+13.1 Make-up
+------------
+
+Every cluster holds the cells of the next table (``flow/spare_cells.txt``).
+All are RVT. Inputs listed as high are tied to the cluster's TIEHI and every
+other gate input to its TIELO, so that each output rests at a defined value
+and a tied input already serves a narrower gate: an AND4 with two inputs
+used is an AND2, an AOI22 with B1 used and B2 high is an AOI21, and an XOR2
+with A used is an inverter.
+
+=====  ====================  =====  ===========  ==============================
+Kind   Cell                  Count  Tied high    Use
+=====  ====================  =====  ===========  ==============================
+flop   SDFHx1_ASAP7_75t_R    2      D low        Scan flop, QN on the chain
+gate   ICGx1_ASAP7_75t_R     1      ENA low      Clock gate of the two flops
+nand2  NAND2x1_ASAP7_75t_R   4      A, B
+nor2   NOR2x1_ASAP7_75t_R    2
+aoi22  AOI22x1_ASAP7_75t_R   1      B2
+oai22  OAI22x1_ASAP7_75t_R   1
+xor2   XOR2x1_ASAP7_75t_R    1      B            Also an inverter
+inv    INVx1_ASAP7_75t_R     4                   Every register has only QN
+buf    BUFx4_ASAP7_75t_R     1                   Drives 50 um
+and4   AND4x1_ASAP7_75t_R    1      A to D       Also AND2, AND3
+or4    OR4x1_ASAP7_75t_R     1                   Also OR2, OR3
+tiehi  TIEHIx1_ASAP7_75t_R   1
+tielo  TIELOx1_ASAP7_75t_R   1
+=====  ====================  =====  ===========  ==============================
+
+A cluster is 21 cells, 9.45 um of row in three rows, and 2.55 um2. The
+spare gates, the tie cells and the tie nets are dont_touch, so that no
+repair or buffering stage removes, resizes or moves them, and every spare
+gate output is left open.
+
+The flops are made before the chains are stitched, with D tied low and a
+net on QN, so that they are stitched, balanced and repaired as ordinary
+sinks. Their clock gate hangs on the free-running clock (``reg_clk`` in
+cluster ``port``) with its enable tied low and its test input on
+``scan_en``, as every other gate. In functional use the flops therefore
+draw no clock power, and in shift they shift. A metal-only change rewires
+the gate's enable, or its clock input onto a unit's gated branch.
+
+The timer sees no clock at a flop behind a closed gate, so hold repair
+never sees the scan links into and out of a spare flop. Each of those 224
+links carries a delay cell (HB2xp67_ASAP7_75t_R, named ``link_`` with the
+flop's name), which is dont_touch.
+
+13.2 Placement
+--------------
+
+The standard-cell area between the band keep-outs runs from x = 63.12 to
+237.75 um and y = 2.16 to 151.20 um. A checkerboard of pitch R, with
+points at (x0 + iR, y0 + jR) for i + j even, puts every point of the plane
+within a Manhattan distance R of a lattice point, since the diamonds of
+radius R round its points tile the plane. With R = 20 um, and the points
+within 5 um of the area's edges moved inside it, the area takes 45 grid
+clusters, against about 80 for a square grid of the same reach. The grid's
+outer columns stand at the inner face of each band.
+
+Two more clusters stand side by side (8 um apart) at the centre of the
+register block's cells and at the centre of each scatter lane's cells,
+where release 1.2's change needed its cells, and cluster ``port`` stands at
+the centre of the register port. That is 56 clusters, 1,176 cells, and with
+the link delay cells 1,400 cells and 159 um2.
+
+Each cluster is placed, fixed, on the free sites of three consecutive rows
+nearest its point, clear of the tap cells, of other clusters and of the
+rows cut under the M8 straps. The registers' largest distance to the
+nearest cluster centre, as built, is 21.0 um (the spare check's bound is
+22 um). The next table gives each cluster's lower left corner (die
+coordinates).
+
+============  ========  ========  ============  ========  ========  ============  ========  ========  ============  ========  ========
+Cluster         x (um)    y (um)  Cluster         x (um)    y (um)  Cluster         x (um)    y (um)  Cluster         x (um)    y (um)
+============  ========  ========  ============  ========  ========  ============  ========  ========  ============  ========  ========
+grid00           66.47      6.75  grid01          101.52      6.75  grid02          141.48      6.75  grid03          181.49      6.75
+grid04          221.51      6.75  grid05           81.49     21.87  grid06          121.50     21.87  grid07          163.03     21.87
+grid08          201.47     21.87  grid09          231.12     21.87  grid10           66.47     41.85  grid11          101.52     41.85
+grid12          141.48     41.85  grid13          181.49     41.85  grid14          221.51     41.85  grid15           81.49     61.83
+grid16          121.50     61.83  grid17          163.03     61.83  grid18          201.47     61.83  grid19          231.12     61.83
+grid20           66.47     81.81  grid21          101.52     81.81  grid22          141.48     81.81  grid23          181.49     81.81
+grid24          221.51     81.81  grid25           81.49    103.41  grid26          121.50    103.41  grid27          163.03    103.41
+grid28          201.47    103.41  grid29          231.12    103.41  grid30           66.47    121.77  grid31          101.52    121.77
+grid32          141.48    121.77  grid33          181.49    121.77  grid34          221.51    121.77  grid35           81.49    141.75
+grid36          121.50    141.75  grid37          163.03    141.75  grid38          201.47    141.75  grid39          231.12    141.75
+grid40           66.47    145.80  grid41          101.52    145.80  grid42          141.48    145.80  grid43          181.49    145.80
+grid44          221.51    145.80  registers_a      88.18    139.32  registers_b      96.07    139.32  lane0_a         144.23    103.41
+lane0_b         152.28    103.41  lane1_a         133.81    104.76  lane1_b         141.80    104.76  lane2_a         203.31    118.53
+lane2_b         212.92    118.53  lane3_a         190.67     97.74  lane3_b         198.67     97.74  port             75.38    146.34
+============  ========  ========  ============  ========  ========  ============  ========  ========  ============  ========  ========
+
+13.3 Release 1.2 on the spares
+------------------------------
+
+Release 1.2's 44 cells map onto the spare kinds as the next table gives
+(``scripts/spare_mapping.txt``). Wide ANDs become AND4s, or two NAND2 and a
+NOR2 where AND4s run short, OR2s become OR4s, and the inverters that the
+library's QN-only registers need come in numbers. The ten scan link buffers
+of release 1.2 are not needed, because the spare flops are already on the
+chains.
+
+=========  ======================================================  ==================
+Site       Cells                                                   Clusters in reach
+=========  ======================================================  ==================
+Registers  1 flop, 4 AND4, 10 NAND2, 6 NOR2, 3 OR4, 1 OAI22,       4
+           1 AOI22, 12 INV
+Each lane  1 flop, 1 OAI22, 1 INV, 1 OR4                           3 to 5
+=========  ======================================================  ==================
+
+The spare check takes each site's cells from the nearest clusters within
+20 um of the site's centre, and what one site takes is gone for the next.
+On the built layout the register block takes its cells from
+``registers_a``, ``registers_b``, ``grid35`` and ``grid41``, and each lane
+from one of its own two clusters.
+
+13.4 Verification
+-----------------
+
+``make check-spares`` reads the final layout and checks every cluster of
+the spare stage's record against the make-up (count of each kind), both
+tie nets, every gate input on the tie that the make-up gives, every gate
+output open, the tie cells within a micron of their cluster, every spare
+flop behind its cluster's gate with D tied low, every spare flop on a chain
+of its cluster's clock, the registers' largest distance to a cluster, and
+the mapping of section 13.3. A copy of the layout with cluster ``grid07``
+removed and an input of ``grid08`` left open is refused
+(``make check-spares-bad``).
+
+``make check-spare-timing`` times the shift paths into and out of every
+spare flop at SS (setup) and FF (hold), with the spare gates opened by
+their test input. The scan shift simulation runs every chain at its
+length, spare flops included, and the equivalence check proves the final
+netlist, spares included, equal to the RTL.

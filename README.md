@@ -10,118 +10,116 @@ interleaved on the low bits of the tile coordinates, are shared by both units
 through one scheduled crossbar. With four multiply lanes per unit the engine
 takes one visibility every 16 cycles.
 
-## Status
+## Release 2.0
 
-The tree carries release 2.0 work. The sources (RTL, testbench, reference
-model and the path classes of the timing record) now hold the function of
-release 1.2: the accumulation status `ACC_SAT` (STATUS[3]), its clear
-`CLEAR_SAT` (CTRL[3]) and the ID register's version 2 (0x4D430204), as the
-interface specification, sections 4.4 and 6.2, defines them. Release 2.0 is
-a new layout of these sources by the same flow, with spare cells for later
-metal-only changes. Its layout is not yet built and **not yet signed off**;
-`make final` at this commit builds a new layout of the merged RTL, whose
-committed views in [views/](views/) are still those of release 1.1.
+Release 2.0 is a new base of the block: the release 1.2 function is in the
+sources, and a new layout, built by the same flow at 833 ps, carries spare
+cells for later metal-only changes. The outline, pins, macro placement,
+constraints, port budgets and both grades are those of release 1.2.
 
-The last signed-off release is 1.2. It made the same change as an ECO on
-the release 1.1 routed database, and is built from its release commit
-034a687 (`make release` there, run 014c,
-[runs/014-release-1.2.rst](runs/014-release-1.2.rst)). A commit is judged
-against the lock of its own time: the locked testbench and reference model
-are now release 1.2's, so a sign-off of 034a687 or of an older commit needs
-the bench and model that were locked when it was made.
+- Sources. The RTL, testbench, reference model and path classes hold the
+  accumulation status `ACC_SAT` (STATUS[3]), its clear `CLEAR_SAT` (CTRL[3])
+  and the ID register's version 2 (0x4D430204), as the interface
+  specification, sections 4.4 and 6.2, defines them. Release 1.2's ECO
+  folder, configurations and views have left the tree. Release 1.2 is built
+  from its release commit 034a687 (run 014c). A commit is judged against the
+  lock of its own time, so a sign-off of 034a687 or of an older commit needs
+  the bench and model that were locked when it was made.
+- Spare cells. 56 clusters of 21 cells (block specification, section 13):
+  45 on a checkerboard that puts every register within about 20 um of one
+  (21.0 um as built), two beside the register block and beside each scatter
+  lane, and one on `reg_clk` beside the register port. Each holds two scan
+  flops behind a clock gate with its enable tied low, NAND2, NOR2, AOI22,
+  OAI22, XOR2, AND4, OR4, inverters, a buffer, and a TIEHI and a TIELO,
+  every gate input tied and every output open. The 1,176 spare cells and
+  the 224 delay cells on the spare flops' scan links are 1.7% of the
+  80,730 placed cells. Release 1.2's change maps onto the clusters near
+  the register block and the lanes (`make check-spares`).
+- Pins. The floorplan places the pins from `flow/pins.txt`, the shapes of
+  the release 1.1 abstract, and `views/mce.lef` is unchanged.
 
-The release 1.2 figures below come from run 014c at commit 034a687, on the
-ECO database.
+![Layout](doc/images/layout.png)
+
+The picture is still release 1.2's layout (run 014c). `make image` draws
+the release 2.0 layout, and its picture comes with the release run. The sixteen banks and the two kernel tables stand in bands against
+the west and east edges, with the lanes and the crossbar between them. The
+spare clusters are too small to see at this scale.
+
+Release 2.0 is **not signed off**. Its layout is built, and sign-off of both
+configurations with `--record` (run 015b) gave SIGNOFF OPEN: 27 checks
+passed in each, and the two that fail stand as tool rows in
+[tb/pending](tb/pending) (section Open items). The release run (`make
+release` from a clean checkout) has not been made.
 
 ## Targets
 
-Each figure comes from the release 1.2 run 014c at commit 034a687 and is
-the ECO database's. Figures that don't depend on the period are the same in
-both columns.
+Each figure comes from run 015b: the 1.2 GHz column from sign-off of the
+layout of commit 83d36d6 and the own checks, the 1.0 GHz column from
+sign-off of the layout of commit 3045eca, which differs only in the 14
+hold buffers that 83d36d6 swaps for SLVT. Figures that don't depend on the
+period are the same in both columns.
 
 | Target | Limit | 1.0 GHz | 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | setup slack >= 0 | +67.4 ps (reset bound; +169.1 ps in `clk`) | +2.0 ps (`vis_out_ready`) | sign-off |
-| Hold at FF | slack >= 0 | +9.7 ps | +9.7 ps | sign-off |
-| Hold at FF, ideal input edges | slack >= 0 | +10.5 ps (`tile_in_data[28]`) | +10.5 ps | views check |
-| Uncertainty | 30 ps setup, 10 ps hold | in the SDC, sdc check passes | the same | sign-off |
-| Port delays | 400 / 550 / 5000 ps | in the SDC, sdc check passes | the same | sign-off |
+| Core clock, SS 0.63 V 100 C, 5% OCV | setup slack >= 0 | +71.7 ps (reset bound) | +4.1 ps (`vis_in_valid`) | sign-off |
+| Hold at FF | slack >= 0 | +8.2 ps | +8.2 ps | sign-off |
 | Modes | func and shift | both timed at SS, TT and FF | the same | sign-off |
-| Port registers' clock | within 5% of the period of the mean | 15.1 ps | 15.1 ps (limit 41.7) | sign-off |
-| Throughput | 16 cycles a visibility | 16.000 | 16.000 | bench workload |
-| Outline | 2:1 at 52% starting utilization, fixed at freeze | die 300.888 x 153.360 um (46,144.2 um2), core 296.568 x 149.040 um, starting at 52.27% | the same | sign-off goal, frozen |
-| Pin edges and layers | tile south, vis north, rest west; signals M1-M7, power M8-M9 | all 785 pins on their edge and layer | the same | views check, sign-off |
-| Static IR drop | 2.5% a rail, 2.5 / 3.0 mW a macro | 0.74% (VDD) | 0.79% (VDD) | sign-off |
-| Power | reported | 85.5 mW at TT | 97.5 mW at TT | sign-off |
-| SLVT share | at most 25% of cells | 10.44% of 78,558 cells | the same | own check |
-| Bank latency | at most 5 cycles from the farthest bank | 4 cycles at every bank; least slack bank 13 at +449.1 ps, farthest bank 6 (359.3 um read) at +467.1 ps | 4 cycles; bank 13 at +282.1 ps, bank 6 at +300.1 ps | own check |
-| Idle power | at most 15% of full load | 7.64% | 7.13% | own check |
+| Port registers' clock | within 5% of the period of the mean | 10.9 ps | 10.9 ps (limit 41.7) | sign-off |
+| Throughput | 16 cycles a visibility | 16 | 16 | bench workload |
+| Outline | 2:1 at 52%, fixed at freeze | die 300.888 x 153.360 um, core 296.568 x 149.040 um | the same | sign-off |
+| Pins | as release 1.2 | `mce.lef` unchanged, views check passes | the same | views check |
+| Static IR drop | 2.5% a rail | 0.79% | 0.84% | sign-off |
+| Power | reported | 85.7 mW at TT | 97.7 mW at TT | sign-off |
+| SLVT share | at most 25% of cells | 10.19% of 80,730 cells | the same | own check |
+| Bank latency | at most 5 cycles | 4 cycles at every bank, least slack bank 14 at +419.2 ps | 4 cycles, bank 14 at +252.2 ps | own check |
+| Idle power | at most 15% of full load | 8.22% | 7.72% | own check |
 | Mutants | at least 85%, control 70% | 93.3%, 95% | 93.3%, 95% | sign-off |
 | Coverage | at least 90% | 99.77% of lines, 99.73% of branches | the same | sign-off |
-| Cells | about 50,000 | 67,641 standard cells and 18 macros after synthesis of the release 1.1 RTL, and the ECO's 44 | the same | `make unit-size`, ECO record |
+| Spare cells | about 1.5% of cells, every register within about 20 um | 1,176 spare and 224 link cells (1.7%), 21.0 um | the same | own check |
+| Cells | about 50,000 | 68,128 after synthesis, 80,730 placed | the same | sign-off |
 
 At 1.0 GHz the worst setup path is the reset's bound of 500 ps from the
 mean clock arrival, which does not follow the period. The cell count is
-above the estimate because of the four multiply lanes of each unit, which
-hold 40,719 cells, and because every register of the cell library has only
-an inverted output: 7,394 inverters and 1,465 inferred clock gates come
-with the registers. The table by unit is in doc/spec.rst, section 1.1. At
-three lanes synthesis gave 61,106 cells for 22 cycles a visibility instead
-of 16 (runs/001-lanes-trial.rst).
-
-The timing record by path class of both grades, before and after the ECO,
-is in [runs/014-release-1.2.rst](runs/014-release-1.2.rst).
+above the estimate because of the four multiply lanes of each unit and
+because every register of the cell library has only an inverted output
+(doc/spec.rst, section 1.1). The trial runs are recorded in
+[runs/015-release-2.0.rst](runs/015-release-2.0.rst).
 
 ## Open items and limitations
 
-Release 2.0 is open: its layout, spare cells, sign-off and release run
-are still to come. For release 1.2 (commit 034a687) nothing was open
-against the targets of either grade. Its limitations, listed in full in
-[runs/014-release-1.2.rst](runs/014-release-1.2.rst) and in the README of
-that commit, were these:
+- The release run of release 2.0 has not been made, so the views, figures
+  and `runs/signoff.csv` rows rest on the trial sign-off runs of 015b, and
+  the timing record by path class beside release 1.2's is given at 1.0 GHz
+  only.
+- Tool row: sign-off's constrained check finds the 61 scan inputs behind
+  spare flops unconstrained in both modes, since the spare gates' enables
+  are tied low by design. `make check-spare-timing` stands in: the shift
+  paths into and out of all 112 spare flops are timed and met at SS and FF
+  (+4.8 ps hold at FF).
+- Tool row: sign-off's equivalence check leaves 59 of the 112 spare flops
+  undecided. Two attempts (holds under `[[inserted]]`, and a stitch order
+  with no spare flop behind another) did not change that. The project's own
+  equivalence job proves the final netlist, spares included, equal to the
+  RTL.
+- The spare flops are left out of the clock tree check and of the views
+  check's count of clocked registers, since the timer reads their gates as
+  closed.
+- The 1.2 GHz grade meets setup by +4.1 ps, after the ECO stage swapped 14
+  hold buffers for SLVT. Hold is +8.2 ps at FF.
+- Three mutants survive, as in release 1.2 (28 of 30 and 19 of 20 control
+  mutants caught), none in the merged status logic.
+- Earlier limitations stand: typical-only macro views (10% derate),
+  sign-off's utilization figure (98.0%) that leaves out the macros' own
+  area, no model arcs for the internal `clk` and `reg_clk` bounds,
+  `scan_en` and `test_mode` held by case analysis, no coupling in sign-off,
+  and the Manhattan bank read distance.
 
-- The 1.2 GHz grade met its clock by +2.0 ps at SS, on `vis_out_ready`
-  into the visibility output register, whose path holds two hold buffers.
-- Three mutants survived the bench (28 of 30 mutants and 19 of 20 control
-  mutants caught, at both periods), none in the status logic. Two are
-  equivalent at the ports (the crossbar's clock enable held on, and extra
-  reads of bank 10 when no requester uses it), and the third
-  (`u_subtract.clipped` inverted) changes `vis_out_data` only while
-  `vis_out_valid` is low, which the interface specification leaves
-  undefined (runs/007-rtl-freeze.rst).
-- A clear that wins over a lane flag arriving in the same cycle can't be
-  told from the ports from a correct clear that acts a cycle later, so the
-  bench checks instead that no add taken after the clear's acknowledge is
-  lost.
-- The bench tests the one open register edge after a core reset where the
-  reset's edge and the register edge coincide exactly. An access that the
-  core answered just before a reset acted, and a request whose earlier edge
-  coincides with the reset's entry, are not hit by any run.
-- The macros have a typical-only timing view, so timing, power and IR drop
-  through them are estimates, with a 10% derate on their delays.
-- Sign-off reports 97.2% utilization, because it divides the cell, tap and
-  macro area by the area of the placement rows, which leaves out the macros'
-  own area. Over the whole core the utilization is about 57% at the end.
-- The timing models carry no arc for the bounds between `clk` and
-  `reg_clk`, which lie inside the block, and the reset inputs' model arcs
-  include the synchronizers' clock insertion delay, so the chip top cannot
-  use them as a check (doc/integration.rst). `scan_en` and `test_mode` are
-  held by case analysis in both modes, so no mode times them as data.
-- Sign-off times no coupling.
-- The release record reads a configuration that is OPEN, not signed off,
-  where rows of its own stand in `tb/pending`; that branch has no bad input
-  of its own, since no such row stands.
-- The read distance of a bank is the Manhattan distance from its macro's
-  centre to its lane's registers, a stand-in for the routed wire.
+## Earlier releases
 
-## Release 1.1
-
-Release 1.1 is commit 07a508c, signed off in run 013
-([runs/013-release-1.1.rst](runs/013-release-1.1.rst)): both grades on one
-layout built for 833 ps, with its views in [views/](views/).
-[signoff/mce.toml](signoff/mce.toml) and
-[signoff/mce_1200.toml](signoff/mce_1200.toml) now judge the layout of the
-merged sources.
+Release 1.2 is commit 034a687, signed off in run 014c
+([runs/014-release-1.2.rst](runs/014-release-1.2.rst)), an ECO on the
+release 1.1 database. Release 1.1 is commit 07a508c, signed off in run 013
+([runs/013-release-1.1.rst](runs/013-release-1.1.rst)).
 
 ## Documents
 
@@ -129,11 +127,11 @@ merged sources.
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, formats, registers, resets and ordering rules |
 | [doc/spec.rst](doc/spec.rst) | Block specification: size, pipeline, bank schedule, clocking, power, floorplan, budgets, test |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, pins, power, clocks, resets, floorplan record, the 1.2 GHz grade, the accumulation status |
+| [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, pins, power, clocks, resets, floorplan record, the 1.2 GHz grade, the accumulation status, release 2.0 |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, fixes and the runs that cover them |
 | [model/README.rst](model/README.rst) | Protocol models of the bank protocol and the scatter pipeline |
 | [runs/README.rst](runs/README.rst) | Table of runs and their records |
-| [views/](views/) | Committed LEF abstract and Liberty models of release 1.1, written by `make views` |
+| [views/](views/) | Committed LEF abstract and Liberty models of release 2.0, written by `make views` |
 | [tools/README.rst](tools/README.rst) | Tools, versions and which tool runs each step |
 
 ## Building and testing
@@ -156,7 +154,7 @@ record and the size table, and ends with a line `N passed, M failed`.
 | `make views` | Hand-off views under `build/views/`; `make views-copy` updates `views/` |
 | `make signoff` | Layout, views, the full sign-off of both configurations with `--record`, the final equivalence and the own checks at both periods |
 | `make release` | The same under the release bars, with the timing record by path class of both grades, the picture and the release record |
-| `make check-own` | The own checks on the routed layout at 1.0 GHz, each also on a bad input |
+| `make check-own` | The own checks on the routed layout at 1.0 GHz, the spare cells and their shift timing among them, each also on a bad input |
 | `make check-own-1200` | The checks whose figures follow the period, under the 1.2 GHz grade's constraints |
 | `make timing-classes` | Worst setup at SS and hold at FF by path class |
 | `make timing-classes-1200` | The same under the 1.2 GHz grade's constraints |
@@ -164,9 +162,7 @@ record and the size table, and ends with a line `N passed, M failed`.
 | `make lanes-count` | Trial synthesis at 3, 4 and 5 lanes |
 
 The whole flow from synthesis to the GDS takes about three minutes on 8
-threads. `make release` took 2 hours 57 minutes in run 014c with four
-configurations, of which each configuration's sign-off takes about 18
-minutes and up to 36 GB of memory, so they run one after
+threads, and each configuration's sign-off about 20 minutes and up to 36 GB of memory, so they run one after
 the other. The project needs the
 machine's installed tools: the `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named
