@@ -44,6 +44,6 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 014  ECO with link buffers, 833 ps      sign-off            +2.0         0            +9.7      0         0      12,570
 014  Release 1.2 at 1 GHz, clean        release sign-off    +67.4        0            +9.7      0         0      12,570
 014  Release 1.2 at 833 ps, clean       release sign-off    +2.0         0            +9.7      0         0      12,570
-015  Release 2.0 layout, 1 GHz       sign-off (OPEN)     +71.7        0            +8.2      0         0      12,782
-015  Release 2.0 layout, 833 ps      sign-off (OPEN)     +4.1         0            +8.2      0         0      12,782
+015  Release 2.0 layout, 1 GHz          sign-off (OPEN)     +71.7        0            +8.2      0         0      12,782
+015  Release 2.0 layout, 833 ps         sign-off (OPEN)     +4.1         0            +8.2      0         0      12,782
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
