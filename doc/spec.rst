@@ -25,42 +25,44 @@ specification and are not repeated here.
 ----------------
 
 The planned size is that of the netlist that synthesis makes from the RTL at
-four lanes: 67,641 standard cells and the 18 macros, 67,659 cells in all, with
-14,979 registers and 22,770.4 um2 of Liberty area with the macros. The
+four lanes: 68,128 standard cells and the 18 macros, 68,146 cells in all, with
+14,984 registers and 22,811.0 um2 of Liberty area with the macros. The
 requirements estimated about 50,000 standard cells. Since release 1.1 the
 flow synthesizes for the 1.2 GHz grade's 833 ps (section 5.1), which builds
-products and sums for speed. The same RTL gave 65,063 cells and 22,537.4 um2
-for 1000 ps. The RTL is the one frozen in section 11 with the padded copy of
-the tile engine's unload buffer (commit c6410b9).
+products and sums for speed; release 1.1's RTL gave 65,063 cells and
+22,537.4 um2 for 1000 ps. The RTL is that of release 2.0, in which the
+accumulation status of section 12 (five registers: a flag in each scatter
+lane and the status bit) is part of the sources. Release 1.1's RTL gave
+67,659 cells and 14,979 registers at 833 ps.
 
 The figures in the next two tables come from ``make unit-size`` at commit
-07a508c, which splits the flat netlist of ``make synth`` by unit. Registers
+abf4e3e, which splits the flat netlist of ``make synth`` by unit. Registers
 and macros keep their RTL names and are counted by them. Every other cell
 counts with the unit whose registers it feeds, or, where it feeds several
-units, with the unit that feeds it. The 22 cells that neither rule places go
+units, with the unit that feeds it. The 20 cells that neither rule places go
 to the one unit that both cones share or else to the unit most common among
 their neighbours. Logic between two units thus counts with the unit that
 registers its result. Macros count apart, and the logic in front of them
 counts with the unit that holds them. The last column repeats the split on a
 second synthesis that keeps every module as a group of cells. That run has
-68,509 cells, so it only checks the split, and it agrees to within 1,020
-cells for each unit and 450 for each part.
+67,848 cells, so it only checks the split; it agrees to within 732 cells for
+each unit and 724 for each part.
 
 The next table gives the cells, registers, clock gates and area of each unit.
 
 ============================================  ======  =========  ===========  ==========  ===============
 Unit                                          Cells   Registers  Clock gates  Area (um2)  Cells, kept run
 ============================================  ======  =========  ===========  ==========  ===============
-Input stage                                   975     390        66           171.7       981
-Gather unit and its lanes                     30,735  4,923      344          4,439.1     31,755
-Subtract stage                                5,002   1,110      67           757.4       5,059
-Scatter unit, in-flight table and forwarding  17,402  3,306      141          2,556.6     17,048
-Crossbar and bank wrappers                    8,986   3,124      523          1,548.3     9,100
-Tile engine                                   3,614   1,845      310          771.8       3,619
-Clock gates and synchronizers                 61      14         7            9.4         62
-Register port and configuration               866     267        14           132.7       867
+Input stage                                   969     390        66           171.0       989
+Gather unit and its lanes                     31,384  4,923      344          4,499.4     30,652
+Subtract stage                                4,985   1,110      67           756.4       5,017
+Scatter unit, in-flight table and forwarding  17,255  3,310      141          2,541.0     17,634
+Crossbar and bank wrappers                    8,990   3,124      523          1,548.4     8,985
+Tile engine                                   3,613   1,845      310          769.1       3,617
+Clock gates and synchronizers                 63      14         7            9.6         63
+Register port and configuration               869     268        14           132.6       873
 Macros                                        18      0          0            12,383.5    18
-Total                                         67,659  14,979     1,472        22,770.4    68,509
+Total                                         68,146  14,984     1,472        22,811.0    67,848
 ============================================  ======  =========  ===========  ==========  ===============
 
 The gather, scatter and crossbar units hold 84% of the cells. The next table
@@ -69,33 +71,36 @@ splits them into their parts.
 ==============================================  ======  =========  ===========  ==========  ===============
 Part                                            Cells   Registers  Clock gates  Area (um2)  Cells, kept run
 ==============================================  ======  =========  ===========  ==========  ===============
-Gather lanes, partial products                  15,030  1,200      0            2,057.3     15,176
-Gather lanes, half sums and products            5,890   1,256      0            890.3       6,336
-Gather lanes, accumulators and hand-over        4,623   1,024      171          681.3       4,761
-Gather lanes, weights                           2,451   384        0            343.5       2,632
-Gather taps, footprint and control              2,741   1,059      173          466.7       2,850
-Scatter lanes, partial products                 7,169   600        0            1,004.7     7,157
-Scatter lanes, deltas and sums                  3,484   464        0            475.3       3,302
-Scatter lanes, weights                          2,072   192        0            278.4       2,005
-Scatter in-flight table and forwarding          2,368   1,136      0            392.3       2,353
-Scatter taps, footprint, queue and control      2,309   914        141          405.8       2,231
-Bank request multiplexers and wrappers          5,540   2,224      384          982.1       5,661
-Crossbar return registers, selects and pointer  3,446   900        139          566.2       3,439
+Gather lanes, partial products                  15,605  1,200      0            2,113.6     14,881
+Gather lanes, half sums and products            5,912   1,256      0            890.8       5,905
+Gather lanes, accumulators and hand-over        4,644   1,024      171          683.5       4,489
+Gather lanes, weights                           2,457   384        0            343.2       2,440
+Gather taps, footprint and control              2,766   1,059      173          468.3       2,937
+Scatter lanes, partial products                 7,163   600        0            1,002.5     7,562
+Scatter lanes, deltas and sums                  2,906   464        0            415.0       2,936
+Scatter lanes, weights                          2,079   192        0            278.0       2,024
+Scatter in-flight table and forwarding          2,794   1,136      0            438.1       2,810
+Scatter taps, footprint, queue and control      2,313   918        141          407.4       2,302
+Bank request multiplexers and wrappers          5,543   2,224      384          982.9       5,540
+Crossbar return registers, selects and pointer  3,447   900        139          565.5       3,445
 ==============================================  ======  =========  ===========  ==========  ===============
 
 The figures point to two causes of the excess over the estimate. The first
-is the size of the multiply lanes. The four gather lanes hold 27,994 cells,
-41% of the block, of which their 48 partial products of 12 x 13 bits take
-15,030, the adders that join them 5,890, and their 64-bit accumulators and
-hand-over registers 4,623. The scatter lanes hold 12,725 more. The second is
+is the size of the multiply lanes. The four gather lanes hold 28,618 cells,
+42% of the block, of which their 48 partial products of 12 x 13 bits take
+15,605, the adders that join them 5,912, and their 64-bit accumulators and
+hand-over registers 4,644. The scatter lanes hold 12,148 more. The second is
 the cost of registers in the cell library. Every register is a ``DFFHQN``,
-whose only output is inverted, so 7,394 inverters restore the true value
+whose only output is inverted, so 7,387 inverters restore the true value
 behind registers, and synthesis gates 1,465 groups of registers with clock
-gates of its own. These inverters and clock gates come to 8,859 cells, half
-of the 17,641 standard cells above the estimate. The in-flight table and
-forwarding (2,368 cells, 3.5%) and the crossbar's bank-side registers with
-their request multiplexers (5,540 cells, 8.2%) are smaller shares. Scan flops add no cells, because scan insertion swaps each flop for
-its scan twin in the layout (section 10.1).
+gates of its own. These inverters and clock gates come to 8,852 cells, about
+half of the 18,128 standard cells above the estimate. The in-flight table and
+forwarding (2,794 cells, 4.1%) and the crossbar's bank-side registers with
+their request multiplexers (5,543 cells, 8.1%) are smaller shares. Scan flops
+add no cells, because scan insertion swaps each flop for its scan twin in
+the layout (section 10.1). The layout adds the clock trees, the repair
+buffers, the 1,176 spare cells of section 13 and the 224 delay cells on
+their scan links, 80,730 placed standard cells in all.
 
 2 Parameters
 ============
