@@ -368,11 +368,13 @@ release run.
      - Sign-off's equivalence check leaves 59 of the 112 spare flops
        undecided. Holding the gates' enables and the flops' D at 0 changed
        nothing, and a chain order with no spare flop behind another left
-       108 undecided.
+       108 undecided. A diagnostic copy of the final netlist with the spare
+       flops clocked ahead of their gates passed, so the closed gate that
+       S8 asks for is the cause.
      - Minor
      - A tool row in ``tb/pending``. The project's own job proves the
        netlist.
-     - ``make equivalence-final`` (run 015)
+     - ``make equivalence-final`` (run 015), the diagnostic (run 015c)
    * - N5
      - On the first trial layout, with the pins placed again, the clock
        tree's mean arrival at SS was 414.5 ps against release 1.1's 360.0
