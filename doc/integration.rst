@@ -648,13 +648,15 @@ functional mode, and in shift mode they shift with the rest.
 14.1 Figures of the new layout
 ------------------------------
 
-The next table gives sign-off's figures of the trial runs 015b. Release 2.0
-is not signed off, and its release run has not been made.
+The next table gives sign-off's figures of the release run 015d (``make
+release`` from a clean clone of commit abf4e3e). Both configurations ended
+SIGNOFF OPEN on two tool rows (equivalence and constrained, both on the
+spare flops), so release 2.0 is not signed off; every other check passed.
 
 =============================  ==============  ==============
 Figure                         1.0 GHz         1.2 GHz
 =============================  ==============  ==============
-Setup at SS                    +71.7 ps        +4.1 ps
+Setup at SS                    +72.0 ps        +4.1 ps
 Hold at FF                     +8.2 ps         +8.2 ps
 Clock arrival at SS (clk)      334.3 ps        334.3 ps
 Power at TT                    85.7 mW         97.7 mW

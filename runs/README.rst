@@ -46,4 +46,6 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 014  Release 1.2 at 833 ps, clean       release sign-off    +2.0         0            +9.7      0         0      12,570
 015  Release 2.0 layout, 1 GHz          sign-off (OPEN)     +71.7        0            +8.2      0         0      12,782
 015  Release 2.0 layout, 833 ps         sign-off (OPEN)     +4.1         0            +8.2      0         0      12,782
+015  Release 2.0 at 1 GHz, clean        release (OPEN)      +72.0        0            +8.2      0         0      12,782
+015  Release 2.0 at 833 ps, clean       release (OPEN)      +4.1         0            +8.2      0         0      12,782
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========

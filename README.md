@@ -40,28 +40,33 @@ constraints, port budgets and both grades are those of release 1.2.
 
 ![Layout](doc/images/layout.png)
 
-The picture is still release 1.2's layout (run 014c). `make image` draws
-the release 2.0 layout, and its picture comes with the release run. The sixteen banks and the two kernel tables stand in bands against
-the west and east edges, with the lanes and the crossbar between them. The
-spare clusters are too small to see at this scale.
+The picture is the release 2.0 layout, drawn by `make image` in run 015d.
+The sixteen banks and the two kernel tables stand in bands against the west
+and east edges, with the lanes and the crossbar between them. The spare
+clusters are too small to see at this scale.
 
-Release 2.0 is **not signed off**. Its layout is built, and sign-off of both
-configurations with `--record` (run 015b) gave SIGNOFF OPEN: 27 checks
-passed in each, and the two that fail stand as tool rows in
-[tb/pending](tb/pending) (section Open items). The release run (`make
-release` from a clean checkout) has not been made.
+Release 2.0 is **not signed off**. The release run 015d (`make release`
+from a clean clone of commit abf4e3e with an empty build folder) gave
+SIGNOFF OPEN for both configurations: 28 checks passed in each, the lock
+among them, and the two that fail, equivalence and constrained, stand as
+tool rows in [tb/pending](tb/pending) (section Open items). Everything else
+passed in that run: the final netlist's equivalence job, the own checks at
+1.0 GHz (19 of 19, each check and its bad input) and at 1.2 GHz (8 of 8),
+and the views read back. Its record is
+[runs/015-release-record.txt](runs/015-release-record.txt). The commits
+after abf4e3e change documents, the picture, the record and the reasons of
+the tool rows only.
 
 ## Targets
 
-Each figure comes from run 015b: the 1.2 GHz column from sign-off of the
-layout of commit 83d36d6 and the own checks, the 1.0 GHz column from
-sign-off of the layout of commit 3045eca, which differs only in the 14
-hold buffers that 83d36d6 swaps for SLVT. Figures that don't depend on the
-period are the same in both columns.
+Each figure comes from the release run 015d on the layout of commit
+abf4e3e (final DEF MD5 e494ca9f4ffd8c72067f3c8834da2a9b, the same as the
+trial layout of 83d36d6 and as the first release run 015c). Figures that don't depend on the period are the
+same in both columns.
 
 | Target | Limit | 1.0 GHz | 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | setup slack >= 0 | +71.7 ps (reset bound) | +4.1 ps (`vis_in_valid`) | sign-off |
+| Core clock, SS 0.63 V 100 C, 5% OCV | setup slack >= 0 | +72.0 ps (reset bound) | +4.1 ps (`vis_in_valid`) | sign-off |
 | Hold at FF | slack >= 0 | +8.2 ps | +8.2 ps | sign-off |
 | Modes | func and shift | both timed at SS, TT and FF | the same | sign-off |
 | Port registers' clock | within 5% of the period of the mean | 10.9 ps | 10.9 ps (limit 41.7) | sign-off |
@@ -70,9 +75,9 @@ period are the same in both columns.
 | Pins | as release 1.2 | `mce.lef` unchanged, views check passes | the same | views check |
 | Static IR drop | 2.5% a rail | 0.79% | 0.84% | sign-off |
 | Power | reported | 85.7 mW at TT | 97.7 mW at TT | sign-off |
-| SLVT share | at most 25% of cells | 10.19% of 80,730 cells | the same | own check |
+| SLVT share | at most 25% of cells | 10.20% of 80,730 cells | the same | own check |
 | Bank latency | at most 5 cycles | 4 cycles at every bank, least slack bank 14 at +419.2 ps | 4 cycles, bank 14 at +252.2 ps | own check |
-| Idle power | at most 15% of full load | 8.22% | 7.72% | own check |
+| Idle power | at most 15% of full load | 8.23% | 7.73% | own check |
 | Mutants | at least 85%, control 70% | 93.3%, 95% | 93.3%, 95% | sign-off |
 | Coverage | at least 90% | 99.77% of lines, 99.73% of branches | the same | sign-off |
 | Spare cells | about 1.5% of cells, every register within about 20 um | 1,176 spare and 224 link cells (1.7%), 21.0 um | the same | own check |
@@ -82,30 +87,38 @@ At 1.0 GHz the worst setup path is the reset's bound of 500 ps from the
 mean clock arrival, which does not follow the period. The cell count is
 above the estimate because of the four multiply lanes of each unit and
 because every register of the cell library has only an inverted output
-(doc/spec.rst, section 1.1). The trial runs are recorded in
+(doc/spec.rst, section 1.1). The trial and release runs are recorded in
 [runs/015-release-2.0.rst](runs/015-release-2.0.rst).
 
 ## Open items and limitations
 
-- The release run of release 2.0 has not been made, so the views, figures
-  and `runs/signoff.csv` rows rest on the trial sign-off runs of 015b, and
-  the timing record by path class beside release 1.2's is given at 1.0 GHz
-  only.
 - Tool row: sign-off's constrained check finds the 61 scan inputs behind
   spare flops unconstrained in both modes, since the spare gates' enables
-  are tied low by design. `make check-spare-timing` stands in: the shift
-  paths into and out of all 112 spare flops are timed and met at SS and FF
-  (+4.8 ps hold at FF).
+  are tied low by design and sign-off does not open them in shift mode.
+  Generated clocks on the spare gates' outputs in shift mode were tried on
+  a scratch copy of the constraints, and sign-off's shift timing did not
+  end in 47 minutes. `make check-spare-timing` stands in: the shift paths into and out of all
+  112 spare flops are timed and met at SS and FF (+16.2 ps into and +4.8 ps
+  out of them at FF).
 - Tool row: sign-off's equivalence check leaves 59 of the 112 spare flops
   undecided. Two attempts (holds under `[[inserted]]`, and a stitch order
-  with no spare flop behind another) did not change that. The project's own
-  equivalence job proves the final netlist, spares included, equal to the
-  RTL.
+  with no spare flop behind another) did not change that. A diagnostic copy
+  of the final netlist with the spare flops clocked ahead of their gates
+  passed the check, so the closed gate, which the specification asks for,
+  is the whole cause. The project's own equivalence job proves the final
+  netlist, spares included, equal to the RTL.
+- Because of these two rows, release 2.0 is not signed off, and both
+  configurations ran without the release bars. Neither row has had three
+  attempts that could remove it within the specification (run record 015,
+  section 7).
 - The spare flops are left out of the clock tree check and of the views
   check's count of clocked registers, since the timer reads their gates as
   closed.
 - The 1.2 GHz grade meets setup by +4.1 ps, after the ECO stage swapped 14
-  hold buffers for SLVT. Hold is +8.2 ps at FF.
+  hold buffers for SLVT. Hold is +8.2 ps at FF. Its worst path,
+  `vis_in_valid` into `u_input.vis_in_ready`, still starts with an RVT
+  hold buffer (29.7 ps at SS) that stayed under the swap's bar on the
+  flow's extraction (run record 015, section 4).
 - Three mutants survive, as in release 1.2 (28 of 30 and 19 of 20 control
   mutants caught), none in the merged status logic.
 - Earlier limitations stand: typical-only macro views (10% derate),
