@@ -11,14 +11,14 @@ mce,core_area_um2,26019.7
 mce,die_area_um2,46144.2
 mce,excepted_endpoints,330
 mce,exceptions,16
-mce,hold_slack_ns,0.008198
+mce,hold_slack_ns,0.008192
 mce,max_delays_ns,1.5
 mce,period_ns,1
-mce,power_mw,85.7238
-mce,setup_slack_ns,0.071714
+mce,power_mw,85.7246
+mce,setup_slack_ns,0.072017
 mce,synth_cells,68128
 mce,timed_endpoints,65999
-mce,wire_length_um,617710
+mce,wire_length_um,617712
 mce_1200,bench_idle_end_ns,21540.3
 mce_1200,bench_idle_start_ns,19040.3
 mce_1200,bench_lanes,4
