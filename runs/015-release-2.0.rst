@@ -167,6 +167,12 @@ record is ``runs/015-release-record.txt``:
     own mce           19 passed, 0 failed
     own mce_1200      8 passed, 0 failed
 
+After the release run, ``signoff run --record`` of both configurations on
+run 015d's build (in the project's place) renewed ``runs/signoff.csv``
+from the release layout; only the ``mce`` rows changed (setup 0.071714 to
+0.072017 ns, hold 0.008198 to 0.008192 ns, power and wire length in their
+last digits), since 015b had judged ``mce`` on the layout of 3045eca.
+
 Figures: setup +72.0 ps at 1.0 GHz (reset bound) and +4.1 ps at 1.2 GHz,
 hold +8.2 ps at FF, power 85.7 and 97.7 mW at TT, static IR drop 0.79% and
 0.84%, port skew 10.9 ps, mutants 93.3% (control 95%), coverage 99.77% of

@@ -53,9 +53,10 @@ tool rows in [tb/pending](tb/pending) (section Open items). Everything else
 passed in that run: the final netlist's equivalence job, the own checks at
 1.0 GHz (19 of 19, each check and its bad input) and at 1.2 GHz (8 of 8),
 and the views read back. Its record is
-[runs/015-release-record.txt](runs/015-release-record.txt). The commits
-after abf4e3e change documents, the picture, the record and the reasons of
-the tool rows only.
+[runs/015-release-record.txt](runs/015-release-record.txt), and
+`runs/signoff.csv` was renewed with `--record` on the same build. The commits
+after abf4e3e change documents, the picture, the record, `runs/signoff.csv`
+and the reasons of the tool rows only.
 
 ## Targets
 
