@@ -170,9 +170,13 @@ close $report
 # Spare flop links
 # ----------------------------------------------------------------------------
 
-# The timer sees no clock at a spare flop, so hold repair never sees the
-# scan links into and out of one, which missed hold at FF in shift by up to
-# 13 ps (run 015). Each such link gets a delay cell, kept from repair.
+# With the spare gates closed (release 2.0) the timer saw no clock at a
+# spare flop, so hold repair never saw the scan links into and out of one,
+# which missed hold at FF in shift by up to 13 ps (run 015). Each such link
+# gets a delay cell, kept from repair. The gates now stand open and the
+# timer clocks the spare flops, but the cells stay: without its cell a link
+# into a spare flop keeps +1.2 ps at the least, and one out of it misses by
+# up to 6.8 ps, at FF on the routed layout (run 016).
 set link_master [[ord::get_db] findMaster $::env(SPARE_LINK_CELL)]
 if {$link_master eq "NULL"} {
   error "scan_stitch: no cell $::env(SPARE_LINK_CELL)"
@@ -224,9 +228,13 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Every endpoint is timed, and every supply pin reaches the grid. The spare
-# flops' gates are closed in functional use, so the flops' own pins and the
-# scan inputs that they drive are the only gaps allowed.
+# Every endpoint is timed, and every supply pin reaches the grid. The
+# flops' own pins behind the spare gates, and the scan inputs that they
+# drive, are the only gaps allowed: a timer that passes no rising edge
+# through a gate whose enable is held at 1, as OpenROAD's reading of the
+# library's conditional arc does (gate_library.tcl in scripts/), leaves
+# them unclocked. With the gates open the layout's timer found none (run
+# 016), and the allowance stays for a timer that reads the arc.
 proc spare_gap {pin} {
   global block
   if {[regexp {^spare_[A-Za-z0-9_]+_flop_[0-9]+/(CLK|SI|SE|D)$} $pin]
@@ -259,7 +267,7 @@ foreach line [split $setup_messages "\n"] {
   }
   error "scan_stitch: the constraints leave gaps ($line)"
 }
-puts "scan: $spare_gaps gaps at spare flops, closed in functional use"
+puts "scan: $spare_gaps gaps at spare flops"
 
 # Cells are not legal yet, so the grid is checked as a floorplan, and each
 # supply pin by its net.

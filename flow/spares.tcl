@@ -262,13 +262,14 @@ foreach site $sites {
   [[dict get $insts tiehi,0] findITerm H] connect $one
   [[dict get $insts tielo,0] findITerm L] connect $zero
 
-  # Clock gate on the free-running clock, closed in functional use and
-  # opened by scan_en as every other gate
+  # Clock gate on the free-running clock, held open by the cluster's TIEHI,
+  # with its test input on scan_en as every other gate. A metal-only change
+  # that needs a gated register moves the enable onto a data net.
   set gate [dict get $insts gate,0]
   set root [[$block findBTerm $clock_port] getNet]
   set gated [odb::dbNet_create $block ${prefix}_clock]
   [$gate findITerm CLK] connect $root
-  [$gate findITerm ENA] connect $zero
+  [$gate findITerm ENA] connect $one
   [$gate findITerm SE] connect $scan_enable
   [$gate findITerm GCLK] connect $gated
 
