@@ -142,12 +142,17 @@ export SPARE_REGISTER_PORT  := ^u_register_port\.
 export SPARE_LANE           := ^u_scatter\.g_lane\[%LANE%\]\.
 export SPARE_LANES          := 4
 # Delay cell on each scan link into and out of a spare flop, whose hold the
-# repair stages can't see (scan_stitch.tcl)
+# repair stages could not see while the spare gates were closed, kept with
+# the gates open (scan_stitch.tcl)
 export SPARE_LINK_CELL      := HB2xp67_ASAP7_75t_R
 # The spare check's table of release 1.2's change on the spare kinds, and
 # its bound on the distance from a register to the nearest cluster (um):
 # the checkerboard's reach with a tenth for the snap to free sites.
 export SPARE_MAPPING        := scripts/spare_mapping.txt
+# Spare clock gates whose enable an ECO configuration moves from its
+# cluster's TIEHI onto a data net (doc/spec.rst, section 13.4). Release
+# 2.0.1 moves none.
+export SPARE_ECO_GATES      :=
 export SPARE_DISTANCE_LIMIT := 22
 
 # ----------------------------------------------------------------------------

@@ -37,23 +37,15 @@ proc latency {pin} {
 # Insertion delay and skew of each clock
 # ----------------------------------------------------------------------------
 
-# Sinks are the registers' and macros' clock pins. The global skew spans
-# every sink of a clock, across the unit gates, and is a figure for the
-# record; the timing checks hold the skew between the registers of a path.
+# Sinks are the registers' and macros' clock pins, the spare flops behind
+# their open gates among them. The global skew spans every sink of a clock,
+# across the unit gates, and is a figure for the record; the timing checks
+# hold the skew between the registers of a path.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set sinks {}
-  set spare_sinks 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} {
-      incr spare_sinks
-    } else {
-      lappend sinks $pin
-    }
-  }
-  if {$spare_sinks} {
-    puts "clock $name: $spare_sinks spare flops left out, their gates closed in functional use"
-  }
+  set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set spare_sinks [llength [lsearch -all -glob [lmap pin $sinks { get_full_name $pin }] spare_*]]
+  puts "clock $name: $spare_sinks of [llength $sinks] sinks are spare flops"
   if {[llength $sinks] == 0} {
     result 0 "clock $name reaches no sink"
     continue

@@ -10,28 +10,21 @@ if {$corner ni {slow fast}} {
   exit 1
 }
 set block [read_layout]
-foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] {
-  read_liberty $library
-}
+read_libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# The timer passes no edge through a clock gate whose test input is held at
-# 1, so scan_en is left free, as in shift, where it is high and every gate
-# passes the clock.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-
-# The timer also stops the clock at a gate whose enable is tied low, though
-# its test input opens it in shift, so this session takes the tie off each
-# spare gate's enable.
+# The spare gates stand open, their enable on the cluster's TIEHI, and the
+# shift constraints hold their test input at 1 as every other gate's. The
+# libraries read without the gates' conditional output arcs
+# (gate_library.tcl) pass the clock through them.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match spare_*_gate_0 [$inst getName]]} continue
-  [$inst findITerm ENA] disconnect
   incr gates
 }
-puts "clocks: $gates spare clock gates opened by their test input"
+puts "clocks: $gates spare clock gates, open"
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir build/checks
@@ -59,6 +52,29 @@ foreach {label pins option} [list into $into -to out_of $out_of -through] {
   set expected $flop_count
   puts [format "%s %s: %d paths %s the %d spare flops, worst slack %.1f ps" $corner $check [llength $paths] \
     [expr {$label eq "into" ? "into" : "out of"}] $flop_count [expr {$worst == inf ? 0 : $worst}]]
+  # At FF, each link's slack less the delay of its delay cell: a figure of
+  # what the link would keep without the cell, the cell's wire counted as
+  # the link's. It judges the cells, and fails nothing.
+  if {$check eq "min"} {
+    set without {}
+    foreach path $paths {
+      set cell_in ""
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[regexp {^link_spare_.*/A$} $name]} {
+          set cell_in [get_property $point arrival]
+        } elseif {[regexp {^link_spare_.*/Y$} $name] && $cell_in ne ""} {
+          lappend without [expr {[sta::time_sta_ui [$path slack]] - ([get_property $point arrival] - $cell_in)}]
+          break
+        }
+      }
+    }
+    if {[llength $without]} {
+      set meeting [llength [lmap value $without { expr {$value >= 0 ? 1 : [continue]} }]]
+      puts [format "%s links %s: %d of %d would meet hold without their delay cell, least slack without it %.1f ps" \
+        $corner $label $meeting [llength $without] [tcl::mathfunc::min {*}$without]]
+    }
+  }
   if {[llength $paths] < $expected} {
     puts "FAIL $label: [llength $paths] timed paths for $flop_count spare flops"
     incr failures

@@ -217,14 +217,30 @@ proc clock_port {net} {
   return ""
 }
 
+# Every spare gate stands open, its enable on the cluster's TIEHI net,
+# except the gates whose enable an ECO configuration moves onto a data net
+# (SPARE_ECO_GATES, block specification, section 13.4).
+set moved_gates [expr {[info exists ::env(SPARE_ECO_GATES)] ? $::env(SPARE_ECO_GATES) : {}}]
+foreach name $moved_gates {
+  if {![regexp {^spare_(.+)_gate_0$} $name -> cluster] || $cluster ni $clusters} {
+    fail "SPARE_ECO_GATES names $name, which is no spare gate"
+  }
+}
 set gated_flops 0
+set open_gates 0
 foreach cluster $clusters {
   set prefix spare_$cluster
   if {![info exists cells($cluster,gate)]} continue
   set gate [lindex $cells($cluster,gate) 0]
   set enable [only_net $gate ENA]
-  if {$enable eq "NULL" || [$enable getName] ne "${prefix}_zero"} {
-    fail "cluster $cluster: the enable of its clock gate is not tied low"
+  if {[$gate getName] in $moved_gates} {
+    if {$enable eq "NULL" || [$enable getName] in [list ${prefix}_one ${prefix}_zero]} {
+      fail "cluster $cluster: an ECO moves the enable of its clock gate, which is still on a tie"
+    }
+  } elseif {$enable eq "NULL" || [$enable getName] ne "${prefix}_one"} {
+    fail "cluster $cluster: the enable of its clock gate is not on ${prefix}_one"
+  } else {
+    incr open_gates
   }
   lassign [source_of [only_net $gate SE]] type value
   if {$type ne "port" || $value ne $::env(SCAN_ENABLE_PORT)} {
@@ -248,7 +264,8 @@ foreach cluster $clusters {
     }
   }
 }
-puts "spares: $gated_flops flops behind their cluster's clock gate"
+puts "spares: $gated_flops flops behind their cluster's clock gate, $open_gates gates open on their TIEHI,\
+  [llength $moved_gates] enables moved by an ECO"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -368,6 +385,18 @@ for {set lane 0} {$lane < $::env(SPARE_LANES)} {incr lane} {
   lappend sites lane$lane [string map [list %LANE% $lane] $::env(SPARE_LANE)]
 }
 set needs [table_lines $::env(SPARE_MAPPING)]
+foreach need $needs {
+  lassign $need need_site kind count clock
+  if {$kind eq "flop" ? $clock eq "" : $clock ne ""} {
+    fail "mapping: the line '$need' of $::env(SPARE_MAPPING) gives a flop no clock, or another kind one"
+  }
+}
+
+# What each gate serves once flops are taken: nothing, free registers, or
+# registers under one enable
+foreach cluster [array names centre] {
+  set gate_use($cluster) ""
+}
 foreach {site pattern} $sites {
   set point [cells_centre $block $pattern]
   if {$point eq ""} {
@@ -387,14 +416,23 @@ foreach {site pattern} $sites {
   set used [dict create]
   set short {}
   foreach need $needs {
-    lassign $need need_site kind count
+    lassign $need need_site kind count clock
     if {$need_site ne [regsub {[0-9]+$} $site {}]} continue
     foreach entry $near {
       set cluster [lindex $entry 0]
+      if {$kind eq "flop"} {
+        # A free register takes a gate that stays open, a gated one a gate
+        # whose flops are unused or serve the same enable. A gate with no
+        # flop taken serves nothing yet.
+        if {$gate_use($cluster) ni [list "" $clock]} continue
+      }
       while {$count > 0 && $left($cluster,$kind) > 0} {
         incr left($cluster,$kind) -1
         incr count -1
         dict incr used $cluster
+        if {$kind eq "flop"} {
+          set gate_use($cluster) $clock
+        }
       }
     }
     if {$count > 0} {
@@ -408,6 +446,23 @@ foreach {site pattern} $sites {
   }
 }
 
+# Free and gated flops per gate that the mapping uses
+set free_gates 0
+set gated_gates 0
+foreach cluster [lsort [array names gate_use]] {
+  if {$gate_use($cluster) eq ""} continue
+  set taken [expr {[lindex [dict get $makeup flop] 1] - $left($cluster,flop)}]
+  if {$gate_use($cluster) eq "free"} {
+    incr free_gates
+    puts [format "mapping: gate of %-12s %d free flop(s), %d unused, enable stays on its TIEHI" $cluster $taken $left($cluster,flop)]
+  } else {
+    incr gated_gates
+    puts [format "mapping: gate of %-12s %d flop(s) gated by %s, %d unused, enable moves to %s" $cluster $taken \
+      $gate_use($cluster) $left($cluster,flop) $gate_use($cluster)]
+  }
+}
+puts "mapping: $free_gates gates serve free flops, $gated_gates gates serve gated flops"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -417,4 +472,4 @@ if {$failures} {
   exit 1
 }
 puts "SPARES PASS: [llength $clusters] clusters as the make-up gives, every gate input tied and output open,\
-  every flop gated and chained, farthest register [format %.1f [expr {$farthest / $dbu}]] um"
+  every gate open, every flop behind it and chained, farthest register [format %.1f [expr {$farthest / $dbu}]] um"

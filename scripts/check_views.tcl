@@ -2,6 +2,8 @@
 # check_views.tcl  Hand-off views read back as the chip top reads them
 # ============================================================================
 
+source [file join [file dirname [info script]] gate_library.tcl]
+
 set step $::env(VIEWS_STEP)
 set work $::env(VIEWS_WORK)
 set top $::env(TOP)
@@ -291,93 +293,6 @@ if {$step eq "abstract"} {
 # Block session
 # ============================================================================
 
-# An ASAP7 clock gate has a falling-only arc from CLK to GCLK whose condition
-# holds while SE is 1, and OpenROAD then disables the gate's unconditional
-# arc, so no rising edge reaches the registers behind it. The shift
-# constraints hold SE at 1 through test_mode, and every chain starts and ends
-# behind a gate, so the block session in shift mode reads copies of the cell
-# libraries without the conditional arcs of the gates' outputs. The layout
-# tool's timer, which writes the models, passes both edges.
-proc open_gate_library {path folder} {
-  set channel [open $path rb]
-  set text [read $channel]
-  close $channel
-  if {[file extension $path] eq ".gz"} {
-    set text [zlib gunzip $text]
-  }
-  set text [encoding convertfrom utf-8 $text]
-  if {[string first clock_gating_integrated_cell $text] < 0} {
-    return $path
-  }
-
-  set kept {}
-  set depth 0
-  set cell_depth -1
-  set gate_cell 0
-  set pin_depth -1
-  set gate_output 0
-  set group {}
-  set group_depth -1
-  set dropped 0
-  foreach line [split $text \n] {
-    set change [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-    if {$group_depth >= 0} {
-      lappend group $line
-      incr depth $change
-      if {$depth == $group_depth} {
-        if {[regexp -line {^\s*when\s*:} [join $group \n]]} {
-          incr dropped
-        } else {
-          lappend kept {*}$group
-        }
-        set group {}
-        set group_depth -1
-      }
-      continue
-    }
-    if {[regexp {^\s*cell\s*\(} $line]} {
-      set cell_depth $depth
-      set gate_cell 0
-    } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
-      set gate_cell 1
-    } elseif {[regexp {^\s*pin\s*\(} $line]} {
-      set pin_depth $depth
-      set gate_output 0
-    } elseif {[regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
-      set gate_output $gate_cell
-    } elseif {$gate_output && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
-      set group [list $line]
-      set group_depth $depth
-      incr depth $change
-      continue
-    }
-    lappend kept $line
-    incr depth $change
-    if {$depth <= $pin_depth} {
-      set gate_output 0
-      set pin_depth -1
-    }
-    if {$depth <= $cell_depth} {
-      set gate_cell 0
-      set cell_depth -1
-    }
-  }
-  if {$depth != 0 || $group_depth >= 0} {
-    error "$path: unbalanced braces"
-  }
-  if {$dropped == 0} {
-    error "$path: clock gates without a conditional output arc"
-  }
-
-  file mkdir $folder
-  set copy [file join $folder [file tail [regsub {\.gz$} $path ""]]]
-  set channel [open $copy w]
-  puts -nonewline $channel [join $kept \n]
-  close $channel
-  puts "clock gates: $dropped conditional output arcs left out of $copy"
-  return $copy
-}
-
 # The block's routed netlist with the parasitics that its models came from,
 # under the constraints of one mode: with the specified input drivers, or
 # with ideal input edges as the models were written.
@@ -393,10 +308,7 @@ if {$step eq "block"} {
   }
   read_lef $::env(MACRO_LEF)
   foreach library $libraries($corner) {
-    if {$mode eq "shift"} {
-      set library [open_gate_library $library [file join $work liberty_$corner]]
-    }
-    read_liberty $library
+    read_liberty [open_gate_library $library [file join $work liberty_$corner]]
   }
   read_verilog $::env(VIEWS_NETLIST)
   link_design $top
@@ -413,14 +325,8 @@ if {$step eq "block"} {
 
   # Every register here is clocked on the rising edge, so a clock pin without
   # a rising arrival is a register that the session leaves untimed. The
-  # spare flops are left out, since their gates have the enable tied low,
-  # which the timer reads as closed in both modes.
-  set clock_pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match spare_* [get_full_name $pin]]} {
-      lappend clock_pins $pin
-    }
-  }
+  # spare flops count as every other register: their gates stand open.
+  set clock_pins [all_registers -edge_triggered -clock_pins]
   set unclocked {}
   foreach pin $clock_pins {
     set vertex [lindex [$pin vertices] 0]

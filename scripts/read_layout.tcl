@@ -2,6 +2,8 @@
 # read_layout.tcl  Layout, libraries and parasitics for the checks
 # ============================================================================
 
+source [file join [file dirname [info script]] gate_library.tcl]
+
 proc read_layout {} {
   read_lef $::env(TECH_LEF)
   foreach lef $::env(CELL_LEFS) {
@@ -12,14 +14,25 @@ proc read_layout {} {
   return [ord::get_db_block]
 }
 
+# Cell libraries of one corner, the clock gates' without their conditional
+# output arcs (gate_library.tcl), so that the registers behind the open
+# spare gates are clocked as every other. Each session writes its copies in
+# a folder of its own and removes them once read.
+proc read_libraries {libraries} {
+  file mkdir build/checks
+  set folder build/checks/liberty_[pid]
+  foreach library $libraries {
+    read_liberty [open_gate_library $library $folder]
+  }
+  file delete -force $folder
+}
+
 # Libraries, constraints and parasitics at the slow corner. Clocks are
 # propagated only through a built tree, since the placed design's unbuffered
 # clock nets give latencies that mean nothing. The port delays of the
 # constraints count from the mean clock arrival once the tree stands.
 proc read_timing {block} {
-  foreach library $::env(SLOW_LIBS) {
-    read_liberty $library
-  }
+  read_libraries $::env(SLOW_LIBS)
   set ::clock_tree_built [clock_tree_built $block $::env(CORE_CLOCK_PORT)]
   read_sdc $::env(CHECK_SDC)
   if {$::clock_tree_built} {

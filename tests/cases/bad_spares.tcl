@@ -1,5 +1,6 @@
 # ============================================================================
-# bad_spares.tcl  Final layout with one cluster gone and one input open
+# bad_spares.tcl  Final layout with one cluster gone, one input open and
+#                 one spare gate's enable on its TIELO
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. scripts read_layout.tcl]
@@ -20,5 +21,16 @@ if {$removed == 0 || [$input getNet] eq "NULL"} {
 }
 $input disconnect
 
+# The clock gate of grid09 closed: its enable moved from the TIEHI net to
+# the TIELO net
+set enable [[$block findInst spare_grid09_gate_0] findITerm ENA]
+set zero [$block findNet spare_grid09_zero]
+if {[$enable getNet] eq "NULL" || [[$enable getNet] getName] ne "spare_grid09_one" || $zero eq "NULL"} {
+  error "bad_spares: the enable of spare_grid09_gate_0 is not on spare_grid09_one"
+}
+$enable disconnect
+$enable connect $zero
+
 write_def $::env(BAD_SPARES_DEF)
-puts "bad_spares: $removed cells of grid07 removed, spare_grid08_nand2_0/A left open"
+puts "bad_spares: $removed cells of grid07 removed, spare_grid08_nand2_0/A left open,\
+  spare_grid09_gate_0/ENA on spare_grid09_zero"
