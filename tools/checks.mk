@@ -222,9 +222,10 @@ check-spares: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
 	@$(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares.log 2>&1; \
 	  $(call verdict,SPARES,$(CHECK_BUILD)/spares.log)
 
-# The final layout with cluster grid07 removed and an input of grid08 left
-# open, written by tests/cases/bad_spares.tcl. It passes only if the check
-# refused both faults.
+# The final layout with cluster grid07 removed, an input of grid08 left
+# open and the enable of grid09's gate on its TIELO, written by
+# tests/cases/bad_spares.tcl. It passes only if the check refused all three
+# faults.
 check-spares-bad: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
 	@mkdir -p $(CHECK_BUILD)
 	@BAD_SPARES_DEF=$(CHECK_BUILD)/bad_spares.def $(LAYOUT_CHECK) $(CHECK_CASES)/bad_spares.tcl \
@@ -234,11 +235,12 @@ check-spares-bad: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
 	  $(call refusal,SPARES,$(CHECK_BUILD)/spares_bad.log) && \
 	  { grep -q '^FAIL cluster grid07 is missing' $(CHECK_BUILD)/spares_bad.log \
 	    && grep -q '^FAIL spare_grid08_nand2_0/A is not on spare_grid08_one' $(CHECK_BUILD)/spares_bad.log \
-	    || { echo "SPARES did not name both planted faults"; false; }; }
+	    && grep -q '^FAIL cluster grid09: the enable of its clock gate is not on spare_grid09_one' $(CHECK_BUILD)/spares_bad.log \
+	    || { echo "SPARES did not name all three planted faults"; false; }; }
 
 # Shift timing into and out of the spare flops at SS (setup) and FF (hold),
-# with the spare gates opened by their test input, where sign-off's own
-# timing leaves these paths out (tb/pending).
+# through the open spare gates, with each link's hold less its delay cell
+# as a figure.
 SPARE_TIMING_SDC ?= $(SHIFT_SDC)
 
 check-spare-timing: $(CHECK_LAYOUT_DEF)
