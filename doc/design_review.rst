@@ -331,10 +331,14 @@ release run.
      - All spare flops on the free-running clock can't serve a lane flag on
        the scatter unit's gated clock without unbalancing two leaves.
      - Serious
-     - Each cluster's flops sit behind a spare clock gate with its enable
-       tied low and its test input on ``scan_en``.
-     - ``make check-spares`` (every flop behind its cluster's gate),
-       ``check-scan``, ``check-idle``
+     - Each cluster's flops sit behind a spare clock gate with its test
+       input on ``scan_en``. Release 2.0 tied its enable low; that closed
+       gate was the cause of N3 and N4, and release 2.0.1 ties it to the
+       cluster's TIEHI, so the gate stands open (section 4). A gated
+       register still takes the gate by moving its enable (O2).
+     - ``make check-spares`` (every flop behind its cluster's gate, every
+       enable on its TIEHI), ``check-scan``, ``check-idle`` (runs 015,
+       016)
    * - S9
      - Tie cells that are not dont_touch can be buffered or cloned by a
        repair stage, which moves a tie out of its cluster.
@@ -349,21 +353,24 @@ release run.
        release 1.1 abstract by ``scripts/pin_table.py``.
      - the rebuilt LEF equals release 1.2's (run 015)
    * - N2
-     - The timer sees no clock at a spare flop, so hold repair never sees
-       the scan links into and out of one. At FF in shift they missed hold
-       by up to 13.1 ps.
+     - The timer sees no clock at a spare flop behind a closed gate, so
+       hold repair never sees the scan links into and out of one. At FF in
+       shift they missed hold by up to 13.1 ps.
      - Serious
-     - A delay cell (HB2xp67) on each link, kept from repair.
-     - ``make check-spare-timing`` at FF (+4.8 ps, run 015)
+     - A delay cell (HB2xp67) on each link, kept from repair. With the
+       gates open the cells stay (P1).
+     - ``make check-spare-timing`` at FF (+4.8 ps, run 015; +17.8 ps,
+       run 016)
    * - N3
      - Sign-off's constrained check finds the scan inputs behind the spare
        flops unconstrained: in functional mode because the closed gates are
        true to the design, in shift mode because it does not open a gate
        whose enable is tied low.
      - Minor
-     - A tool row in ``tb/pending``. ``make check-spare-timing`` times the
-       shift paths of every spare flop at SS and FF.
-     - run 015
+     - Release 2.0: a tool row in ``tb/pending``. The closed gate of S8
+       was the cause: with the gates open (release 2.0.1) sign-off's
+       constrained check passes 19 of 19 and the row is gone.
+     - run 015; sign-off ``constrained`` on the trial layout (run 016)
    * - N4
      - Sign-off's equivalence check leaves 59 of the 112 spare flops
        undecided. Holding the gates' enables and the flops' D at 0 changed
@@ -372,9 +379,12 @@ release run.
        flops clocked ahead of their gates passed, so the closed gate that
        S8 asks for is the cause.
      - Minor
-     - A tool row in ``tb/pending``. The project's own job proves the
-       netlist.
-     - ``make equivalence-final`` (run 015), the diagnostic (run 015c)
+     - Release 2.0: a tool row in ``tb/pending``, the project's own job
+       proving the netlist. The closed gate of S8 was the cause: with the
+       gates open (release 2.0.1) sign-off's equivalence passes 6 of 6 and
+       the row is gone.
+     - ``make equivalence-final`` (run 015), the diagnostic (run 015c),
+       sign-off ``equiv`` on the trial layout (run 016)
    * - N5
      - On the first trial layout, with the pins placed again, the clock
        tree's mean arrival at SS was 414.5 ps against release 1.1's 360.0
@@ -395,4 +405,68 @@ release run.
        for its SLVT twin where the hold slack behind it is at least the
        hold margin plus 5 ps (14 buffers).
      - sign-off slack of ``mce_1200`` (+4.1 ps, run 015)
+
+4 Review of the open spare gates (release 2.0.1)
+================================================
+
+Release 2.0 ended SIGNOFF OPEN at both grades on sign-off's equivalence
+and constrained checks, both on the spare flops behind their closed gates
+(N3, N4). Release 2.0.1 ties each spare gate's enable to its cluster's
+TIEHI (block specification, section 13). One reading of that change
+against the flow, the own checks and the sign-off notes gave O1 and O2;
+P1 came from building it. Run 016 is the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - With the enable on TIEHI, the library gate's conditional output arc
+       (``when`` ENA or SE) holds in every mode, and OpenROAD then passes
+       no rising edge to the spare flops. With their exclusions removed,
+       the clock tree check stops at the first spare flop, and the views
+       check finds 112 clocked registers without an edge.
+     - Serious
+     - The own checks that time the clock tree or count clocked registers
+       read the libraries without the gates' conditional output arcs
+       (``scripts/gate_library.tcl``) in both modes, and count the spare
+       flops as sinks. Sign-off times such registers itself.
+     - ``make check-clocks`` (110 of 15,021 ``clk`` sinks and 2 of 93
+       ``reg_clk`` sinks are spare flops), ``views-check`` (15,114
+       register clock pins, none without a rising edge), run 016
+   * - O2
+     - A cluster's two flops share one gate. An ECO that uses flop 0 as a
+       free register, and a later one that gates flop 1 by moving the
+       gate's enable, stops flop 0 whenever that enable is low. The rule
+       "every enable on TIEHI" also fails on any database after a gated
+       ECO.
+     - Minor
+     - A gated register takes a cluster whose flops are both unused or
+       both need that enable, which must stay true during reset. The
+       dry-run mapping counts free and gated flops per gate. The spare
+       check accepts a moved enable only on the gates that
+       ``SPARE_ECO_GATES`` names.
+     - ``make check-spares`` (mapping lines: 5 gates serve free flops, 0
+       gated), ``check-spares-bad`` (an enable on TIELO, refused)
+   * - P1
+     - The plan expected the layout's timer to leave the spare flops
+       untimed with the gates open, as OpenROAD's reading of O1 does. It
+       clocks them: the stitch stage found 0 gaps at spare flops (285 in
+       release 2.0), and the tree report names a spare flop as
+       ``reg_clk``'s earliest sink. Hold repair now sees the spare links.
+     - Minor
+     - The 224 link delay cells stay. At FF on the routed trial layout,
+       each link's hold less its cell's delay keeps +1.2 ps at the least
+       on the 112 links into a spare flop and misses by up to 6.8 ps on
+       24 of the 112 links out of one; a cell whose link keeps a few ps
+       without it would leave that link under the flow's 10 ps hold
+       margin, where repair would put a buffer of its own. The stitch
+       stage keeps its allowance for gaps at spare flops, for a timer that
+       reads the arc.
+     - ``make check-spare-timing`` (link lines), stitch log (run 016)
 

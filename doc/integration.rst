@@ -663,3 +663,43 @@ Power at TT                    85.7 mW         97.7 mW
 Static IR drop                 0.79%           0.84%
 =============================  ==============  ==============
 
+
+14.2 Release 2.0.1
+------------------
+
+Release 2.0.1 ties each spare clock gate's enable to its cluster's TIEHI
+net (block specification, section 13), so that the spare flops are clocked
+in both modes and sign-off proves and times them. It is not yet released:
+the figures below come from the trial layout of run 016, and the release
+run has not been made. Sign-off under ``--release`` passed both grades on
+that layout: setup +71.2 ps at 1.0 GHz and +7.1 ps at 1.2 GHz, hold +9.0
+ps, power 85.9 and 98.0 mW at TT. For the chip top, against release 2.0
+and release 1.2:
+
+==========================================  ==================================================
+Item                                        Release 2.0.1 against release 2.0 and 1.2
+==========================================  ==================================================
+Function, registers, ID (0x4D430204)        equal to both
+Outline, pins (shape, layer and order)      equal to both, ``mce.lef`` is byte for byte release
+                                            1.1's
+Macro placement, keep-outs, power grid      equal to both
+Constraints and port budgets                equal to both (``constraints/``)
+Scan chains                                 equal to release 2.0 (lengths and order)
+``mce_slow.lib``, ``mce_fast.lib``,         the same 785 pins; new values, since the layout is
+``mce_shift_slow.lib``,                     built again from the spare stage on
+``mce_shift_fast.lib``
+``mce.gds``, ``mce.v``, SPEF                new layout: the same cells and sites for the spares,
+                                            the gates' enables on TIEHI, repair and routing
+                                            done again
+Idle power                                  the spare flops are clocked: standard-cell power
+                                            at idle 3.174 mW at 1.0 GHz and 3.576 mW at 1.2
+                                            GHz (2.996 and 3.349 in release 2.0), idle ratio
+                                            8.73% and 8.26% (8.23% and 7.73%), run 016 trial
+==========================================  ==================================================
+
+The top still needs no constraint for the spare cells: the spare flops
+are clocked sinks of the block's own tree, in functional mode they load a
+constant, and in shift mode they shift with the rest. A metal-only change
+that uses a spare flop as a gated register moves its gate's enable onto a
+data net, which must stay true during reset (block specification, section
+13.5).

@@ -882,7 +882,7 @@ with A used is an inverter.
 Kind   Cell                  Count  Tied high    Use
 =====  ====================  =====  ===========  ==============================
 flop   SDFHx1_ASAP7_75t_R    2      D low        Scan flop, QN on the chain
-gate   ICGx1_ASAP7_75t_R     1      ENA low      Clock gate of the two flops
+gate   ICGx1_ASAP7_75t_R     1      ENA          Clock gate of the two flops
 nand2  NAND2x1_ASAP7_75t_R   4      A, B
 nor2   NOR2x1_ASAP7_75t_R    2
 aoi22  AOI22x1_ASAP7_75t_R   1      B2
@@ -904,15 +904,19 @@ gate output is left open.
 The flops are made before the chains are stitched, with D tied low and a
 net on QN, so that they are stitched, balanced and repaired as ordinary
 sinks. Their clock gate hangs on the free-running clock (``reg_clk`` in
-cluster ``port``) with its enable tied low and its test input on
-``scan_en``, as every other gate. In functional use the flops therefore
-draw no clock power, and in shift they shift. A metal-only change rewires
-the gate's enable, or its clock input onto a unit's gated branch.
+cluster ``port``) with its enable on the cluster's TIEHI and its test input
+on ``scan_en``, as every other gate. The gate stands open, so the spare
+flops are ordinary clocked sinks in both modes: in functional use they load
+their tied-low D every cycle, and in shift they shift. Release 2.0 tied the
+enable low, which saved the spare flops' clock power but left sign-off's
+equivalence and constrained checks unable to prove or time them; release
+2.0.1 opens the gates (design review, section 4).
 
-The timer sees no clock at a flop behind a closed gate, so hold repair
-never sees the scan links into and out of a spare flop. Each of those 224
-links carries a delay cell (HB2xp67_ASAP7_75t_R, named ``link_`` with the
-flop's name), which is dont_touch.
+In release 2.0 the timer saw no clock at a flop behind the closed gate, so
+hold repair never saw the scan links into and out of a spare flop. Each of
+those 224 links carries a delay cell (HB2xp67_ASAP7_75t_R, named ``link_``
+with the flop's name), which is dont_touch. The cells stay with the gates
+open (design review, P1).
 
 13.2 Placement
 --------------
@@ -976,8 +980,15 @@ Registers  1 flop, 4 AND4, 10 NAND2, 6 NOR2, 3 OR4, 1 OAI22,       4
 Each lane  1 flop, 1 OAI22, 1 INV, 1 OR4                           3 to 5
 =========  ======================================================  ==================
 
+Both registers are free: the status register and each lane's flag load
+every cycle, so each takes a flop whose gate stays open on its TIEHI.
+
 The spare check takes each site's cells from the nearest clusters within
 20 um of the site's centre, and what one site takes is gone for the next.
+A free register takes a flop of a cluster whose gate serves no enable, and
+a gated one a cluster whose flops are both unused or serve the same
+enable. The check counts the free and gated flops per gate: on the built
+layout five gates serve one free flop each, and none a gated flop.
 On the built layout the register block takes its cells from
 ``registers_a``, ``registers_b``, ``grid35`` and ``grid41``, and each lane
 from one of its own two clusters.
@@ -989,14 +1000,41 @@ from one of its own two clusters.
 the spare stage's record against the make-up (count of each kind), both
 tie nets, every gate input on the tie that the make-up gives, every gate
 output open, the tie cells within a micron of their cluster, every spare
-flop behind its cluster's gate with D tied low, every spare flop on a chain
-of its cluster's clock, the registers' largest distance to a cluster, and
-the mapping of section 13.3. A copy of the layout with cluster ``grid07``
-removed and an input of ``grid08`` left open is refused
-(``make check-spares-bad``).
+flop behind its cluster's gate with D tied low, every gate's enable on its
+cluster's TIEHI net (except the gates that an ECO configuration names in
+``SPARE_ECO_GATES``, whose enable must have left the ties), every spare
+flop on a chain of its cluster's clock, the registers' largest distance to
+a cluster, and the mapping of section 13.3 with its free and gated flops
+per gate. A copy of the layout with cluster ``grid07`` removed, an input of
+``grid08`` left open and the enable of ``grid09``'s gate on its TIELO is
+refused, with all three faults named (``make check-spares-bad``).
 
 ``make check-spare-timing`` times the shift paths into and out of every
-spare flop at SS (setup) and FF (hold), with the spare gates opened by
-their test input. The scan shift simulation runs every chain at its
-length, spare flops included, and the equivalence check proves the final
-netlist, spares included, equal to the RTL.
+spare flop at SS (setup) and FF (hold), through the open gates, and gives
+at FF each link's hold less the delay of its link cell. The clock tree
+check and the views check count the spare flops as clocked sinks. They
+read the cell libraries without the clock gates' conditional output arcs,
+since OpenROAD passes no rising edge through a gate whose enable or test
+input is held at 1 (design review, O1). The scan shift simulation runs
+every chain at its length, spare flops included, and both equivalence
+checks, sign-off's and the project's own, prove the final netlist, spares
+included, equal to the RTL.
+
+13.5 Metal-only changes on the spare flops
+------------------------------------------
+
+A change that needs a register on the free-running clock uses a spare
+flop as it stands: its D moves from the TIELO net onto the new logic, and
+its QN, which stays on the scan chain, also feeds the new loads (through a
+spare inverter where the function needs Q). Its gate stays open on the
+TIEHI net.
+
+A change that needs a gated register uses a cluster whose two flops are
+both unused, or both need the same enable, and moves that gate's enable
+from the TIEHI net onto the new enable, a data net. The clock net, the
+gate's place on the tree and the leaf's balance stay untouched. The new
+enable must stay true during reset, as every unit's enable does, so that a
+register with a synchronous reset clears. The ECO's configuration names
+the gate in ``SPARE_ECO_GATES``, so that the spare check accepts its
+moved enable. A flop that must change clock domain is not taken from
+another domain's cluster: cluster ``port`` serves ``reg_clk``.

@@ -10,6 +10,33 @@ interleaved on the low bits of the tile coordinates, are shared by both units
 through one scheduled crossbar. With four multiply lanes per unit the engine
 takes one visibility every 16 cycles.
 
+## Release 2.0.1 (in progress)
+
+Release 2.0.1 opens the spare clock gates, so that sign-off proves and
+times the spare flops, and is to replace release 2.0 as the base for
+metal-only changes. Each spare gate's enable now sits on its cluster's
+TIEHI net instead of its TIELO net (doc/spec.rst, section 13); nothing
+else in the RTL, bench, model, constraints, pins, outline, macro placement,
+cluster sites or make-up changes. The spare flops are then ordinary clocked
+sinks in both modes, at the price of their clock power. Release 2.0's two
+open sign-off checks both came from the closed gate: on the trial layout
+of run 016 sign-off's equivalence passed 6 of 6 and its constrained check
+19 of 19, and their rows have left [tb/pending](tb/pending), which is now
+empty. The own checks that time the clock tree or count clocked registers
+read the libraries without the clock gates' conditional arcs, and count the
+spare flops (doc/design_review.rst, section 4).
+
+Release 2.0.1 is **not yet released**: `make release` from a clean clone
+has not been run for it. What was run on the trial layout (built by the flow
+of commit 9c33d25, final DEF MD5 3eacfddb0153a241876dbb095fa18f52) is in
+[runs/016-release-2.0.1.rst](runs/016-release-2.0.1.rst): sign-off's
+equivalence and timing groups at 1.0 GHz (setup +71.2 ps, hold +9.0 ps),
+`signoff run --release` of both configurations on that layout (SIGNOFF PASS
+`mce`, 30 passed, setup +71.2 ps; SIGNOFF PASS `mce_1200`, 30 passed,
+setup +7.1 ps; hold +9.0 ps), and the own checks for spares, clocks, spare timing,
+views and idle power (8.73% and 8.26% of full load). `views/` holds the trial layout's views; `views/mce.lef` is
+unchanged. The targets below stay release 2.0's until the release run.
+
 ## Release 2.0
 
 Release 2.0 is a new base of the block: the release 1.2 function is in the
@@ -29,7 +56,8 @@ constraints, port budgets and both grades are those of release 1.2.
   45 on a checkerboard that puts every register within about 20 um of one
   (21.0 um as built), two beside the register block and beside each scatter
   lane, and one on `reg_clk` beside the register port. Each holds two scan
-  flops behind a clock gate with its enable tied low, NAND2, NOR2, AOI22,
+  flops behind a clock gate (its enable tied low in release 2.0, on the
+  TIEHI net from release 2.0.1), NAND2, NOR2, AOI22,
   OAI22, XOR2, AND4, OR4, inverters, a buffer, and a TIEHI and a TIELO,
   every gate input tied and every output open. The 1,176 spare cells and
   the 224 delay cells on the spare flops' scan links are 1.7% of the
@@ -40,23 +68,25 @@ constraints, port budgets and both grades are those of release 1.2.
 
 ![Layout](doc/images/layout.png)
 
-The picture is the release 2.0 layout, drawn by `make image` in run 015d.
+The picture is release 2.0.1's trial layout (final DEF MD5 3eacfddb...), drawn by
+`make image` in run 016; release 2.0's of run 015d looks the same at this scale.
 The sixteen banks and the two kernel tables stand in bands against the west
 and east edges, with the lanes and the crossbar between them. The spare
 clusters are too small to see at this scale.
 
-Release 2.0 is **not signed off**. The release run 015d (`make release`
+Release 2.0 stays as it was released, **not signed off**. The release run 015d (`make release`
 from a clean clone of commit abf4e3e with an empty build folder) gave
 SIGNOFF OPEN for both configurations: 28 checks passed in each, the lock
 among them, and the two that fail, equivalence and constrained, stand as
-tool rows in [tb/pending](tb/pending) (section Open items). Everything else
+tool rows in `tb/pending` at that commit (section Open items). Everything else
 passed in that run: the final netlist's equivalence job, the own checks at
 1.0 GHz (19 of 19, each check and its bad input) and at 1.2 GHz (8 of 8),
 and the views read back. Its record is
 [runs/015-release-record.txt](runs/015-release-record.txt), and
 `runs/signoff.csv` was renewed with `--record` on the same build. The commits
-after abf4e3e change documents, the picture, the record, `runs/signoff.csv`
-and the reasons of the tool rows only.
+from abf4e3e to 162ae55 change documents, the picture, the record,
+`runs/signoff.csv` and the reasons of the tool rows only; release 2.0.1's
+changes start after 162ae55.
 
 ## Targets
 
@@ -93,28 +123,21 @@ because every register of the cell library has only an inverted output
 
 ## Open items and limitations
 
-- Tool row: sign-off's constrained check finds the 61 scan inputs behind
-  spare flops unconstrained in both modes, since the spare gates' enables
-  are tied low by design and sign-off does not open them in shift mode.
-  Generated clocks on the spare gates' outputs in shift mode were tried on
-  a scratch copy of the constraints, and sign-off's shift timing did not
-  end in 47 minutes. `make check-spare-timing` stands in: the shift paths into and out of all
-  112 spare flops are timed and met at SS and FF (+16.2 ps into and +4.8 ps
-  out of them at FF).
-- Tool row: sign-off's equivalence check leaves 59 of the 112 spare flops
-  undecided. Two attempts (holds under `[[inserted]]`, and a stitch order
-  with no spare flop behind another) did not change that. A diagnostic copy
-  of the final netlist with the spare flops clocked ahead of their gates
-  passed the check, so the closed gate, which the specification asks for,
-  is the whole cause. The project's own equivalence job proves the final
-  netlist, spares included, equal to the RTL.
-- Because of these two rows, release 2.0 is not signed off, and both
-  configurations ran without the release bars. Neither row has had three
-  attempts that could remove it within the specification (run record 015,
-  section 7).
-- The spare flops are left out of the clock tree check and of the views
-  check's count of clocked registers, since the timer reads their gates as
-  closed.
+- Release 2.0.1's release run (`make release` from a clean clone, both
+  grades under `--release`, the own checks at both periods, timing by path
+  class, the picture and `runs/signoff.csv` renewed) has not been run. The
+  idle ratio with the spare flops' clock power, the 1.2 GHz grade's worst
+  path in the new layout and `hold14921` are not yet judged (run record
+  016, section 5).
+- Release 2.0 (commit abf4e3e) had two tool rows, both on the spare flops
+  behind their closed gates: sign-off's constrained check found the 61
+  scan inputs behind spare flops unconstrained in both modes, and its
+  equivalence left 59 of the 112 spare flops undecided. Both pass with the
+  gates open (run 016), and the rows are gone.
+- The spare flops' 224 link delay cells stay, though the layout's timer now
+  clocks the spare flops: without its cell a link into a spare flop keeps
+  +1.2 ps at the least at FF, and a link out of one misses by up to 6.8 ps
+  (doc/design_review.rst, P1).
 - The 1.2 GHz grade meets setup by +4.1 ps, after the ECO stage swapped 14
   hold buffers for SLVT. Hold is +8.2 ps at FF. Its worst path,
   `vis_in_valid` into `u_input.vis_in_ready`, still starts with an RVT
