@@ -360,7 +360,7 @@ release run.
      - A delay cell (HB2xp67) on each link, kept from repair. With the
        gates open the cells stay (P1).
      - ``make check-spare-timing`` at FF (+4.8 ps, run 015; +17.8 ps,
-       run 016)
+       runs 016 and 016b)
    * - N3
      - Sign-off's constrained check finds the scan inputs behind the spare
        flops unconstrained: in functional mode because the closed gates are
@@ -371,6 +371,7 @@ release run.
        was the cause: with the gates open (release 2.0.1) sign-off's
        constrained check passes 19 of 19 and the row is gone.
      - run 015; sign-off ``constrained`` on the trial layout (run 016)
+       and in the release run at both grades (016b)
    * - N4
      - Sign-off's equivalence check leaves 59 of the 112 spare flops
        undecided. Holding the gates' enables and the flops' D at 0 changed
@@ -384,7 +385,8 @@ release run.
        gates open (release 2.0.1) sign-off's equivalence passes 6 of 6 and
        the row is gone.
      - ``make equivalence-final`` (run 015), the diagnostic (run 015c),
-       sign-off ``equiv`` on the trial layout (run 016)
+       sign-off ``equiv`` on the trial layout (run 016) and in the
+       release run at both grades (016b)
    * - N5
      - On the first trial layout, with the pins placed again, the clock
        tree's mean arrival at SS was 414.5 ps against release 1.1's 360.0
@@ -414,7 +416,8 @@ and constrained checks, both on the spare flops behind their closed gates
 (N3, N4). Release 2.0.1 ties each spare gate's enable to its cluster's
 TIEHI (block specification, section 13). One reading of that change
 against the flow, the own checks and the sign-off notes gave O1 and O2;
-P1 came from building it. Run 016 is the record.
+P1 came from building it. Run 016 is the record of the trial and the
+release run (016b).
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +441,8 @@ P1 came from building it. Run 016 is the record.
        flops as sinks. Sign-off times such registers itself.
      - ``make check-clocks`` (110 of 15,021 ``clk`` sinks and 2 of 93
        ``reg_clk`` sinks are spare flops), ``views-check`` (15,114
-       register clock pins, none without a rising edge), run 016
+       register clock pins, none without a rising edge), runs 016 and
+       016b
    * - O2
      - A cluster's two flops share one gate. An ECO that uses flop 0 as a
        free register, and a later one that gates flop 1 by moving the

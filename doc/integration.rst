@@ -669,12 +669,13 @@ Static IR drop                 0.79%           0.84%
 
 Release 2.0.1 ties each spare clock gate's enable to its cluster's TIEHI
 net (block specification, section 13), so that the spare flops are clocked
-in both modes and sign-off proves and times them. It is not yet released:
-the figures below come from the trial layout of run 016, and the release
-run has not been made. Sign-off under ``--release`` passed both grades on
-that layout: setup +71.2 ps at 1.0 GHz and +7.1 ps at 1.2 GHz, hold +9.0
-ps, power 85.9 and 98.0 mW at TT. For the chip top, against release 2.0
-and release 1.2:
+in both modes and sign-off proves and times them. It is signed off at
+both grades: the release run 016b (``make release`` from a clean clone of
+commit 3e79084) gave SIGNOFF PASS under ``--release`` for ``mce`` and
+``mce_1200``, with setup +71.2 ps at 1.0 GHz and +7.1 ps at 1.2 GHz, hold
++9.0 ps, power 85.9 and 98.0 mW at TT, and static IR drop 0.92% and 0.99%.
+Release 2.0 stays as it was released, not signed off. For the chip top,
+against release 2.0 and release 1.2:
 
 ==========================================  ==================================================
 Item                                        Release 2.0.1 against release 2.0 and 1.2
@@ -691,10 +692,13 @@ Scan chains                                 equal to release 2.0 (lengths and or
 ``mce.gds``, ``mce.v``, SPEF                new layout: the same cells and sites for the spares,
                                             the gates' enables on TIEHI, repair and routing
                                             done again
+Clock arrival at SS, mean                   ``clk`` 336.4 ps, ``reg_clk`` 126.5 ps (334.3 and
+                                            142.2 in release 2.0), sign-off's figures of run
+                                            016b
 Idle power                                  the spare flops are clocked: standard-cell power
                                             at idle 3.174 mW at 1.0 GHz and 3.576 mW at 1.2
                                             GHz (2.996 and 3.349 in release 2.0), idle ratio
-                                            8.73% and 8.26% (8.23% and 7.73%), run 016 trial
+                                            8.73% and 8.26% (8.23% and 7.73%), run 016b
 ==========================================  ==================================================
 
 The top still needs no constraint for the spare cells: the spare flops

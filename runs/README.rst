@@ -48,6 +48,8 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 015  Release 2.0 layout, 833 ps         sign-off (OPEN)     +4.1         0            +8.2      0         0      12,782
 015  Release 2.0 at 1 GHz, clean        release (OPEN)      +72.0        0            +8.2      0         0      12,782
 015  Release 2.0 at 833 ps, clean       release (OPEN)      +4.1         0            +8.2      0         0      12,782
-016  Release 2.0.1 trial, 1 GHz        sign-off --release  +71.2        0            +9.0      0         0      12,740
-016  Release 2.0.1 trial, 833 ps       sign-off --release  +7.1         0            +9.0      0         0      12,740
+016  Release 2.0.1 trial, 1 GHz         sign-off --release  +71.2        0            +9.0      0         0      12,740
+016  Release 2.0.1 trial, 833 ps        sign-off --release  +7.1         0            +9.0      0         0      12,740
+016  Release 2.0.1 at 1 GHz, clean      release sign-off    +71.2        0            +9.0      0         0      12,740
+016  Release 2.0.1 at 833 ps, clean     release sign-off    +7.1         0            +9.0      0         0      12,740
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
