@@ -145,18 +145,19 @@ $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 # outputs come off both designs, fillers off the netlist, and scan_en is held
 # at 0. An x of the reference is free, so the netlist must agree whatever it
 # holds. The keys that the hints ask for (clock gates as enables) are added.
-# $(1) netlist, $(2) folder, $(3) what is compared
+# $(1) netlist, $(2) folder, $(3) what is compared, and optionally $(4) the
+# RTL files and $(5) the hints folder, else the base's
 define equivalence_job
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(1) against the RTL, in $(2)"
 	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) \
+	  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(or $(4),$(RTL_FILES)) \
 	  > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	@sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
 	  -e '/^ assign scan_out\[/d' -e '/^ FILLER[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$/d' \
 	  $(1) > $(2)/in/net.v
 	@! grep -q scan_out $(2)/in/net.v
-	@cp -r $(FLOW_BUILD)/synth/hints $(2)/in/hints
+	@cp -r $(or $(5),$(FLOW_BUILD)/synth/hints) $(2)/in/hints
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -249,3 +250,72 @@ equivalence-bad: $(EQUIVALENCE_BAD_BUILD)/netlist.v
 	else \
 	  tail -20 $(EQUIVALENCE_BAD_BUILD)/make.log; echo "the equivalence job failed for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# ECO: clipped-visibility status
+# ----------------------------------------------------------------------------
+
+# The patched RTL synthesized alone, as the reference of the ECO's
+# equivalence checks. The ECO's layout keeps the release 2.0.1 netlist.
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_LOGS)
+	@echo "synthesis of the patched RTL: tools/synth.tcl, log $(ECO_LOGS)/synth.log"
+	@SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_SDC=$(FLOW_SDC) SDC_SOURCE_DIR=/opt/signoff RTL_FILES="$(ECO_RTL_FILES)" \
+	  $(SYNTHESIS) tools/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(ECO_LOGS)/synth.log | tail -20; exit 1; }
+	@grep -E '^(cells|registers|area)' $(ECO_LOGS)/synth.log
+
+# The ECO stage on the release 2.0.1 database, in three sessions: the pin
+# changes on the database, the routing of the touched nets in a session from
+# their DEF with every other net held, and the final database from the
+# spliced DEF. The splice between them and the stage record after them are
+# scripts of their own.
+$(ECO_FLOW)/final.odb: $(ECO_STAMPS)/layout
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)
+	@echo "layout: $(ECO_DIR)/eco.tcl, log $(ECO_LOGS)/eco.log"
+	@$(LAYOUT) $(ECO_DIR)/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { grep -E 'ERROR|Error|FAIL' $(ECO_LOGS)/eco.log | tail -20; tail -5 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -E '^eco:' $(ECO_LOGS)/eco.log
+	@echo "layout: $(ECO_DIR)/route.tcl, log $(ECO_LOGS)/route.log"
+	@$(LAYOUT) $(ECO_DIR)/route.tcl > $(ECO_LOGS)/route.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ECO_LOGS)/route.log | tail -20; tail -5 $(ECO_LOGS)/route.log; exit 1; }
+	@grep -E '^eco:|DRT-0199|^Total wire length' $(ECO_LOGS)/route.log | tail -3
+	@python3 $(ECO_DIR)/splice.py --base $(ECO_FLOW)/1_edit.def --routed $(ECO_FLOW)/2_route.def \
+	  --touched $(ECO_FLOW)/touched_nets.txt --out $(ECO_FLOW)/3_splice.def
+	@echo "layout: $(ECO_DIR)/finish.tcl, log $(ECO_LOGS)/finish.log"
+	@$(LAYOUT) $(ECO_DIR)/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(ECO_LOGS)/finish.log | tail -20; tail -5 $(ECO_LOGS)/finish.log; exit 1; }
+	@grep -E '^(eco:|antenna)' $(ECO_LOGS)/finish.log
+	@python3 $(ECO_DIR)/record.py --base $(FLOW_BUILD)/final.def --eco $(ECO_FLOW)/final.def \
+	  --log $(ECO_LOGS)/finish.log --out $(ECO_FLOW)/eco_record.txt > /dev/null
+	@head -10 $(ECO_FLOW)/eco_record.txt
+
+# The ECO's final netlist against the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/equivalence/passed
+
+$(ECO_BUILD)/equivalence/passed: $(ECO_FLOW)/final.odb $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/$(TOP).v
+	$(call equivalence_job,$(ECO_FLOW)/final.v,$(ECO_BUILD)/equivalence,ECO netlist,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/hints)
+
+# The ECO database's views, written as the base's are, from the same
+# constraints. The generated-file note names the ECO's folders.
+$(ECO_VIEWS)/$(TOP)_fast.lib: $(ECO_STAMPS)/views
+	@rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS) $(ECO_LOGS)
+	@for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(VIEWS_SOURCE_FUNC_SDC) || echo $(VIEWS_SOURCE_SHIFT_SDC)); \
+	  grep -q '^set_driving_cell' $$sdc || { echo "views: no set_driving_cell in $$sdc"; exit 1; }; \
+	  sed '/^set_driving_cell/d' $$sdc > $(ECO_VIEWS)/$(TOP)_$${mode}_views.sdc; \
+	done
+	@for session in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "views: flow/views.tcl on the ECO database, $$mode mode at $$corner, log $(ECO_LOGS)/views_$${mode}_$$corner.log"; \
+	  FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(LAYOUT) flow/views.tcl > $(ECO_LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(ECO_LOGS)/views_$${mode}_$$corner.log | tail -20; exit 1; }; \
+	done
+	@sed -i -e 's|make views (flow/views.tcl)|make eco-views (flow/views.tcl)|' \
+	  -e 's|copy in views/ is committed and must equal the one in build/views/|copy in views/eco/ is committed and must equal the one in build/eco/views/|' \
+	  $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/*.lib
+	@cp $(ECO_FLOW)/final.gds $(ECO_VIEWS)/$(TOP).gds
+	@cp $(ECO_FLOW)/final.v $(ECO_VIEWS)/$(TOP).v
+	@ls $(ECO_VIEWS)
