@@ -22,7 +22,7 @@ CHECK_CASES := tests/cases
 
 .PHONY: check-own check-scan check-scan-bad check-xprop check-xprop-bad check-idle check-idle-bad \
         check-slvt check-slvt-bad check-clocks check-clocks-bad check-bank-path check-bank-path-bad \
-        check-spares check-spares-bad check-spare-timing check-spare-timing-bad
+        check-spares check-spares-bad check-spares-eco-bad check-spare-timing check-spare-timing-bad
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -216,11 +216,14 @@ check-bank-path-bad:
 
 export SPARE_CLUSTERS ?= $(FLOW_BUILD)/spare_clusters.txt
 
-check-spares: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
+# A layout of a metal-only ECO is checked with SPARE_ECO_TABLE set to its
+# table of moved pins, and the spares left per cluster are printed.
+check-spares: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS) $(SPARE_ECO_TABLE)
 	@mkdir -p $(CHECK_BUILD)
-	@echo "check-spares: $(CHECK_LAYOUT_DEF)"
-	@$(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares.log 2>&1; \
+	@echo "check-spares: $(CHECK_LAYOUT_DEF)$(if $(SPARE_ECO_TABLE), with the ECO table $(SPARE_ECO_TABLE))"
+	@SPARE_ECO_TABLE=$(SPARE_ECO_TABLE) $(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares.log 2>&1; \
 	  $(call verdict,SPARES,$(CHECK_BUILD)/spares.log)
+	@$(if $(SPARE_ECO_TABLE),grep -E '^(left|spares):' $(CHECK_BUILD)/spares.log)
 
 # The final layout with cluster grid07 removed, an input of grid08 left
 # open and the enable of grid09's gate on its TIELO, written by
@@ -230,13 +233,31 @@ check-spares-bad: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS)
 	@mkdir -p $(CHECK_BUILD)
 	@BAD_SPARES_DEF=$(CHECK_BUILD)/bad_spares.def $(LAYOUT_CHECK) $(CHECK_CASES)/bad_spares.tcl \
 	  > $(CHECK_BUILD)/spares_bad_input.log 2>&1 || { tail -5 $(CHECK_BUILD)/spares_bad_input.log; exit 1; }
-	@CHECK_LAYOUT_DEF=$(CHECK_BUILD)/bad_spares.def \
+	@CHECK_LAYOUT_DEF=$(CHECK_BUILD)/bad_spares.def SPARE_ECO_TABLE=$(SPARE_ECO_TABLE) \
 	  $(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares_bad.log 2>&1; \
 	  $(call refusal,SPARES,$(CHECK_BUILD)/spares_bad.log) && \
 	  { grep -q '^FAIL cluster grid07 is missing' $(CHECK_BUILD)/spares_bad.log \
 	    && grep -q '^FAIL spare_grid08_nand2_0/A is not on spare_grid08_one' $(CHECK_BUILD)/spares_bad.log \
 	    && grep -q '^FAIL cluster grid09: the enable of its clock gate is not on spare_grid09_one' $(CHECK_BUILD)/spares_bad.log \
 	    || { echo "SPARES did not name all three planted faults"; false; }; }
+
+# The ECO layout with an input of spare_registers_a_nand2_3 moved onto a
+# data net that its table does not list, written by
+# tests/cases/bad_spares_eco.tcl. It passes only if that pin is the one
+# fault the check names.
+check-spares-eco-bad: $(CHECK_LAYOUT_DEF) $(SPARE_CLUSTERS) $(SPARE_ECO_TABLE)
+	@test -n "$(SPARE_ECO_TABLE)" \
+	  || { echo "SPARES did not run: $@ needs an ECO layout and its SPARE_ECO_TABLE"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)
+	@BAD_SPARES_DEF=$(CHECK_BUILD)/bad_spares_eco.def $(LAYOUT_CHECK) $(CHECK_CASES)/bad_spares_eco.tcl \
+	  > $(CHECK_BUILD)/spares_eco_bad_input.log 2>&1 || { tail -5 $(CHECK_BUILD)/spares_eco_bad_input.log; exit 1; }
+	@CHECK_LAYOUT_DEF=$(CHECK_BUILD)/bad_spares_eco.def SPARE_ECO_TABLE=$(SPARE_ECO_TABLE) \
+	  $(LAYOUT_CHECK) scripts/check_spares.tcl > $(CHECK_BUILD)/spares_eco_bad.log 2>&1; \
+	  $(call refusal,SPARES,$(CHECK_BUILD)/spares_eco_bad.log) && \
+	  { grep -q '^FAIL spare_registers_a_nand2_3/A is not on spare_registers_a_one, and the ECO table does not list it$$' \
+	      $(CHECK_BUILD)/spares_eco_bad.log \
+	    && test $$(grep -c '^FAIL ' $(CHECK_BUILD)/spares_eco_bad.log) -eq 1 \
+	    || { echo "SPARES did not name spare_registers_a_nand2_3/A as the one planted fault"; false; }; }
 
 # Shift timing into and out of the spare flops at SS (setup) and FF (hold),
 # through the open spare gates, with each link's hold less its delay cell
