@@ -85,6 +85,72 @@ set clusters [lsort [lmap cluster $expected { expr {[info exists present($cluste
 puts "spares: [llength $clusters] of [llength $expected] clusters"
 
 # ----------------------------------------------------------------------------
+# ECO table
+# ----------------------------------------------------------------------------
+
+# Every row's pin on its new net. A spare cell with a pin in the table is
+# used, and its other pins keep the checks of an unused spare.
+set eco_table [expr {[info exists ::env(SPARE_ECO_TABLE)] ? $::env(SPARE_ECO_TABLE) : ""}]
+set eco_rows 0
+set eco_spare_pins 0
+set eco_existing_pins 0
+if {$eco_table ne ""} {
+  foreach fields [table_lines $eco_table] {
+    if {[llength $fields] != 4} {
+      fail "ECO table: the row '$fields' does not hold an instance, a pin, an old net and a new net"
+      continue
+    }
+    lassign $fields name pin old new
+    if {[info exists eco_row($name/$pin)]} {
+      fail "ECO table: $name/$pin has more than one row"
+      continue
+    }
+    set eco_row($name/$pin) $old
+    incr eco_rows
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "ECO table: no instance $name"
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "ECO table: $name has no pin $pin"
+      continue
+    }
+    set spare [string match spare_* $name]
+    if {$spare} {
+      set eco_used($name) 1
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "$name/$pin is open, the ECO table moves it onto $new"
+    } elseif {[$net getName] eq $old} {
+      fail "$name/$pin is still on its old net $old, the ECO table moves it onto $new"
+    } elseif {[$net getName] ne $new} {
+      fail "$name/$pin is on [$net getName], the ECO table moves it onto $new"
+    } elseif {$spare} {
+      incr eco_spare_pins
+    } else {
+      incr eco_existing_pins
+    }
+  }
+  if {$eco_rows == 0} {
+    fail "ECO table: $eco_table holds no rows"
+  }
+  puts "spares: ECO table $eco_table, $eco_rows rows, $eco_spare_pins spare and $eco_existing_pins existing pins on their new nets"
+}
+
+# A spare pin in the table must leave the tie that the make-up gives, or be
+# an open output.
+proc eco_old_net {name pin want} {
+  global eco_row
+  if {$eco_row($name/$pin) ne $want} {
+    fail "ECO table: the old net of $name/$pin is $eco_row($name/$pin), the make-up gives $want"
+  }
+}
+set unlisted [expr {$eco_table eq "" ? "" : ", and the ECO table does not list it"}]
+
+# ----------------------------------------------------------------------------
 # Ties, inputs and outputs
 # ----------------------------------------------------------------------------
 
@@ -121,19 +187,25 @@ foreach cluster $clusters {
   foreach kind $logic_kinds {
     if {![info exists cells($cluster,$kind)]} continue
     foreach inst $cells($cluster,$kind) {
+      set name [$inst getName]
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
           set want [expr {$pin in [dict get $high_pins $kind] ? $one : $zero}]
-          if {$net eq "NULL" || $want eq "NULL" || $net ne $want} {
-            fail "[$inst getName]/$pin is not on ${prefix}_[expr {$pin in [dict get $high_pins $kind] ? "one" : "zero"}]"
+          set tie ${prefix}_[expr {$pin in [dict get $high_pins $kind] ? "one" : "zero"}]
+          if {[info exists eco_row($name/$pin)]} {
+            eco_old_net $name $pin $tie
+          } elseif {$net eq "NULL" || $want eq "NULL" || $net ne $want} {
+            fail "$name/$pin is not on $tie$unlisted"
           } else {
             incr tied_inputs
           }
         } elseif {[$iterm isOutputSignal]} {
-          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-            fail "[$inst getName]/$pin drives [$net getName]"
+          if {[info exists eco_row($name/$pin)]} {
+            eco_old_net $name $pin -
+          } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            fail "$name/$pin drives [$net getName]$unlisted"
           } else {
             incr open_outputs
           }
@@ -259,13 +331,62 @@ foreach cluster $clusters {
       incr gated_flops
     }
     set data [only_net $flop D]
-    if {$data eq "NULL" || [$data getName] ne "${prefix}_zero"} {
-      fail "[$flop getName]/D is not tied low"
+    if {[info exists eco_row([$flop getName]/D)]} {
+      eco_old_net [$flop getName] D ${prefix}_zero
+    } elseif {$data eq "NULL" || [$data getName] ne "${prefix}_zero"} {
+      fail "[$flop getName]/D is not tied low$unlisted"
     }
   }
 }
 puts "spares: $gated_flops flops behind their cluster's clock gate, $open_gates gates open on their TIEHI,\
   [llength $moved_gates] enables moved by an ECO"
+
+# ----------------------------------------------------------------------------
+# Spares left
+# ----------------------------------------------------------------------------
+
+# Unused cells of each kind per cluster, the tie cells aside
+set left_kinds [lmap kind [dict keys $makeup] { expr {$kind in {tiehi tielo} ? [continue] : $kind} }]
+set header [format "left: %-12s" cluster]
+foreach kind $left_kinds {
+  append header [format "  %5s" $kind]
+  set kind_used($kind) 0
+  set kind_left($kind) 0
+}
+puts $header
+set used_cells 0
+set used_clusters 0
+foreach cluster $clusters {
+  set row [format "left: %-12s" $cluster]
+  set cluster_used 0
+  foreach kind $left_kinds {
+    set count 0
+    if {[info exists cells($cluster,$kind)]} {
+      foreach inst $cells($cluster,$kind) {
+        if {[info exists eco_used([$inst getName])]} {
+          incr kind_used($kind)
+          incr used_cells
+          set cluster_used 1
+        } else {
+          incr count
+        }
+      }
+    }
+    incr kind_left($kind) $count
+    append row [format "  %5d" $count]
+  }
+  incr used_clusters $cluster_used
+  puts $row
+}
+set left_row [format "left: %-12s" total]
+set used_row [format "left: %-12s" used]
+foreach kind $left_kinds {
+  append left_row [format "  %5d" $kind_left($kind)]
+  append used_row [format "  %5d" $kind_used($kind)]
+}
+puts $left_row
+puts $used_row
+puts "spares: $used_cells spare cells used in $used_clusters clusters"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -471,5 +592,11 @@ if {$failures} {
   puts "SPARES FAIL: $failures failures"
   exit 1
 }
-puts "SPARES PASS: [llength $clusters] clusters as the make-up gives, every gate input tied and output open,\
-  every gate open, every flop behind it and chained, farthest register [format %.1f [expr {$farthest / $dbu}]] um"
+if {$eco_table eq ""} {
+  puts "SPARES PASS: [llength $clusters] clusters as the make-up gives, every gate input tied and output open,\
+    every gate open, every flop behind it and chained, farthest register [format %.1f [expr {$farthest / $dbu}]] um"
+} else {
+  puts "SPARES PASS: [llength $clusters] clusters as the make-up gives, $eco_rows ECO pins on their new nets,\
+    $used_cells spare cells used, every other gate input tied and output open, every gate open, every flop behind\
+    it and chained, farthest register [format %.1f [expr {$farthest / $dbu}]] um"
+}
