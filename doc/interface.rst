@@ -16,10 +16,13 @@ observed at the ports and registers is specified here, fully enough to verify
 the block from its ports alone. The number of multiply lanes per unit is the
 package parameter ``LANES`` (written L below), legal from 3 to 5 and set to 4.
 
-This edition describes release 1.2. It differs from release 1.1 only in the
-accumulation status ACC_SAT and its clear CLEAR_SAT (sections 4.4 and 6.2)
-and in the ID register's version field, which reads 2 where release 1.1
-reads 1. Ports, formats and every other register are the same.
+This edition describes release 2.1. It differs from release 2.0.1 only in
+the clipping status CLIPPED and its clear CLEAR_CLIP (sections 4.4, 6.2 and
+7), and in the ID register's version field, which reads 3 where release
+2.0.1 reads 2. Ports, formats, throughput, latency and every other register
+are the same. Release 2.0.1 has the function of release 1.2, which added the
+accumulation status ACC_SAT and its clear CLEAR_SAT to release 1.1 (version
+field 1).
 
 Every port except the register port and the test inputs is synchronous to the
 rising edge of ``clk``. A transfer on a valid/ready port happens on a rising
@@ -174,7 +177,9 @@ table, into the residual tile R, for each part:
 A clipped visibility adds nothing. Its residual is still sent, with the
 ``clipped`` bit set, because its prediction is partial. The host is expected
 to cut its grid into tiles that overlap by seven cells, and to send each
-visibility to one tile that holds its whole footprint.
+visibility to one tile that holds its whole footprint. In release 2.1 every
+clipped visibility that the engine takes also sets the sticky status bit
+CLIPPED (section 6.2).
 
 Accumulation follows the order in which visibilities were taken. Every update
 of a cell sees every earlier update of that cell, including those still in
@@ -269,10 +274,11 @@ registers are never refused, except as section 7 says.
 =======  ==========  ====  ==========  =============================================
 Addr     Name        Type  Reset       Fields
 =======  ==========  ====  ==========  =============================================
-0x000    ID          RO    0x4D430200  [31:16] 0x4D43, [15:8] version 2, [7:0] L
+0x000    ID          RO    0x4D430300  [31:16] 0x4D43, [15:8] version 3, [7:0] L
 0x001    CTRL        RW    0           [0] HOLD, [1] UNLOAD (reads 0), [2] UNLOAD_SEL,
-                                       [3] CLEAR_SAT (reads 0)
-0x002    STATUS      RO    --          [0] DRAINED, [1] HELD, [2] TILE_BUSY, [3] ACC_SAT
+                                       [3] CLEAR_SAT (reads 0), [4] CLEAR_CLIP (reads 0)
+0x002    STATUS      RO    --          [0] DRAINED, [1] HELD, [2] TILE_BUSY, [3] ACC_SAT,
+                                       [4] CLIPPED
 0x003    ORIGIN      RWH   0           [15:0] ou, [31:16] ov
 0x004    SCALE       RWH   30          [5:0] prediction shift s
 0x005    KADDR       RWH   0           [7:0] word, [8] table (0 gather, 1 scatter)
@@ -280,8 +286,19 @@ Addr     Name        Type  Reset       Fields
 0x007    KDATA_HI    RWH   0           [15:0] kernel word bits 47:32
 =======  ==========  ====  ==========  =============================================
 
-The ID register's low byte is L, so ID reads 0x4D430204 at L = 4. Unlisted
+The ID register's low byte is L, so ID reads 0x4D430304 at L = 4. Unlisted
 bits read 0 and are ignored on writes.
+
+The table gives release 2.1. Release 2.0.1 differs in the three values of the
+next table and is otherwise the same.
+
+==========================  ==========================  ==========================
+Value                       Release 2.1                 Release 2.0.1
+==========================  ==========================  ==========================
+ID version field, [15:8]    3 (ID 0x4D430304 at L = 4)  2 (ID 0x4D430204 at L = 4)
+CTRL bit 4                  CLEAR_CLIP, reads 0         unlisted, reads 0, ignored
+STATUS bit 4                CLIPPED                     unlisted, reads 0
+==========================  ==========================  ==========================
 
 - HOLD high stops the engine taking visibilities (``vis_in_ready`` low).
 - UNLOAD written as 1 requests an unload of the tile that UNLOAD_SEL names
@@ -305,6 +322,25 @@ bits read 0 and are ignored on writes.
   of a visibility taken before ``reg_req`` rose for that read limited a part
   since the last clear or core reset. A visibility taken while the read is
   in progress may or may not be counted.
+- CLIPPED (release 2.1) is set by every clipped visibility (section 4.1)
+  that the engine takes, and stays set until it is cleared. Its reset value
+  is 0. The engine sets it when the visibility passes from its input stage
+  to the gather unit, which is after the visibility was taken on ``vis_in``
+  and before the engine reports DRAINED. A visibility that is offered and
+  not taken never sets it, and neither does one that a core reset drops
+  before it reaches the gather unit.
+- CLEAR_CLIP (release 2.1) written as 1 clears CLIPPED when the write takes
+  effect. A clipped visibility that reaches the gather unit in that same
+  cycle leaves CLIPPED set. Clipped visibilities still in the input stage
+  when the write takes effect set CLIPPED again afterwards, so the host
+  clears while HELD to start a tile with CLIPPED low. A CTRL write also
+  writes HOLD, UNLOAD_SEL and CLEAR_SAT, so a clear of CLIPPED while held is
+  written as 0x11, and of both status bits as 0x19 (0x15 and 0x1D with the
+  residual tile selected for unload). A refused CTRL write does not clear.
+- A STATUS read that returns DRAINED high returns CLIPPED set if any
+  visibility taken before ``reg_req`` rose for that read was clipped since
+  the last clear or core reset. A visibility taken while the read is in
+  progress may or may not be counted.
 - Registers of type RWH take a write only while HELD is high, and refuse it
   at other times, so that no visibility sees a partial kernel or geometry
   change.
@@ -342,8 +378,10 @@ does the following while it is in force.
 - A beat of a load already taken may or may not have been written, so the
   cells of that load's beats are unknown afterwards.
 - The core's registers (CTRL, ORIGIN, SCALE, KADDR, KDATA_LO, KDATA_HI)
-  return to their reset values, and ACC_SAT is cleared. An update dropped by
-  the reset does not set it.
+  return to their reset values, and ACC_SAT and CLIPPED are cleared. An
+  update dropped by the reset does not set ACC_SAT, and a visibility dropped
+  by it does not set CLIPPED, also when the reset is in force for a single
+  ``clk`` edge.
 - The register port sees the reset through a two-stage synchronizer on
   ``reg_clk``, and refuses (``reg_err``) every request that it samples while
   the synchronized level is high. An access already passed to the core ends
@@ -365,8 +403,9 @@ out of reset.
 change. While it is in force ``reg_ack`` is low and ``reg_req`` is ignored.
 An access in progress when it started may or may not have taken effect in
 the core, and is never acknowledged. The core and its traffic are not
-affected, and ACC_SAT keeps its value. After it ends, the next access is served normally, including one
-already requested in the first cycle after the reset.
+affected, and ACC_SAT and CLIPPED keep their values. After it ends, the
+next access is served normally, including one already requested in the
+first cycle after the reset.
 
 8 Meeting requests
 ==================
@@ -395,6 +434,14 @@ Limiting update whose status arrives in the      ACC_SAT stays set
 cycle in which a CLEAR_SAT write takes effect
 CLEAR_SAT written while visibilities are in      Clears the updates that arrived before the
 flight                                           write took effect, later ones set it again
+Clipped visibility that reaches the gather unit  CLIPPED stays set (release 2.1)
+in the cycle in which a CLEAR_CLIP write takes
+effect
+CLEAR_CLIP written while visibilities are in     Clears the clipped visibilities that reached the
+flight                                           gather unit before the write took effect, later
+                                                 ones set it again (release 2.1)
+CLEAR_CLIP written with UNLOAD while a transfer  Refused, CLIPPED unchanged (release 2.1)
+is pending or running
 ===============================================  ==================================================
 
 9 Measured figures
