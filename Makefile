@@ -230,11 +230,13 @@ VIEWS_SOURCE_SHIFT_SDC := $(GRADE_SHIFT_SDC)
 # A stage's stamp holds the hash of its input files and of the settings that
 # it names, and is rewritten only when that hash changes. Stages depend on
 # stamps, so they are redone when content changes, not when dates do.
+# Each make writes its own scratch copy, so that two makes side by side
+# (make release) never meet on one.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); $(foreach setting,$(1),echo '$(setting)=$($(setting))';) } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE
@@ -284,6 +286,24 @@ $(STAMPS)/gds: flow/gds.py $(FLOW_BUILD)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
 $(STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SDC) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
+
+# ----------------------------------------------------------------------------
+# ECO folders
+# ----------------------------------------------------------------------------
+
+# Release 2.1 is a metal-only ECO on the release 2.0.1 database (section
+# ECO below).
+ECO_DIR       := eco/clip_status
+ECO_BUILD     := build/eco
+ECO_SOURCE    := $(ECO_BUILD)/src
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_LOGS      := $(ECO_BUILD)/logs
+ECO_FLOW      := $(ECO_BUILD)/flow
+ECO_VIEWS     := $(ECO_BUILD)/views
+ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch
+ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv scripts/path_classes.txt
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_DESIGNS   := design_eco.json design_1200_eco.json
 
 # ----------------------------------------------------------------------------
 # Tools
@@ -621,12 +641,12 @@ signoff-early: $(FLOW_BUILD)/5_scan_stitch.odb
 signoff-early-1200: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce_1200.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
-# The whole sign-off of both grades on the one layout: the routed layout and
-# its views, the command for each configuration, the equivalence of the
-# final netlist and the project's own checks at both periods, each run even
-# when an earlier one failed. The command writes each configuration's
-# figures to runs/signoff.csv. The runs go one after the other, since
-# each takes most of the memory.
+# The whole sign-off of both grades on the release 2.0.1 layout and on the
+# release 2.1 ECO: each layout and its views, the command for each
+# configuration, the equivalence of each final netlist and the project's own
+# checks at both periods, each run even when an earlier one failed. The
+# command writes each configuration's figures to runs/signoff.csv. The runs
+# go one after the other, since each takes most of the memory.
 signoff: final views
 	@status=0; \
 	signoff run signoff/mce.toml -j $(THREADS) --record || status=1; \
@@ -634,6 +654,12 @@ signoff: final views
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-own-1200 || status=1; \
+	$(MAKE) --no-print-directory eco eco-sources || status=1; \
+	signoff run signoff/mce_eco.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory check-own-eco || status=1; \
+	$(MAKE) --no-print-directory check-own-1200-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -660,20 +686,241 @@ check-own-1200:
 	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
 
 # ----------------------------------------------------------------------------
+# ECO: clipped-visibility status (release 2.1)
+# ----------------------------------------------------------------------------
+
+# Release 2.1 is a metal-only ECO on the release 2.0.1 database. Its changes
+# to the RTL, the bench, the reference model and the path classes are
+# patches in eco/clip_status, applied to copies under build/eco/src (the
+# folders are set before the tool rules, section ECO folders). The release
+# 2.0.1 sources and their database stay as they are.
+
+$(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
+	$(call stamp,)
+
+$(ECO_SOURCE)/applied: $(ECO_STAMPS)/sources
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/scripts
+	@cp -r rtl tb model $(ECO_SOURCE)/
+	@cp scripts/path_classes.txt $(ECO_SOURCE)/scripts/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-views-copy eco
+eco-sources: $(ECO_SOURCE)/applied
+
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
+
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+# The ECO stage reads the release 2.0.1 final database and the table of pin
+# changes, and routes the touched nets on ECO_ROUTE_LAYERS with every other
+# net's wiring held, so that the layers above stay as they are.
+export ECO_FLOW_BUILD   := $(ECO_FLOW)
+export ECO_START        := $(FLOW_BUILD)/final.odb
+export ECO_TABLE        := $(ECO_DIR)/changes.txt
+export ECO_ROUTE_LAYERS := M2-M5
+export ECO_SCRIPTS      := scripts
+export ECO_SDC          := $(FLOW_SDC)
+ECO_STAGE_FILES         := $(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl $(ECO_DIR)/splice.py $(ECO_DIR)/finish.tcl \
+                           $(ECO_DIR)/record.py scripts/gate_library.tcl
+
+$(ECO_STAMPS)/layout: $(ECO_STAGE_FILES) $(ECO_TABLE) $(ECO_SDC) $(ECO_START) $(FLOW_BUILD)/final.def FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS ECO_ROUTE_LAYERS)
+
+eco-layout: $(ECO_FLOW)/final.odb
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb ;
+
+# The ECO database's GDS, merged as the base's is
+ECO_GDS_BUILD := $(ECO_FLOW)/gds
+
+$(ECO_STAMPS)/gds: flow/gds.py $(ECO_FLOW)/final.def $(GDS_TECHNOLOGY) $(GDS_CELL_FILES) FORCE
+	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEF GDS_ALLOW_EMPTY TOP)
+
+$(ECO_FLOW)/final.gds: $(ECO_STAMPS)/gds
+	@mkdir -p $(ECO_GDS_BUILD) $(ECO_LOGS)
+	@echo "gds: flow/gds.py on the ECO database, log $(ECO_LOGS)/gds.log"
+	@sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF),<lef-files>$(lef)</lef-files>)|' \
+	  -e "s|<base-path>[^<]*</base-path>|<base-path>$$(realpath $(ECO_GDS_BUILD))</base-path>|" \
+	  $(GDS_TECHNOLOGY) > $(ECO_GDS_BUILD)/technology.lyt
+	@GDS_DEF=$(ECO_FLOW)/final.def GDS_TECHNOLOGY=$(ECO_GDS_BUILD)/technology.lyt GDS_OUT=$@.new GDS_TOP=$(TOP) \
+	  klayout -zz -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^gds' $(ECO_LOGS)/gds.log | tail -3
+
+$(ECO_STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SDC) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds FORCE
+	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS)
+
+eco-gds: $(ECO_FLOW)/final.gds
+eco-views: $(ECO_VIEWS)/$(TOP)_fast.lib
+
+# The ECO's abstract and models are committed in views/eco/ beside the
+# base's.
+eco-views-copy: eco-views
+	@mkdir -p views/eco
+	@cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/eco/
+	@ls -l $(addprefix views/eco/,$(COMMITTED_VIEWS))
+
+# Everything that the ECO's sign-off reads
+eco: eco-synth eco-gds eco-views
+
+# Mask list of the ECO
+# The GDS layers whose flattened shapes differ between the base and the ECO
+# layout, for the hand-off of the metal-only ECO. The targets read the GDS
+# files as they stand and build neither, so make eco-gds runs first.
+MASK_BASE       ?= $(FLOW_BUILD)/final.gds
+MASK_ECO        ?= $(ECO_FLOW)/final.gds
+MASK_REPORT     ?= $(ECO_BUILD)/mask_list.txt
+MASK_TEST_BUILD ?= build/checks/mask_list
+MASK_THREADS    := 4
+MASK_ADDED_GDS  := $(MASK_TEST_BUILD)/added_shape.gds
+
+# $(1) base GDS, $(2) ECO GDS, $(3) report, $(4) log
+define mask_list
+rm -f $(3); \
+klayout -zz -r scripts/mask_list.py -rd base=$(1) -rd eco=$(2) -rd top=$(TOP) -rd report=$(3) \
+  -rd threads=$(MASK_THREADS) > $(4) 2>&1
+endef
+
+.PHONY: mask-list mask-list-same mask-list-bad
+mask-list:
+	@mkdir -p $(dir $(MASK_REPORT))
+	@echo "mask-list: $(MASK_BASE) against $(MASK_ECO), report $(MASK_REPORT)"
+	@$(call mask_list,$(MASK_BASE),$(MASK_ECO),$(MASK_REPORT),$(basename $(MASK_REPORT)).log); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(MASK_REPORT) | grep -q '^MASK LIST PASS' \
+	   && grep -q '^MASKS [0-9]* changed' $(MASK_REPORT); then \
+	  sed -n '/^layer /,$$p' $(MASK_REPORT); \
+	elif grep -q '^MASK LIST FAIL' $(basename $(MASK_REPORT)).log; then \
+	  grep '^FAIL' $(basename $(MASK_REPORT)).log; false; \
+	else tail -20 $(basename $(MASK_REPORT)).log; echo "mask list did not run to its verdict"; false; fi
+
+# The base GDS against itself. It passes only if no layer is listed.
+mask-list-same:
+	@mkdir -p $(MASK_TEST_BUILD)
+	@$(call mask_list,$(MASK_BASE),$(MASK_BASE),$(MASK_TEST_BUILD)/same.txt,$(MASK_TEST_BUILD)/same.log); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(MASK_TEST_BUILD)/same.txt | grep -q '^MASK LIST PASS' \
+	   && grep -qx 'MASKS 0 changed' $(MASK_TEST_BUILD)/same.txt; then \
+	  tail -2 $(MASK_TEST_BUILD)/same.txt; echo "mask list found no change between the base and itself, as it must"; \
+	elif [ $$status -eq 0 ]; then \
+	  sed -n '/^layer /,$$p' $(MASK_TEST_BUILD)/same.txt; echo "mask list found changes between the base and itself"; false; \
+	else tail -20 $(MASK_TEST_BUILD)/same.log; echo "mask list did not run to its verdict, log $(MASK_TEST_BUILD)/same.log"; false; fi
+
+# The base GDS with one M5 rectangle of 1 x 0.5 um added in the top cell,
+# clear of every other M5 shape, by tests/cases/mask_list_added_shape.py.
+# It passes only if M5 alone is listed, with that rectangle as its XOR.
+mask-list-bad:
+	@mkdir -p $(MASK_TEST_BUILD)
+	@klayout -zz -r tests/cases/mask_list_added_shape.py -rd base=$(MASK_BASE) -rd out=$(MASK_ADDED_GDS) -rd top=$(TOP) \
+	  > $(MASK_TEST_BUILD)/added_shape.log 2>&1 || { tail -5 $(MASK_TEST_BUILD)/added_shape.log; exit 1; }
+	@$(call mask_list,$(MASK_BASE),$(MASK_ADDED_GDS),$(MASK_TEST_BUILD)/bad.txt,$(MASK_TEST_BUILD)/bad.log); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(MASK_TEST_BUILD)/bad.txt | grep -q '^MASK LIST PASS' \
+	   && grep -qx 'MASKS 1 changed: M5' $(MASK_TEST_BUILD)/bad.txt \
+	   && [ "$$(grep -cE '^[0-9]+/[0-9]+ ' $(MASK_TEST_BUILD)/bad.txt)" -eq 1 ] \
+	   && grep -qE '^50/0 +M5 +1 +0\.5000 +0$$' $(MASK_TEST_BUILD)/bad.txt; then \
+	  sed -n '/^50\/0 /p;/^MASKS /p' $(MASK_TEST_BUILD)/bad.txt; echo "mask list found the added M5 rectangle alone, as it must"; \
+	elif [ $$status -eq 0 ]; then \
+	  sed -n '/^layer /,$$p' $(MASK_TEST_BUILD)/bad.txt; echo "mask list did not find the added M5 rectangle alone"; false; \
+	else tail -20 $(MASK_TEST_BUILD)/bad.log; echo "mask list did not run to its verdict, log $(MASK_TEST_BUILD)/bad.log"; false; fi
+
+# The picture of the ECO's layout
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/layout.png
+$(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.def scripts/image.tcl
+	@mkdir -p $(ECO_LOGS)
+	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/image.tcl > $(ECO_LOGS)/image.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/image.log; exit 1; }
+
+# The project's own checks on the ECO's database at both periods, with the
+# patched bench's activity, the ECO's views and the spare check reading the
+# ECO's table. The bad inputs are the base's (check-own), since the scripts
+# are the same, and the spare check's own ECO case. The 1.0 GHz run also
+# tries the mask list on two equal GDS and on one with a shape added.
+ECO_CHECKS      := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path check-spares \
+                   check-spares-eco-bad check-spare-timing views-check
+ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_LAYOUT_DEF=$(ECO_FLOW)/final.def \
+                   VIEWS_CHECK_DIR=$(ECO_VIEWS) VIEWS_CHECK_NETLIST=$(ECO_FLOW)/final.v SPARE_ECO_TABLE=$(ECO_TABLE) \
+                   SIM_MODELS="$(ECO_SOURCE)/rtl/mce_pkg.sv $(sort $(wildcard tb/models/*.sv))" \
+                   POWER_BENCH="$(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
+
+.PHONY: check-own-eco check-own-1200-eco timing-classes-eco timing-classes-1200-eco
+check-own-eco: eco eco-sources
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS) mask-list-same mask-list-bad" CHECK_BUILD=build/checks/eco \
+	  FLOORPLAN_RECORD=build/checks/eco/floorplan_record.txt $(ECO_CHECK_FILES) \
+	  VIEWS_CHECK_BUILD=build/checks/eco/views VIEWS_CHECK_REPORT=build/checks/eco/views_check.txt
+
+check-own-1200-eco: eco eco-sources
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS)" CHECK_BUILD=build/checks/eco_1200 \
+	  CHECK_SDC=$(GRADE_FUNC_SDC) SPARE_TIMING_SDC=$(GRADE_SHIFT_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  FLOORPLAN_RECORD=build/checks/eco_1200/floorplan_record.txt $(ECO_CHECK_FILES) \
+	  VIEWS_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+	  VIEWS_CHECK_BUILD=build/checks/eco_1200/views VIEWS_CHECK_REPORT=build/checks/eco_1200/views_check.txt
+
+# Timing by path class on the ECO's database, with the class table that
+# names the new registers and each ECO configuration's parasitics
+timing-classes-eco: eco-sources
+	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco \
+	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt \
+	  TIMING_SPEF_SLOW=build/signoff/mce_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_eco/parasitics/FF.spef
+
+timing-classes-1200-eco: eco-sources
+	@$(MAKE) --no-print-directory timing-classes TIMING_DEF=$(ECO_FLOW)/final.def TIMING_BUILD=build/checks/eco_1200 \
+	  TIMING_CLASSES=$(ECO_SOURCE)/scripts/path_classes.txt TIMING_SDC=$(GRADE_FUNC_SDC) \
+	  TIMING_SPEF_SLOW=build/signoff/mce_1200_eco/parasitics/SS.spef TIMING_SPEF_FAST=build/signoff/mce_1200_eco/parasitics/FF.spef
+
+# The patched bench on the patched RTL, every entry of both ECO design
+# descriptions at its own period, and one run of it: make eco-bench-NAME
+ECO_BENCH := BENCH_DIR=$(ECO_BUILD)/bench BENCH_DESIGNS="$(ECO_DESIGNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
+             BENCH_SOURCES="$(ECO_RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $(ECO_SOURCE)/model/mce_model_pkg.sv $(ECO_SOURCE)/tb/mce_tb.sv"
+
+.PHONY: eco-bench
+eco-bench: eco-sources
+	@$(MAKE) --no-print-directory bench $(ECO_BENCH)
+
+eco-bench-%: eco-sources
+	@$(MAKE) --no-print-directory bench-$* $(ECO_BENCH)
+
+# The patched bench through sign-off at both periods, as CI runs it
+.PHONY: signoff-bench-eco signoff-bench-1200-eco
+signoff-bench-eco: eco-sources
+	signoff run signoff/mce_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_eco
+
+signoff-bench-1200-eco: eco-sources
+	signoff run signoff/mce_1200_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_1200_eco
+
+# ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# Every result from the committed files: the final database and its
-# views, sign-off of both grades, the final netlist's equivalence, the own
-# checks at both periods and the timing record by path class on each run's
-# parasitics, and the picture of the layout. Each runs even when an earlier
-# one failed, and the record reads all of them. Each configuration runs under
-# the release bars, unless rows of its own stand in tb/pending: it then runs
-# without them, and the record says that it is not signed off. A checkout with changes is built, but its
-# record says so and fails.
+# Every result from the committed files: the release 2.0.1 database and
+# its views, the release 2.1 ECO on it and its views, then two streams side
+# by side. The first runs sign-off of both grades on each layout, the timing
+# record by path class on each run's parasitics and the ECO's mask list; the
+# second runs the equivalence of each final netlist and the own checks of
+# each layout at both periods. They go side by side because the own checks
+# take little memory beside a sign-off run. Each step runs even when an
+# earlier one failed, and the record reads all of them. Each configuration
+# runs under the release bars, unless rows of its own stand in tb/pending: it
+# then runs without them, and the record says that it is not signed off. A
+# checkout with changes is built, but its record says so and fails.
 RELEASE_BUILD := build/release
 
-.PHONY: release
+# $(1) configuration, $(2) suffix of its files in the release folder
+define release_signoff
+-bars=$$(grep -q '^$(1):' tb/pending || echo --release); \
+  signoff run signoff/$(1).toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff$(2).log
+-cp build/signoff/$(1)/report.json $(RELEASE_BUILD)/report$(2).json
+endef
+
+.PHONY: release release-signoff release-own
 release:
 	@rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
 	@echo "$$(git rev-parse HEAD) $$(test -z "$$(git status --porcelain)" && echo clean || echo changed)" \
@@ -681,29 +928,42 @@ release:
 	@cat $(RELEASE_BUILD)/commit.txt
 	$(MAKE) --no-print-directory final views
 	@cp $(FLOW_BUILD)/9_eco_record.txt $(RELEASE_BUILD)/eco_record.txt
-	-bars=$$(grep -q '^mce:' tb/pending || echo --release); \
-	  signoff run signoff/mce.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff.log
-	-cp build/signoff/mce/report.json $(RELEASE_BUILD)/report.json
-	-bars=$$(grep -q '^mce_1200:' tb/pending || echo --release); \
-	  signoff run signoff/mce_1200.toml -j $(THREADS) $$bars 2>&1 | tee $(RELEASE_BUILD)/signoff_1200.log
-	-cp build/signoff/mce_1200/report.json $(RELEASE_BUILD)/report_1200.json
-	-$(MAKE) --no-print-directory equivalence-final
-	-cp $(FLOW_BUILD)/equivalence_final/verdict.txt $(RELEASE_BUILD)/equivalence.log
-	-$(MAKE) --no-print-directory check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
-	-$(MAKE) --no-print-directory check-own-1200 2>&1 | tee $(RELEASE_BUILD)/own_1200.log
-	-$(MAKE) --no-print-directory timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
-	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
-	-$(MAKE) --no-print-directory timing-classes-1200 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
-	-$(MAKE) --no-print-directory image
+	-$(MAKE) --no-print-directory eco eco-sources
+	-cp $(ECO_FLOW)/eco_record.txt $(RELEASE_BUILD)/clip_status_record.txt
+	-$(MAKE) --no-print-directory -j 2 release-signoff release-own
+	-$(MAKE) --no-print-directory image eco-image
 	@python3 scripts/release_record.py $(RELEASE_BUILD) > $(RELEASE_BUILD)/record.txt; \
 	  status=$$?; cat $(RELEASE_BUILD)/record.txt; exit $$status
+
+release-signoff:
+	$(call release_signoff,mce,)
+	$(call release_signoff,mce_1200,_1200)
+	$(call release_signoff,mce_eco,_eco)
+	$(call release_signoff,mce_1200_eco,_1200_eco)
+	-$(MAKE) --no-print-directory -j 1 timing-classes TIMING_SPEF_SLOW=build/signoff/mce/parasitics/SS.spef \
+	  TIMING_SPEF_FAST=build/signoff/mce/parasitics/FF.spef 2>&1 | tee $(RELEASE_BUILD)/timing.log
+	-$(MAKE) --no-print-directory -j 1 timing-classes-1200 2>&1 | tee $(RELEASE_BUILD)/timing_1200.log
+	-$(MAKE) --no-print-directory -j 1 timing-classes-eco 2>&1 | tee $(RELEASE_BUILD)/timing_eco.log
+	-$(MAKE) --no-print-directory -j 1 timing-classes-1200-eco 2>&1 | tee $(RELEASE_BUILD)/timing_1200_eco.log
+	-$(MAKE) --no-print-directory -j 1 mask-list
+	-cp $(ECO_BUILD)/mask_list.txt $(RELEASE_BUILD)/mask_list.txt
+
+release-own:
+	-$(MAKE) --no-print-directory -j 1 equivalence-final
+	-cp $(FLOW_BUILD)/equivalence_final/verdict.txt $(RELEASE_BUILD)/equivalence.log
+	-$(MAKE) --no-print-directory -j 1 eco-equivalence
+	-cp $(ECO_BUILD)/equivalence/verdict.txt $(RELEASE_BUILD)/equivalence_eco.log
+	-$(MAKE) --no-print-directory -j 1 check-own 2>&1 | tee $(RELEASE_BUILD)/own.log
+	-$(MAKE) --no-print-directory -j 1 check-own-1200 2>&1 | tee $(RELEASE_BUILD)/own_1200.log
+	-$(MAKE) --no-print-directory -j 1 check-own-eco 2>&1 | tee $(RELEASE_BUILD)/own_eco.log
+	-$(MAKE) --no-print-directory -j 1 check-own-1200-eco 2>&1 | tee $(RELEASE_BUILD)/own_1200_eco.log
 
 # Run 009's logs with a failed sign-off planted. The record must read every
 # log and fail for that verdict alone.
 .PHONY: release-record-bad
 release-record-bad:
 	@mkdir -p $(RELEASE_BUILD)_bad
-	@python3 scripts/release_record.py tests/cases/bad_release > $(RELEASE_BUILD)_bad/record.txt \
+	@python3 scripts/release_record.py tests/cases/bad_release --layouts "release 2.0.1" > $(RELEASE_BUILD)_bad/record.txt \
 	  2> $(RELEASE_BUILD)_bad/errors.txt; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && [ "$$(tail -1 $(RELEASE_BUILD)_bad/record.txt)" = "RELEASE FAIL: mce sign-off FAIL" ]; then \
@@ -719,7 +979,7 @@ release-record-bad:
 # CI
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench signoff-bench signoff-bench-1200 \
+CI_STEPS := bench signoff-bench signoff-bench-1200 signoff-bench-eco \
             placed equivalence signoff-early signoff-early-1200 check-floorplan \
             check-floorplan-bad \
             release-record-bad unit-size unit-size-bad

@@ -48,16 +48,21 @@ def own_steps(own_log):
     return steps
 
 
-# The two configurations of the one layout: the files of each in the
-# release folder carry its suffix, and the layout has its equivalence log
-# and stage record.
+# The two configurations of the release 2.0.1 layout and the two of the
+# release 2.1 ECO on it: the files of each in the release folder carry its
+# suffix, and each layout has its equivalence log and stage record. The ECO
+# has its mask list too.
 CONFIGURATIONS = (
-    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "final layout"},
-    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "final layout"},
+    {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "release 2.0.1"},
+    {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "release 2.0.1"},
+    {"name": "mce_eco", "grade": "1.0 GHz", "suffix": "_eco", "period": "1000 ps", "layout": "release 2.1 ECO"},
+    {"name": "mce_1200_eco", "grade": "1.2 GHz", "suffix": "_1200_eco", "period": "833 ps", "layout": "release 2.1 ECO"},
 )
 LAYOUTS = (
-    {"name": "final layout", "equivalence": "equivalence.log", "record": "eco_record.txt",
-     "title": "Timing repair stage of the final layout"},
+    {"name": "release 2.0.1", "equivalence": "equivalence.log", "record": "eco_record.txt",
+     "title": "Timing repair stage of the release 2.0.1 layout"},
+    {"name": "release 2.1 ECO", "equivalence": "equivalence_eco.log", "record": "clip_status_record.txt",
+     "title": "ECO stage of release 2.1 on the release 2.0.1 layout", "masks": "mask_list.txt"},
 )
 
 
@@ -93,8 +98,11 @@ def own_result(folder, suffix):
 def main():
     arguments = sys.argv[1:]
     layouts = [layout["name"] for layout in LAYOUTS]
-    if len(arguments) != 1:
-        fail("usage: release_record.py RELEASE_FOLDER")
+    if len(arguments) == 3 and arguments[1] == "--layouts":
+        layouts = arguments[2].split(",")
+        arguments = arguments[:1]
+    if len(arguments) != 1 or not set(layouts) <= {layout["name"] for layout in LAYOUTS}:
+        fail("usage: release_record.py RELEASE_FOLDER [--layouts 'release 2.0.1,release 2.1 ECO']")
     folder = Path(arguments[0])
     configurations = [configuration for configuration in CONFIGURATIONS if configuration["layout"] in layouts]
 
@@ -106,6 +114,7 @@ def main():
     # states it, and the record of its last stage
     equivalence = {}
     stage_records = {}
+    masks = {}
     for layout in LAYOUTS:
         if layout["name"] not in layouts:
             continue
@@ -117,6 +126,11 @@ def main():
         if len(stage_record) < 2:
             fail(f"{layout['record']} holds no table")
         stage_records[layout["name"]] = stage_record
+        if "masks" in layout:
+            found = re.findall(r"^MASKS (\d+) changed(?:: (.*))?$", read(folder / layout["masks"]), re.M)
+            if len(found) != 1:
+                fail(f"no single MASKS line in {layout['masks']}")
+            masks[layout["name"]] = found[0]
 
     def table(log_name, title):
         found = re.search(rf"^{title}.*?\n\n(.*?)\n\n", read(folder / log_name), re.M | re.S)
@@ -170,6 +184,8 @@ def main():
         lines.append(f"sign-off {configuration['name']:8} {signoff['line']} ({bars})")
     for layout, (verdict, rest) in equivalence.items():
         lines.append(f"equivalence       {layout}: EQUIVALENCE {verdict} {rest}")
+    for layout, (count, names) in masks.items():
+        lines.append(f"masks             {layout}: {count} changed{': ' + names if names else ''}")
     for configuration, _, own, _, _ in results:
         lines.append(f"own {configuration['name']:13} {own['passed']} passed, {own['failed']} failed")
 
