@@ -154,10 +154,9 @@ if {![file readable $::env(CHECK_LAYOUT_DEF)]} {
   refuse "layout $::env(CHECK_LAYOUT_DEF) cannot be read"
 }
 set block [read_layout]
-set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-foreach library $libraries {
-  read_liberty $library
-}
+# The spare flops sit behind clock gates held open, so the libraries are
+# read without the gates' conditional arcs (gate_library.tcl).
+read_libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 if {[get_cells -quiet *] eq ""} {
   refuse "$::env(CHECK_LAYOUT_DEF) holds no instance"
 }
