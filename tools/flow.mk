@@ -146,7 +146,8 @@ $(VIEWS_BUILD)/$(TOP)_fast.lib: $(STAMPS)/views
 # at 0. An x of the reference is free, so the netlist must agree whatever it
 # holds. The keys that the hints ask for (clock gates as enables) are added.
 # $(1) netlist, $(2) folder, $(3) what is compared, and optionally $(4) the
-# RTL files and $(5) the hints folder, else the base's
+# RTL files, $(5) the hints folder, else the base's, and $(6) a table of
+# instances renamed in the copy of the netlist (instance, register name)
 define equivalence_job
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equivalence: $(1) against the RTL, in $(2)"
@@ -157,6 +158,14 @@ define equivalence_job
 	  -e '/^ assign scan_out\[/d' -e '/^ FILLER[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$/d' \
 	  $(1) > $(2)/in/net.v
 	@! grep -q scan_out $(2)/in/net.v
+	@if [ -n "$(6)" ]; then \
+	  grep -v '^#' $(6) | while read -r instance register; do \
+	    [ -n "$$instance" ] || continue; \
+	    grep -q "^ [A-Za-z0-9_]* $$instance (" $(2)/in/net.v || { echo "equivalence: no instance $$instance in $(1)"; exit 1; }; \
+	    sed -i "s/^\( [A-Za-z0-9_]*\) $$instance (/\1 \\\\$$register  (/" $(2)/in/net.v; \
+	    grep -qF " \\$$register  (" $(2)/in/net.v || { echo "equivalence: $$instance not renamed"; exit 1; }; \
+	  done; \
+	fi
 	@cp -r $(or $(5),$(FLOW_BUILD)/synth/hints) $(2)/in/hints
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -294,8 +303,8 @@ $(ECO_FLOW)/final.odb: $(ECO_STAMPS)/layout
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_BUILD)/equivalence/passed
 
-$(ECO_BUILD)/equivalence/passed: $(ECO_FLOW)/final.odb $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/$(TOP).v
-	$(call equivalence_job,$(ECO_FLOW)/final.v,$(ECO_BUILD)/equivalence,ECO netlist,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/hints)
+$(ECO_BUILD)/equivalence/passed: $(ECO_FLOW)/final.odb $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/$(TOP).v $(ECO_DIR)/registers.txt
+	$(call equivalence_job,$(ECO_FLOW)/final.v,$(ECO_BUILD)/equivalence,ECO netlist,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/hints,$(ECO_DIR)/registers.txt)
 
 # The ECO database's views, written as the base's are, from the same
 # constraints. The generated-file note names the ECO's folders.
@@ -319,3 +328,27 @@ $(ECO_VIEWS)/$(TOP)_fast.lib: $(ECO_STAMPS)/views
 	@cp $(ECO_FLOW)/final.gds $(ECO_VIEWS)/$(TOP).gds
 	@cp $(ECO_FLOW)/final.v $(ECO_VIEWS)/$(TOP).v
 	@ls $(ECO_VIEWS)
+
+# The ECO's netlist with the ID term's OR4 reading address bit 1 twice in
+# place of bit 2, so that ID bit 8 also reads 1 at index 4 (SCALE). The
+# target passes only if the job ends with the verdict not equivalent.
+ECO_EQUIVALENCE_BAD := $(ECO_BUILD)/equivalence_bad
+
+$(ECO_EQUIVALENCE_BAD)/netlist.v: $(ECO_FLOW)/final.odb
+	@mkdir -p $(@D)
+	@sed '/^ OR4x1_ASAP7_75t_R spare_registers_a_or4_0 /,/;$$/s/\.D(_022576_)/.D(_022575_)/' \
+	  $(ECO_FLOW)/final.v > $@
+	@! cmp -s $(ECO_FLOW)/final.v $@ || { rm -f $@; echo "no input D on _022576_ at the ID term's OR4"; exit 1; }
+
+.PHONY: eco-equivalence-bad eco-equivalence-bad-job
+eco-equivalence-bad-job: $(ECO_EQUIVALENCE_BAD)/netlist.v $(ECO_SOURCE)/applied $(ECO_BUILD)/synth/$(TOP).v
+	$(call equivalence_job,$(ECO_EQUIVALENCE_BAD)/netlist.v,$(ECO_EQUIVALENCE_BAD)/job,bad ECO netlist,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/hints,$(ECO_DIR)/registers.txt)
+
+eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD)/netlist.v
+	@if $(MAKE) --no-print-directory eco-equivalence-bad-job > $(ECO_EQUIVALENCE_BAD)/make.log 2>&1; then \
+	  cat $(ECO_EQUIVALENCE_BAD)/make.log; echo "the ECO's equivalence job passed a bad netlist"; exit 1; \
+	elif grep -qx 'EQUIVALENCE FAIL bad ECO netlist: not equivalent (exit 1)' $(ECO_EQUIVALENCE_BAD)/job/verdict.txt; then \
+	  cat $(ECO_EQUIVALENCE_BAD)/job/verdict.txt; echo "the ECO's equivalence job refused the bad netlist, as it must"; \
+	else \
+	  tail -20 $(ECO_EQUIVALENCE_BAD)/make.log; echo "the ECO's equivalence job failed for another reason"; exit 1; \
+	fi
