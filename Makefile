@@ -843,7 +843,8 @@ $(ECO_FLOW)/layout.png: $(ECO_FLOW)/final.def scripts/image.tcl
 # patched bench's activity, the ECO's views and the spare check reading the
 # ECO's table. The bad inputs are the base's (check-own), since the scripts
 # are the same, and the spare check's own ECO case. The 1.0 GHz run also
-# tries the mask list on two equal GDS and on one with a shape added.
+# tries the mask list on two equal GDS and on one with a shape added, and
+# the ECO's equivalence job on a netlist with a wrong ID term.
 ECO_CHECKS      := check-scan check-xprop check-idle check-slvt check-clocks check-bank-path check-spares \
                    check-spares-eco-bad check-spare-timing views-check
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_LAYOUT_DEF=$(ECO_FLOW)/final.def \
@@ -853,7 +854,8 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_LAYOUT_DEF=$(ECO_FLOW
 
 .PHONY: check-own-eco check-own-1200-eco timing-classes-eco timing-classes-1200-eco
 check-own-eco: eco eco-sources
-	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS) mask-list-same mask-list-bad" CHECK_BUILD=build/checks/eco \
+	@$(MAKE) --no-print-directory check-own OWN_CHECKS="$(ECO_CHECKS) mask-list-same mask-list-bad eco-equivalence-bad" \
+	  CHECK_BUILD=build/checks/eco \
 	  FLOORPLAN_RECORD=build/checks/eco/floorplan_record.txt $(ECO_CHECK_FILES) \
 	  VIEWS_CHECK_BUILD=build/checks/eco/views VIEWS_CHECK_REPORT=build/checks/eco/views_check.txt
 
