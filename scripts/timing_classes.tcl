@@ -156,7 +156,8 @@ if {![file readable $::env(CHECK_LAYOUT_DEF)]} {
 set block [read_layout]
 # The spare flops sit behind clock gates held open, so the libraries are
 # read without the gates' conditional arcs (gate_library.tcl).
-read_libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+read_libraries $libraries
 if {[get_cells -quiet *] eq ""} {
   refuse "$::env(CHECK_LAYOUT_DEF) holds no instance"
 }
