@@ -474,3 +474,121 @@ release run (016b).
        reads the arc.
      - ``make check-spare-timing`` (link lines), stitch log (run 016)
 
+
+5 Review of the metal-only ECO (release 2.1)
+============================================
+
+The clipped-visibility status (block specification, section 14) was
+planned as a metal-only ECO on the release 2.0.1 database, made from its
+spares. One reading of the plan against the requirements, the 2.0.1
+sources, bench, flow and own checks, and the sign-off notes on [frozen]
+and ECOs gave F1 to F6, and the plan was fixed before the patches and the
+stage were written. G1 to G3 came from building it. Run 017 is the record
+of the trial and the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The locked bench's ``registers`` run on the ECO netlist reads ID
+       0x4D430304 against its literal 0x4D430204, and after any clipped
+       visibility its STATUS check (bits 31:4 zero) fails. The ``resets``
+       and ``saturation`` runs check the same literal, and the locked model
+       returns it.
+     - Serious
+     - The locked bench runs on the 2.0.1 RTL and netlist, the patched
+       bench and model on the ECO netlist. The patch differs from the lock
+       only in the ID literal, the STATUS bit 4 rule and the new tests.
+     - ECO configurations' bench and gate-level runs, base configurations'
+       on 2.0.1 (run 017)
+   * - F2
+     - A one-edge core reset meets a clipped visibility at the flag's tap.
+       The flag is a spare flop with no reset pin, so it loads 1 during the
+       reset, and the status register loads it in the first cycle after:
+       CLIPPED reads 1 with nothing taken since the reset.
+     - Serious
+     - The flag's D is gated by the core reset (a third input of the
+       flag's AND4, on ``net3336``), and the tap is the decoder-to-gather
+       hand-off.
+     - ``clip_pulses`` (one-edge core resets swept over a clipped
+       hand-off), on RTL and in sign-off's gate-level runs
+   * - F3
+     - A STATUS read after a clipped visibility. Bit 4 of the read data is
+       formed by existing cells, so no existing cell reads the new spare
+       gate unless an existing input moves onto it. A table of spare pins
+       alone leaves CLIPPED reading 0 and the ID at version 2.
+     - Minor
+     - The ECO table has a row for every pin that changes, existing pins
+       too (``_106220_`` A1 and ``_095383_`` B1). The stage checks each
+       old net first, and the spare check covers every row.
+     - ``make check-spares`` with the table, ``check-spares-eco-bad``,
+       patched bench in sign-off's gate-level runs
+   * - F4
+     - The first row moves a spare flop's D off its cluster's tie net, and
+       the layout tool refuses to disconnect a pin of a dont_touch net or
+       connect to a dont_touch instance.
+     - Minor
+     - The stage clears dont_touch on what it edits and sets it again on
+       the tie nets and on the 1,053 unused spare gates.
+     - ECO stage log (``eco: dont_touch set again``), spare check
+   * - F5
+     - The per-class timing record before and after the ECO. The own class
+       script reads the stock libraries, where a gate held open passes no
+       rising edge, so every path into or out of the flag and status flops
+       is unclocked there.
+     - Minor
+     - The own timing scripts read the open-gate library (their
+       ``read_libraries`` and the ECO stage's timing session), and the
+       class table gains the class ``clipped`` with the flag, status and
+       response steps.
+     - ``make timing-classes-eco`` and ``timing-classes-1200-eco``
+   * - F6
+     - The frozen layer list was to include the held layers that the
+       release run shows unchanged, which edits the configuration after
+       the run that judges it.
+     - Minor
+     - The held layers (M6, M7, V5, V6 with M8, M9, V7, V8) and the ceiling
+       of 37 rerouted nets (31 in the trial, with 20%) are taken from the
+       trial ECO run and set before the release run. The ECO's nets route
+       on M2 to M5.
+     - The release run's ``frozen`` and ``goals`` groups
+   * - G1
+     - The stage routes in a session read from DEF and builds the ECO's
+       database from the spliced DEF. The DEF lists the supply pins
+       first, so the database held VDD and VSS ahead of the signal pins,
+       and the ECO's abstract listed them first, where the base's lists
+       them last.
+     - Minor
+     - The ECO's final session makes the supply pins again after the
+       signal pins, with their shapes and status. The ECO's abstract then
+       equals the base's apart from its note.
+     - ``views/eco/mce.lef`` against ``views/mce.lef``, sign-off's
+       ``rebuilt`` group
+   * - G2
+     - A held M1 layer. The GDS mask of M1 is unchanged (the mask list
+       compares the merged shapes, and each new M1-M2 via lands inside a
+       cell pin), but sign-off's frozen check counts the 26 new vias as M1
+       changes.
+     - Minor
+     - M1 is not held in the [frozen] list. The mask list of the hand-off
+       is the GDS comparison.
+     - Trial frozen run with M1 held (run 017), ``make mask-list``
+   * - G3
+     - The project's equivalence job on the ECO netlist, with the patched
+       RTL's synthesis hints. That synthesis maps the design again (its
+       cell mix differs by hundreds of cells of a kind), but keeps the
+       register names, and the two new registers are spare flops that the
+       reference knows under other names. The job ended without an answer
+       (exit 2), as did runs without hints, with renamed nets and against
+       the patched synthesis alone.
+     - Minor
+     - The job renames the two spare flops in its copy of the netlist to
+       the registers that they hold (``eco/clip_status/registers.txt``).
+       The ECO netlist is then proved in 33 s.
+     - ``make eco-equivalence``, ``eco-equivalence-bad`` (run 017)

@@ -1038,3 +1038,150 @@ register with a synchronous reset clears. The ECO's configuration names
 the gate in ``SPARE_ECO_GATES``, so that the spare check accepts its
 moved enable. A flop that must change clock domain is not taken from
 another domain's cluster: cluster ``port`` serves ``reg_clk``.
+
+13.6 Release 2.1 on the spares
+------------------------------
+
+Release 2.1 (section 14) is the first change made on the spares. It uses 13
+spare cells of three clusters and moves two existing pins, as the next
+table gives (``eco/clip_status/changes.txt``, one row for each of the 38
+pins that change). The dry run of section 13.3 placed the register block's
+cells in ``registers_a``, ``registers_b``, ``grid35`` and ``grid41``. As
+built, the flag takes ``grid41``, the cluster nearest the decoder's
+hand-off (about 10 um from the decoded register), and the status register
+and the read terms take the register block's two clusters, so ``grid35``
+stays whole.
+
+===========  ================================  =============================================
+Cluster      Cells used                        Function
+===========  ================================  =============================================
+grid41       flop 0, AND4                      Flag: D = hand-off and clipped and not reset
+registers_b  flop 0, AND4, 3 NAND2, 2 INV      Status register with its set, clear and reset
+registers_a  AOI22, INV, OR4, AND4             STATUS bit 4 and ID bit 8 read terms
+===========  ================================  =============================================
+
+The nets that the change reads exist in the 2.0.1 netlist. Each was found
+in the netlist and its function is proved by both equivalence checks of
+the ECO netlist against the patched RTL.
+
+=================  =============================================================
+Net                Function
+=================  =============================================================
+``_038273_``       Hand-off from the decoded register to the gather unit
+                   (enable of the gather unit's next-visibility registers)
+``_019877_``       ``decoded_clipped``
+``net3336``        Core reset, low active (a buffer of the reset tree)
+``_050948_``       Accepted CTRL write
+``_000143_``       ``captured_data[4]``, complemented (the register's QN)
+``_022931_``       Address index 2 (STATUS)
+``_022574_`` ...   Address bits 0 to 2 (``_022574_``, ``_022575_``, ``_022576_``)
+``_037742_``       No listed read decided (complement of the read qualifier)
+``_037818_``       Read data bit 4 before its qualifier (moved input of
+                   ``_106220_``, pin A1)
+``_037744_``       Read data bit 8, qualified and complemented (moved input of
+                   ``_095383_``, pin B1)
+=================  =============================================================
+
+The status register's next state is formed as
+``AND4(reset_n, NAND2(flag_n, NAND2(clipped, NAND2(ctrl_write, data_4))))``,
+so a flag wins over a clear in the same cycle. STATUS bit 4 becomes the OR
+of the old read term and ``index 2 and clipped`` ahead of the response
+register's qualifier (an AOI22 and an inverter), and ID bit 8 gains
+``index 0`` at the qualified, complemented term of the response register
+(an OR4 of the complemented qualifier and the three address bits, then an
+AND4). No cell is added, removed, moved or resized, and both spare flops
+keep their clock, scan input, scan enable and place on their chain.
+
+The spares left afterwards are those of the base except in the three
+clusters of the next table (the spare check's count). Every other cluster
+keeps its 21 cells.
+
+===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
+Cluster      flop  gate  nand2  nor2  aoi22  oai22  xor2  inv  buf  and4  or4
+===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
+grid41       1     1     4      2     1      1      1     4    1    0     1
+registers_a  2     1     4      2     0      1      1     3    1    0     0
+registers_b  1     1     1      2     1      1      1     2    1    0     1
+Total left   110   56    221    112   55     56     56    221  56   53    55
+===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
+
+The spare check reads the ECO's table on the ECO layout: every row's pin on
+its new net (and an existing pin off its old one), every other spare pin
+as section 13.1 gives, and the table above. A copy of the ECO layout with
+``spare_registers_a_nand2_3/A`` moved onto a data net that the table does
+not list is refused for that pin alone (``check-spares-eco-bad``).
+
+14 Clipped-visibility status
+============================
+
+Release 2.1 adds the sticky status bit CLIPPED (STATUS[4]), its clear
+CLEAR_CLIP (CTRL[4]) and the ID register's version 3 (interface
+specification, sections 4.4 and 6.2). It is a metal-only ECO on the
+release 2.0.1 database, made from the spares of section 13.6. The 2.0.1
+sources, bench, model, constraints and flow stay as they are, and the
+change is a set of patches in ``eco/clip_status`` that make applies to
+copies under ``build/eco/src``.
+
+14.1 Logic
+----------
+
+The flag is taken where the decoded register hands a visibility to the
+gather unit, so a visibility offered and not taken, a held input or a
+bubble never sets it. It is registered beside the decoder and ORed into
+the status register beside the register block a cycle later, both on the
+free-running core clock, as ACC_SAT's status register is. The next table
+gives the cycles from the hand-off.
+
+=====  =========================================================================
+Cycle  Content
+=====  =========================================================================
+0      Hand-off of a visibility whose footprint is clipped (``decoded_valid``,
+       ``decoded_ready`` and ``decoded_clipped``)
+1      Flag (``clipped_taken``), loaded with the hand-off gated by the core
+       reset
+2      Status register, set by the flag and cleared by the core reset and by
+       an accepted CTRL write with bit 4 set. A flag in the cycle of the clear
+       wins
+=====  =========================================================================
+
+Spare flops have no reset pin, so the flag's D is gated by the core reset.
+Without it a one-edge core reset that meets a clipped hand-off would load
+the flag during the reset and set the status register again in the first
+cycle after it (design review, F2). The status register is set two cycles
+after the hand-off, while the visibility is still in the gather unit, so
+before DRAINED can rise (``clip_drained`` sweeps it).
+
+14.2 Verification
+-----------------
+
+The locked bench checks release 2.0.1's ID literal and STATUS bits, so it
+runs on the 2.0.1 RTL and netlist, and the patched bench and model run on
+the ECO (design review, F1). The patched bench differs from the locked one
+only in the ID literal (0x4D430304), the STATUS bit 4 rule and the tests of
+the next table. Sign-off takes at most twelve runs, so the new tests join
+four of them (``design_eco.json`` and ``design_1200_eco.json``).
+
+================  ==================================================================
+Test              Outcome checked
+================  ==================================================================
+``clip_edges``    Each edge and corner of the tile one cell outside sets CLIPPED,
+                  and the cells just inside each edge do not. Bit 4 written to
+                  other registers, refused writes and CTRL reads do not clear
+``clip_handoff``  A clipped visibility offered while held, and one at each of six
+                  places in a full engine with the output stalled, sets CLIPPED only
+                  once handed to the gather unit
+``clip_clear``    Clears as 0x09, 0x11, 0x15, 0x0D, 0x19 and 0x1D, a clear during
+                  traffic, and the clear swept cycle by cycle against the flag's
+                  arrival (the flag wins)
+``clip_refused``  0x12 and 0x1F during an unload and 0x16 during a load do not clear
+``clip_drained``  A STATUS read swept against the hand-off: CLIPPED is set in every
+                  read that returns DRAINED after a clipped visibility was taken
+``clip_resets``   A register reset alone in traffic keeps CLIPPED, a core reset
+                  alone clears it, both seen in the first access after it
+``clip_pulses``   One-edge core resets on every edge from the hand-off to 13
+                  cycles after it leave CLIPPED low 30 and 200 cycles later
+================  ==================================================================
+
+Every new test fails on the 2.0.1 RTL. The patched bench passes all its
+runs on the patched RTL and, in sign-off's gate-level simulation, on the
+ECO netlist, at 1.0 and 0.833 ns.
