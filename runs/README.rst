@@ -52,4 +52,8 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 016  Release 2.0.1 trial, 833 ps        sign-off --release  +7.1         0            +9.0      0         0      12,740
 016  Release 2.0.1 at 1 GHz, clean      release sign-off    +71.2        0            +9.0      0         0      12,740
 016  Release 2.0.1 at 833 ps, clean     release sign-off    +7.1         0            +9.0      0         0      12,740
+017  Release 2.1 ECO trial, 1 GHz       sign-off --record   +71.5        0            +9.0      0         0      12,740
+017  Release 2.1 ECO trial, 833 ps      sign-off --record   +7.5         0            +9.0      0         0      12,740
+017  Release 2.1 ECO at 1 GHz, clean    release sign-off    +71.5        0            +9.0      0         0      12,740
+017  Release 2.1 ECO at 833 ps, clean   release sign-off    +7.5         0            +9.0      0         0      12,740
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
