@@ -109,7 +109,7 @@ output (doc/spec.rst, section 1.1).
   buffers that its hold at FF needs (run record 016, section 7).
 - The project's equivalence job proves the ECO netlist only with its two
   used spare flops renamed, in the job's copy, to the patched RTL's
-  registers; unnamed, eqcheck ended without an answer. The same job gives
+  registers; unnamed, the equivalence tool ended without an answer. The same job gives
   no answer on the ECO's bad input (a wrong ID term) within about ten
   minutes, which refuses it, but finds no trace of the fault
   (doc/design_review.rst, G3).
