@@ -110,7 +110,7 @@ tree paths as the functional ones (section 6). Every model holds the cell
 session must bind the instance to the library of the mode that it times.
 
 The first and last flop of every chain sit behind clock gates that
-``test_mode`` holds open through their test input. The ASAP7 gate has a
+``scan_en`` holds open through their test input. The ASAP7 gate has a
 falling-only output arc whose condition then holds, and OpenROAD disables the
 gate's unconditional arc for it, so no rising edge passes the gate. A chip
 that times the block flat in shift mode in OpenROAD, from ``mce.v`` and the
@@ -493,7 +493,8 @@ following.
    residual per visibility, in order, from ``vis_out``.
 5. Write CTRL with UNLOAD and UNLOAD_SEL set (residual tile), and take its 512
    beats from ``tile_out``. The unload waits until every scatter write has
-   landed, so no wait is needed before the command.
+   landed and all but two residuals have been taken, so no wait is needed
+   before the command.
 
 A residual with ``clipped`` set has a partial prediction, and its visibility
 added nothing to the residual tile. The host should send that visibility again

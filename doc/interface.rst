@@ -29,7 +29,8 @@ rising edge of ``clk``. A transfer on a valid/ready port happens on a rising
 edge at which both ``valid`` and ``ready`` are high. A source that raises
 ``valid`` must hold it and its data unchanged until the transfer. The engine
 may raise and lower ``ready`` at any time, and never waits for ``valid``
-before raising ``ready``.
+before raising ``ready``, except ``tile_in_ready``, which rises only once a
+load requested by ``tile_in_valid`` starts (section 5.3).
 
 2 Ports
 =======
@@ -203,10 +204,10 @@ transfer is pending. The throughput figure is the average number of cycles
 between successive residual transfers after the first, over a run of at
 least 500 back-to-back visibilities, and it equals ceil(64/L) exactly.
 
-The latency from the edge that takes a visibility to the edge at which its
-residual is first offered, with the engine idle before, depends neither on
-the footprint's position nor on the banks that its cells use. Its value at
-L = 4 is given in section 9.
+The latency from the edge that takes a visibility to the edge that raises
+``vis_out_valid`` with its residual, with the engine idle before, depends
+neither on the footprint's position nor on the banks that its cells use. Its
+value at L = 4 is given in section 9.
 
 5 Tile transfers
 ================
@@ -238,9 +239,9 @@ A transfer and the visibility stream are ordered as follows.
    including one taken on the same edge as the request, belongs before the
    transfer.
 2. The transfer starts when the engine is drained: every visibility taken
-   has sent its residual into the output buffer and every one of its scatter
-   writes has landed in the banks. ``tile_in_ready`` (load) or
-   ``tile_out_valid`` (unload) is low until then.
+   has sent its residual into the output buffer, which holds two residuals,
+   and every one of its scatter writes has landed in the banks.
+   ``tile_in_ready`` (load) or ``tile_out_valid`` (unload) is low until then.
 3. While a transfer runs, it owns every bank and moves one beat a cycle when
    the other side is ready.
 4. When an unload and a load are both pending, the unload runs first.
@@ -300,13 +301,14 @@ CTRL bit 4                  CLEAR_CLIP, reads 0         unlisted, reads 0, ignor
 STATUS bit 4                CLIPPED                     unlisted, reads 0
 ==========================  ==========================  ==========================
 
-- HOLD high stops the engine taking visibilities (``vis_in_ready`` low).
+- HOLD high stops the engine taking visibilities (``vis_in_ready`` low)
+  before the write is acknowledged.
 - UNLOAD written as 1 requests an unload of the tile that UNLOAD_SEL names
   (0 model, 1 residual). Such a write is refused while a transfer is
   pending or running.
 - DRAINED is high when no visibility is inside the engine (section 5.3) and
-  every scatter write has landed. A residual waiting on ``vis_out`` does not
-  count.
+  every scatter write has landed. Up to two residuals waiting on ``vis_out``
+  do not count.
 - HELD is HOLD and DRAINED together.
 - TILE_BUSY is high while a transfer is pending or running.
 - ACC_SAT is set by every accumulation update that limits a part (section
@@ -364,8 +366,9 @@ of the tiles and the kernel tables are unknown until they are loaded.
 7.2 Core reset
 --------------
 
-``rst_n`` is asynchronous. It acts within 4 ``clk`` cycles of a change, and
-does the following while it is in force.
+``rst_n`` is asynchronous. A low pulse of ``rst_n`` that no rising edge of
+``clk`` samples may be ignored. The reset acts within 4 ``clk`` cycles of a
+change, and does the following while it is in force.
 
 - ``vis_in_ready`` and ``tile_in_ready`` are low, and ``vis_out_valid`` and
   ``tile_out_valid`` are low. No port takes a transfer.
@@ -399,13 +402,14 @@ out of reset.
 7.3 Register reset
 ------------------
 
-``reg_rst_n`` is asynchronous. It acts within 4 ``reg_clk`` cycles of a
-change. While it is in force ``reg_ack`` is low and ``reg_req`` is ignored.
-An access in progress when it started may or may not have taken effect in
-the core, and is never acknowledged. The core and its traffic are not
-affected, and ACC_SAT and CLIPPED keep their values. After it ends, the
-next access is served normally, including one already requested in the
-first cycle after the reset.
+``reg_rst_n`` is asynchronous and must stay low for at least 4 ``reg_clk``
+cycles. It acts within 4 ``reg_clk`` cycles of a change. While it is in
+force ``reg_ack`` is low and ``reg_req`` is ignored. An access in progress
+when it started may or may not have taken effect in the core, and is never
+acknowledged. The core and its traffic are not affected, and ACC_SAT and
+CLIPPED keep their values. After it ends, the next access is served
+normally, including one already requested in the first cycle after the
+reset.
 
 8 Meeting requests
 ==================
