@@ -16,7 +16,7 @@ export RTL_FILES := rtl/mce_pkg.sv $(filter-out rtl/mce_pkg.sv,$(sort $(wildcard
 # grade's functional constraints; each grade's sign-off and own checks read
 # their own (FUNC_SDC and SHIFT_SDC at 1.0 GHz, GRADE_FUNC_SDC and
 # GRADE_SHIFT_SDC at 1.2 GHz).
-export FLOW_SDC       := constraints/mce_1200_func.sdc
+export FLOW_SDC       := constraints/layout_2.0.1.sdc
 export FUNC_SDC       := constraints/mce_func.sdc
 export SHIFT_SDC      := constraints/mce_shift.sdc
 export GRADE_FUNC_SDC := constraints/mce_1200_func.sdc

@@ -31,9 +31,12 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macro has a typical view only, so its delays carry 10%.
+# The SRAM macro has a typical view only, so its delays and its setup and
+# hold times carry 10%. A hold check takes the early factor.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
 # Scan ports (west edge)
