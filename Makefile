@@ -711,7 +711,10 @@ $(ECO_SOURCE)/applied: $(ECO_STAMPS)/sources
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-views-copy eco
 eco-sources: $(ECO_SOURCE)/applied
 
-$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied $(FLOW_SDC) tools/synth.tcl FORCE
+# The patched files come with the mark, and their content makes the stamp.
+$(ECO_RTL_FILES): $(ECO_SOURCE)/applied ;
+
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied $(ECO_RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) VT_SUFFIXES CLOCK_GATE_CELL TOP)
 
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -890,7 +893,7 @@ eco-bench: eco-sources
 eco-bench-%: eco-sources
 	@$(MAKE) --no-print-directory bench-$* $(ECO_BENCH)
 
-# The patched bench through sign-off at both periods, as CI runs it
+# The patched bench through sign-off at each period. CI runs the 1.0 GHz one.
 .PHONY: signoff-bench-eco signoff-bench-1200-eco
 signoff-bench-eco: eco-sources
 	signoff run signoff/mce_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_eco
