@@ -261,7 +261,7 @@ equivalence-bad: $(EQUIVALENCE_BAD_BUILD)/netlist.v
 	fi
 
 # ----------------------------------------------------------------------------
-# ECO: clipped-visibility status
+# ECO: clipped-visibility status and unload order
 # ----------------------------------------------------------------------------
 
 # The patched RTL synthesized alone, as the reference of the ECO's
