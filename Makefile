@@ -291,16 +291,19 @@ $(STAMPS)/views: flow/views.tcl $(VIEWS_SOURCE_FUNC_SDC) $(VIEWS_SOURCE_SHIFT_SD
 # ECO folders
 # ----------------------------------------------------------------------------
 
-# Release 2.1 is a metal-only ECO on the release 2.0.1 database (section
-# ECO below).
+# Release 2.2 is a metal-only ECO on the release 2.0.1 database (section
+# ECO below). It makes two changes, each with its folder of patches and pin
+# changes, and the stage's scripts are in the first.
 ECO_DIR       := eco/clip_status
+ECO_CHANGES   := eco/clip_status eco/unload_order
 ECO_BUILD     := build/eco
 ECO_SOURCE    := $(ECO_BUILD)/src
 ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_LOGS      := $(ECO_BUILD)/logs
 ECO_FLOW      := $(ECO_BUILD)/flow
 ECO_VIEWS     := $(ECO_BUILD)/views
-ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch
+ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch \
+                 eco/unload_order/rtl.patch eco/unload_order/tb.patch
 ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv scripts/path_classes.txt
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_DESIGNS   := design_eco.json design_1200_eco.json
@@ -724,12 +727,17 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 # net's wiring held, so that the layers above stay as they are.
 export ECO_FLOW_BUILD   := $(ECO_FLOW)
 export ECO_START        := $(FLOW_BUILD)/final.odb
-export ECO_TABLE        := $(ECO_DIR)/changes.txt
+export ECO_TABLE        := $(ECO_BUILD)/changes.txt
 export ECO_ROUTE_LAYERS := M2-M5
 export ECO_SCRIPTS      := scripts
-export ECO_SDC          := $(FLOW_SDC)
+export ECO_SDC          := $(GRADE_FUNC_SDC)
 ECO_STAGE_FILES         := $(ECO_DIR)/eco.tcl $(ECO_DIR)/route.tcl $(ECO_DIR)/splice.py $(ECO_DIR)/finish.tcl \
                            $(ECO_DIR)/record.py scripts/gate_library.tcl
+
+# The stage reads one table, the changes' tables in order.
+$(ECO_TABLE): $(addsuffix /changes.txt,$(ECO_CHANGES))
+	@mkdir -p $(@D)
+	@cat $^ > $@
 
 $(ECO_STAMPS)/layout: $(ECO_STAGE_FILES) $(ECO_TABLE) $(ECO_SDC) $(ECO_START) $(FLOW_BUILD)/final.def FORCE
 	$(call stamp,$(PLATFORM_SETTINGS) FAST_LIBS ECO_ROUTE_LAYERS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# mce_eco.toml  Sign-off configuration of the release 2.1 ECO
+# mce_eco.toml  Sign-off configuration of the release 2.2 ECO
 # ============================================================================
 
 include = "signoff/mce.limits.toml"
@@ -115,8 +115,8 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
 # No cell is added, removed, moved or resized, and the rerouted nets have a
-# ceiling of the trial run's count with a margin of 20%, since the router
-# may meet the held wires differently in another run (run record 017).
+# ceiling of the trial run's count (39) with a margin of 20%, since the
+# router may meet the held wires differently in another run (run record 018).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -135,7 +135,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 46
 
 # ----------------------------------------------------------------------------
 # Scan

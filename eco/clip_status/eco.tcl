@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Pin changes of the clipped-status ECO on the base
+# eco.tcl  Pin changes of the ECO on the base
 # ============================================================================
 
 set build $::env(ECO_FLOW_BUILD)
@@ -72,7 +72,7 @@ foreach row $rows {
     continue
   }
   if {$new ne "-" && [$block findNet [db_name $new]] eq "NULL" && ![string match {clip_*} $new]
-      && ![string match {version_*} $new]} {
+      && ![string match {version_*} $new] && ![string match {unload_order_*} $new]} {
     puts "eco: FAIL new net $new of $instance/$pin is neither in the database nor named as a new net"
     incr failures
     continue

@@ -89,20 +89,27 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
 }
 
-# ECO paths: into the two new registers and the two response bits
+# ECO paths: into the new registers and the two response bits
 set endpoints {}
 foreach name [list spare_grid41_flop_0 spare_registers_b_flop_0 \
     "u_config.response_data\\\[4\\\]\$_DFFE_PP_" "u_config.response_data\\\[8\\\]\$_DFFE_PP_"] {
   lappend endpoints [get_pins $name/D]
 }
+
+# The unload order's refusal and held-back load request end at several
+# registers each
+set through [get_pins {spare_grid41_inv_0/Y spare_grid26_and4_0/Y}]
 foreach delay {max min} corner {slow fast} {
   puts "eco paths, $corner corner, $delay delay:"
   report_checks -path_delay $delay -scenes $corner -to $endpoints -group_path_count 4 -format end
   report_checks -path_delay $delay -scenes $corner -to $endpoints -fields {slew cap fanout}
+  foreach pin $through {
+    report_checks -path_delay $delay -scenes $corner -through $pin -fields {slew cap fanout}
+  }
 }
 foreach delay {max min} corner {slow fast} {
   set slacks {}
-  foreach pin $endpoints {
+  foreach pin [concat $endpoints $through] {
     lappend slacks [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
   }
   puts [format "eco: %s at %s, least ECO path slack %.1f ps" \

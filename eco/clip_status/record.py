@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# record.py  Stage record of the clipped-status ECO
+# record.py  Stage record of the ECO
 # ============================================================================
 
 import argparse
