@@ -303,7 +303,7 @@ ECO_LOGS      := $(ECO_BUILD)/logs
 ECO_FLOW      := $(ECO_BUILD)/flow
 ECO_VIEWS     := $(ECO_BUILD)/views
 ECO_PATCHES   := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch $(ECO_DIR)/path_classes.patch \
-                 eco/unload_order/rtl.patch eco/unload_order/tb.patch
+                 eco/unload_order/rtl.patch eco/unload_order/tb.patch eco/unload_order/path_classes.patch
 ECO_INPUTS    := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/mce_model_pkg.sv scripts/path_classes.txt
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_DESIGNS   := design_eco.json design_1200_eco.json

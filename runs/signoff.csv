@@ -51,14 +51,14 @@ mce_1200_eco,core_area_um2,26019.7
 mce_1200_eco,die_area_um2,46144.2
 mce_1200_eco,excepted_endpoints,330
 mce_1200_eco,exceptions,16
-mce_1200_eco,hold_slack_ns,0.008966
+mce_1200_eco,hold_slack_ns,0.007918
 mce_1200_eco,max_delays_ns,1.333
 mce_1200_eco,period_ns,0.833
-mce_1200_eco,power_mw,98
-mce_1200_eco,setup_slack_ns,0.007451
-mce_1200_eco,synth_cells,67791
+mce_1200_eco,power_mw,98.0003
+mce_1200_eco,setup_slack_ns,0.01114
+mce_1200_eco,synth_cells,68031
 mce_1200_eco,timed_endpoints,66349
-mce_1200_eco,wire_length_um,614896
+mce_1200_eco,wire_length_um,614997
 mce_eco,bench_idle_end_ns,23025.5
 mce_eco,bench_idle_start_ns,20525.5
 mce_eco,bench_lanes,4
@@ -71,11 +71,11 @@ mce_eco,core_area_um2,26019.7
 mce_eco,die_area_um2,46144.2
 mce_eco,excepted_endpoints,330
 mce_eco,exceptions,16
-mce_eco,hold_slack_ns,0.008966
+mce_eco,hold_slack_ns,0.007918
 mce_eco,max_delays_ns,1.5
 mce_eco,period_ns,1
-mce_eco,power_mw,85.931
-mce_eco,setup_slack_ns,0.071516
-mce_eco,synth_cells,67791
+mce_eco,power_mw,85.9313
+mce_eco,setup_slack_ns,0.074988
+mce_eco,synth_cells,68031
 mce_eco,timed_endpoints,66349
-mce_eco,wire_length_um,614896
+mce_eco,wire_length_um,614997
