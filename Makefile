@@ -645,7 +645,7 @@ signoff-early-1200: $(FLOW_BUILD)/5_scan_stitch.odb
 	signoff run signoff/mce_1200.toml -j $(THREADS) --early $(FLOW_BUILD)/5_scan_stitch.def
 
 # The whole sign-off of both grades on the release 2.0.1 layout and on the
-# release 2.1 ECO: each layout and its views, the command for each
+# release 2.2 ECO: each layout and its views, the command for each
 # configuration, the equivalence of each final netlist and the project's own
 # checks at both periods, each run even when an earlier one failed. The
 # command writes each configuration's figures to runs/signoff.csv. The runs
@@ -689,14 +689,15 @@ check-own-1200:
 	  VIEWS_CHECK_BUILD=$(GRADE_CHECK_BUILD)/views VIEWS_CHECK_REPORT=$(GRADE_CHECK_BUILD)/views_check.txt
 
 # ----------------------------------------------------------------------------
-# ECO: clipped-visibility status (release 2.1)
+# ECO: clipped-visibility status and unload order (release 2.2)
 # ----------------------------------------------------------------------------
 
-# Release 2.1 is a metal-only ECO on the release 2.0.1 database. Its changes
+# Release 2.2 is a metal-only ECO on the release 2.0.1 database. Its changes
 # to the RTL, the bench, the reference model and the path classes are
-# patches in eco/clip_status, applied to copies under build/eco/src (the
-# folders are set before the tool rules, section ECO folders). The release
-# 2.0.1 sources and their database stay as they are.
+# patches in eco/clip_status (release 2.1) and eco/unload_order, applied in
+# that order to copies under build/eco/src (the folders are set before the
+# tool rules, section ECO folders). The release 2.0.1 sources and their
+# database stay as they are.
 
 $(ECO_STAMPS)/sources: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
 	$(call stamp,)
@@ -914,7 +915,7 @@ signoff-bench-1200-eco: eco-sources
 # ----------------------------------------------------------------------------
 
 # Every result from the committed files: the release 2.0.1 database and
-# its views, the release 2.1 ECO on it and its views, then two streams side
+# its views, the release 2.2 ECO on it and its views, then two streams side
 # by side. The first runs sign-off of both grades on each layout, the timing
 # record by path class on each run's parasitics and the ECO's mask list; the
 # second runs the equivalence of each final netlist and the own checks of

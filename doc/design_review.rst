@@ -592,3 +592,80 @@ of the trial and the release run.
        the registers that they hold (``eco/clip_status/registers.txt``).
        The ECO netlist is then proved in 33 s.
      - ``make eco-equivalence``, ``eco-equivalence-bad`` (run 017)
+
+6 Review of the unload order and the macro checks (release 2.2)
+================================================================
+
+Two faults of release 2.1 were found after its release, H1 and H2 in the
+register block and the tile controller and H3 in the constraints. H4 to H6
+came from building the repair. Run 018 is the record of the trial and the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The engine is held and the residual tile holds data. An UNLOAD
+       write of the residual tile is decided in the cycle after the edge
+       at which ``tile_in_valid`` is first sampled high for a load into
+       the same tile. The refusal reads ``busy_status``, a copy of
+       ``tile_busy`` one edge late, so the write is taken, the load runs
+       first and the unload returns the loaded zeros. A clear in the same
+       write is applied.
+     - Serious
+     - The refusal reads ``busy_status or tile_busy`` (``grid41``, a NAND2
+       and an inverter ahead of ``_080017_``).
+     - ``unload_race`` (patched bench, both periods, gate-level runs)
+   * - H2
+     - As H1, with ``tile_in_valid`` first sampled on the decision's own
+       edge. ``load_request`` and ``unload_request`` are registered on the
+       same edge, and ``start_load`` gives way only to ``unload_pending``,
+       which follows one edge later, so the load starts first.
+     - Serious
+     - ``start_load`` also waits while ``unload_request`` is high
+       (``grid26``, an AND4 ahead of ``_106617_``).
+     - ``unload_race``
+   * - H3
+     - The typical-only macro's setup and hold checks. The SDCs derated
+       the macro's delays alone, and the timer derates checks only with
+       ``-cell_check``, so every check at ``addr_in``, ``ce_in``,
+       ``we_in`` and ``wd_in`` was made against the library's 50 ps
+       instead of the specified 55 ps.
+     - Serious
+     - A check derate of 1.10 for setup and hold in all four SDCs. The
+       flow reads ``constraints/layout_2.0.1.sdc``, the constraints that
+       the release 2.0.1 layout was built with, so ``make final`` still
+       rebuilds that database.
+     - Sign-off of all four configurations (``slack``, ``corners``)
+   * - H4
+     - The first form of H1 moved ``busy_status``'s D onto the D net of
+       ``tile_busy`` through a spare buffer. That net is a path from
+       ``tile_in_valid``, whose hold at FF the port buffers and hold
+       buffers ahead of ``load_request`` give. At ``busy_status`` it had
+       -95 ps of hold.
+     - Serious
+     - The refusal term of H1, which reads two registers.
+     - ECO stage's path report (run 018)
+   * - H5
+     - The first form of H2 took ``unload_request`` from ``net1689``,
+       which the base routes on M6 and M7. The stage routes every touched
+       net again on M2 to M5, so one VIA56 and one VIA67 were gone and the
+       frozen check failed.
+     - Minor
+     - The AND4 reads ``_024148_`` and ``_024140_``, both routed on M1 to
+       M3 beside the tile controller.
+     - Sign-off's ``frozen`` group
+   * - H6
+     - The patched RTL's synthesis stamp hashed only the empty mark that
+       the patch step touches, so a changed patch kept the old reference.
+       The equivalence job then gave no answer and sign-off's ``equiv``
+       group found seven registers' next states changed.
+     - Minor
+     - The stamp hashes the patched files.
+     - ``make eco-equivalence``, sign-off's ``equiv`` group

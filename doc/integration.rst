@@ -19,8 +19,10 @@ specification. These notes give what the chip needs beyond them. Figures
 marked run 013 come from the run of ``make release`` for release 1.1 at
 commit 07a508c. Release 2.0 hands off a new layout with the same outline,
 pins, macro placement and constraints, and section 14 gives what it
-changes. Release 2.1 is a metal-only ECO on the release 2.0.1 layout, whose
-views stand under ``views/eco/`` (section 15). The figures of run 013 elsewhere in these notes are release 1.1's. Where a figure differs
+changes. Releases 2.1 and 2.2 are metal-only ECOs on the release 2.0.1
+layout, and the views of release 2.2 stand under ``views/eco/`` (section
+15). The figures of run 013 elsewhere in these notes are release 1.1's.
+Where a figure differs
 between the grades, both are given, and the 1.2 GHz grade's alone is in
 section 12.
 
@@ -710,16 +712,27 @@ that uses a spare flop as a gated register moves its gate's enable onto a
 data net, which must stay true during reset (block specification, section
 13.5).
 
-15 Release 2.1
-==============
+15 Releases 2.1 and 2.2
+=======================
 
 Release 2.1 adds the clipped-visibility status CLIPPED (STATUS bit 4) and
 its clear CLEAR_CLIP (CTRL bit 4), and the ID register reads version 3
 (0x4D430304). The interface specification, sections 4.4, 6.2 and 7, gives
 their function, and the block specification, sections 13.6 and 14, the
-logic and its mapping onto the spare cells. It is a metal-only ECO on the
-release 2.0.1 database: 13 spare cells and two existing pins are wired
-again, and no cell is added, removed, moved or resized.
+logic and its mapping onto the spare cells.
+
+Release 2.2 refuses an UNLOAD write, or runs the unload first, when a load
+is requested while the write is decided (interface specification, section
+8, and block specification, section 15). Release 2.1 could take such a
+write, run the load first and then unload the loaded tile, so a host that
+clears the residual tile with a load right after its UNLOAD write needs
+release 2.2. The ID register reads version 3 in both releases. Release 2.2
+also times the macros' setup and hold checks with their 10% derate, at
+55 ps (block specification, section 9).
+
+Both changes are one metal-only ECO on the release 2.0.1 database: 16
+spare cells and four existing pins are wired again, and no cell is added,
+removed, moved or resized.
 
 Host software clears CLIPPED with 0x11 written to CTRL while the engine is
 held (0x19 to clear ACC_SAT too), before a tile is scattered, and reads
@@ -727,11 +740,11 @@ it with STATUS after the last visibility of the tile has drained. A set
 CLIPPED means that at least one visibility of the tile fell partly outside
 it and added nothing to the residual tile.
 
-For the chip top, the next table gives what release 2.1 changes against
+For the chip top, the next table gives what release 2.2 changes against
 release 2.0.1.
 
 ==========================================  ==================================================
-Item                                        Release 2.1 against release 2.0.1
+Item                                        Release 2.2 against release 2.0.1
 ==========================================  ==================================================
 Register map and ID                         CTRL bit 4 and STATUS bit 4 added, ID 0x4D430304
                                             (0x4D430204)
@@ -740,11 +753,12 @@ Outline, pins (shape, layer and order)      equal, ``views/eco/mce.lef`` equals
 Placement, clock tree, scan chains          equal (every cell, filler and tap in its place;
                                             chain lengths and order as release 2.0.1)
 Power grid, keep-outs, macro placement      equal (M8, M9, V7 and V8 unchanged)
-Constraints and port budgets                equal (``constraints/``)
+Constraints and port budgets                port budgets equal, the macros' checks derated
+                                            by 10% (``constraints/``)
 ``mce_slow.lib``, ``mce_fast.lib``,         the same 785 pins; new values from the ECO's
 ``mce_shift_slow.lib``,                     extracted wires, under ``views/eco/``
 ``mce_shift_fast.lib``
-``mce.gds``, ``mce.v``, SPEF                the ECO database: 31 nets wired again on M2 to M5
+``mce.gds``, ``mce.v``, SPEF                the ECO database: 39 nets wired again on M2 to M5
 Masks                                       M2, M3, M4, M5 and V1 to V4 change; every other
                                             layer, M1 and M6 to V8 among them, is unchanged
                                             (``make mask-list``)
@@ -752,7 +766,8 @@ Masks                                       M2, M3, M4, M5 and V1 to V4 change; 
 
 The chip top keeps its floorplan, pin access, power connection and
 constraints, and takes the ECO's GDS, netlist, parasitics and timing
-models. A chip that is already taped out with release 2.0.1 needs new
-masks for the eight layers of the mask list alone. The base database and
-its views (``views/``) are rebuilt from the same commit by ``make final
-views``, and the ECO's by ``make eco eco-views``.
+models. A chip that is already taped out with release 2.0.1 or 2.1 needs
+new masks for the eight layers of the mask list alone. The base database
+and its views (``views/``) are rebuilt from the same commit by ``make final
+views``, and the ECO's by ``make eco eco-views``. Release 2.1's database
+is not rebuilt from this commit. Its sources are those of commit f2180b6.

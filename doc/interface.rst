@@ -16,11 +16,13 @@ observed at the ports and registers is specified here, fully enough to verify
 the block from its ports alone. The number of multiply lanes per unit is the
 package parameter ``LANES`` (written L below), legal from 3 to 5 and set to 4.
 
-This edition describes release 2.1. It differs from release 2.0.1 only in
+This edition describes release 2.2. It differs from release 2.0.1 only in
 the clipping status CLIPPED and its clear CLEAR_CLIP (sections 4.4, 6.2 and
 7), and in the ID register's version field, which reads 3 where release
 2.0.1 reads 2. Ports, formats, throughput, latency and every other register
-are the same. Release 2.0.1 has the function of release 1.2, which added the
+are the same. Release 2.1 reads the same ID and differs from release 2.2
+only where a load is requested while an UNLOAD write is decided (section
+8): release 2.1 may take the write and run the load first. Release 2.0.1 has the function of release 1.2, which added the
 accumulation status ACC_SAT and its clear CLEAR_SAT to release 1.1 (version
 field 1).
 
@@ -425,6 +427,10 @@ visibilities in flight                           earlier ones (section 4.4)
 Load or unload requested while visibilities      Drained first, as section 5.3 says
 are in flight
 Load and unload pending together                 Unload first
+Load requested (``tile_in_valid`` sampled high)  The write is refused with no effect and the load
+between the request and the acknowledge of an    runs, or the write is taken and the unload runs
+UNLOAD write                                     first, returning the tile as it was before the
+                                                 load (release 2.2)
 UNLOAD written while a transfer is pending or    Refused
 running
 Kernel, geometry or scale write while not HELD   Refused, no effect

@@ -1039,25 +1039,32 @@ the gate in ``SPARE_ECO_GATES``, so that the spare check accepts its
 moved enable. A flop that must change clock domain is not taken from
 another domain's cluster: cluster ``port`` serves ``reg_clk``.
 
-13.6 Release 2.1 on the spares
-------------------------------
+13.6 Releases 2.1 and 2.2 on the spares
+---------------------------------------
 
-Release 2.1 (section 14) is the first change made on the spares. It uses 13
-spare cells of three clusters and moves two existing pins, as the next
-table gives (``eco/clip_status/changes.txt``, one row for each of the 38
-pins that change). The dry run of section 13.3 placed the register block's
-cells in ``registers_a``, ``registers_b``, ``grid35`` and ``grid41``. As
-built, the flag takes ``grid41``, the cluster nearest the decoder's
-hand-off (about 10 um from the decoded register), and the status register
-and the read terms take the register block's two clusters, so ``grid35``
-stays whole.
+Release 2.1 (section 14) is the first change made on the spares, and
+release 2.2 (section 15) adds the second to it. The two are one ECO on the
+release 2.0.1 database. Together they use 16 spare cells of four clusters
+and move four existing pins, as the next table gives
+(``eco/clip_status/changes.txt`` and ``eco/unload_order/changes.txt``, one
+row for each of the 48 pins that change). The dry run of section 13.3
+placed the register block's cells in ``registers_a``, ``registers_b``,
+``grid35`` and ``grid41``. As built, the flag takes ``grid41``, the cluster
+nearest the decoder's hand-off (about 10 um from the decoded register), and
+the status register and the read terms take the register block's two
+clusters, so ``grid35`` stays whole. The refusal term takes ``grid41``
+again, and the load start ``grid26``, the cluster nearest the tile
+controller.
 
 ===========  ================================  =============================================
 Cluster      Cells used                        Function
 ===========  ================================  =============================================
 grid41       flop 0, AND4                      Flag: D = hand-off and clipped and not reset
+grid41       NAND2 0, INV 0                    Busy term of the UNLOAD refusal (release 2.2)
 registers_b  flop 0, AND4, 3 NAND2, 2 INV      Status register with its set, clear and reset
 registers_a  AOI22, INV, OR4, AND4             STATUS bit 4 and ID bit 8 read terms
+grid26       AND4                              Load request held back by an unload request
+                                               (release 2.2)
 ===========  ================================  =============================================
 
 The nets that the change reads exist in the 2.0.1 netlist. Each was found
@@ -1080,6 +1087,14 @@ Net                Function
                    ``_106220_``, pin A1)
 ``_037744_``       Read data bit 8, qualified and complemented (moved input of
                    ``_095383_``, pin B1)
+``_006323_``       ``busy_status``, complemented (the register's QN)
+``net4162``        ``tile_busy``, complemented (a buffer of the register's QN)
+``_022949_``       UNLOAD refusal term, complemented (output of ``_080017_``,
+                   whose input B moves from ``_006323_``)
+``_024140_``       ``load_request`` (an inverter of the register's QN)
+``_024148_``       ``unload_request``, complemented
+``_051335_``       Load start (output of ``_106617_``, whose input A moves from
+                   ``_024140_``)
 =================  =============================================================
 
 The status register's next state is formed as
@@ -1089,20 +1104,30 @@ of the old read term and ``index 2 and clipped`` ahead of the response
 register's qualifier (an AOI22 and an inverter), and ID bit 8 gains
 ``index 0`` at the qualified, complemented term of the response register
 (an OR4 of the complemented qualifier and the three address bits, then an
-AND4). No cell is added, removed, moved or resized, and both spare flops
-keep their clock, scan input, scan enable and place on their chain.
+AND4).
 
-The spares left afterwards are those of the base except in the three
+The UNLOAD refusal's busy input becomes
+``INV(NAND2(busy_status_n, tile_busy_n))``, the complement of
+``busy_status or tile_busy``, at input B of ``_080017_``. The load request
+that the start term reads becomes ``AND4(load_request, unload_request_n)``
+at input A of ``_106617_``. ``_024140_`` has no other load, and the only
+other reader of the load request (``_094727_``) takes the register's QN and
+is unchanged. No cell is added, removed, moved or resized, and
+both spare flops keep their clock, scan input, scan enable and place on
+their chain.
+
+The spares left afterwards are those of the base except in the four
 clusters of the next table (the spare check's count). Every other cluster
 keeps its 21 cells.
 
 ===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
 Cluster      flop  gate  nand2  nor2  aoi22  oai22  xor2  inv  buf  and4  or4
 ===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
-grid41       1     1     4      2     1      1      1     4    1    0     1
+grid26       2     1     4      2     1      1      1     4    1    0     1
+grid41       1     1     3      2     1      1      1     3    1    0     1
 registers_a  2     1     4      2     0      1      1     3    1    0     0
 registers_b  1     1     1      2     1      1      1     2    1    0     1
-Total left   110   56    221    112   55     56     56    221  56   53    55
+Total left   110   56    220    112   55     56     56    220  56   52    55
 ===========  ====  ====  =====  ====  =====  =====  ====  ===  ===  ====  ===
 
 The spare check reads the ECO's table on the ECO layout: every row's pin on
@@ -1185,3 +1210,60 @@ Test              Outcome checked
 Every new test fails on the 2.0.1 RTL. The patched bench passes all its
 runs on the patched RTL and, in sign-off's gate-level simulation, on the
 ECO netlist, at 1.0 and 0.833 ns.
+
+15 Unload order
+===============
+
+Release 2.2 keeps an UNLOAD write from being taken while a load request
+that the register block has not yet seen runs ahead of it (interface
+specification, sections 5.3, 6.2 and 8). It is a metal-only change on the
+spares of section 13.6, made in the same ECO as release 2.1, and its
+patches are in ``eco/unload_order``.
+
+15.1 Logic
+----------
+
+The register block decides a write in the cycle after it takes the
+request, and ``unload_request`` is registered on the edge D that ends that
+cycle. The tile controller sets ``tile_busy`` on the edge that first
+samples ``tile_in_valid`` high, and its copy ``busy_status`` in the
+register block follows one edge later. The refusal of an UNLOAD write
+therefore reads ``busy_status or tile_busy``, and
+``start_load`` also waits while ``unload_request`` is high. The next table
+gives the outcome by the edge at which ``tile_in_valid`` is first sampled
+high.
+
+================  =====================================================================
+Edge              Outcome of the UNLOAD write
+================  =====================================================================
+Before D-1        Refused (``busy_status`` set), the load runs
+D-1               Refused (``tile_busy`` set), the load runs
+D                 Taken. ``unload_request`` and the load request meet, and the unload
+                  starts first
+After D           Taken, the unload is pending and starts first
+================  =====================================================================
+
+A refused write has no effect, so CLEAR_SAT and CLEAR_CLIP in it are not
+applied. STATUS TILE_BUSY still reads ``busy_status``.
+
+15.2 Verification
+-----------------
+
+The patched bench's ``unload_race`` test prepares the residual tile with
+data near the limits, sets ACC_SAT and CLIPPED, holds the engine and then
+writes CTRL with HOLD, UNLOAD and UNLOAD_SEL (residual) and one or both
+clears, against a 512-beat load of zeros into the same tile. The clk edge
+that first samples ``tile_in_valid`` is swept from three edges before the
+anchor (the clk edge at or before the ``reg_clk`` edge that samples the
+write's request) to 13 edges after it, one edge a step, then four edges a
+step to two offsets past the acknowledge. Each write must be refused with
+the load run alone and both status bits kept, or taken with the unload
+ended before the load's first beat, its 512 beats equal to the tile before
+the load, and each status bit cleared where the write carries its clear.
+Both outcomes must occur in the sweep. The test joins the ``tiles`` run of
+``design_eco.json`` and ``design_1200_eco.json``.
+
+The test fails on the release 2.1 RTL at both periods, where a write with
+the load first sampled three edges after the anchor is taken and the load
+runs first. On the patched RTL the writes are refused up to the offset +3
+and taken with the unload first from +4, at 1.0 and 0.833 ns.

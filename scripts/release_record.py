@@ -49,20 +49,20 @@ def own_steps(own_log):
 
 
 # The two configurations of the release 2.0.1 layout and the two of the
-# release 2.1 ECO on it: the files of each in the release folder carry its
+# release 2.2 ECO on it: the files of each in the release folder carry its
 # suffix, and each layout has its equivalence log and stage record. The ECO
 # has its mask list too.
 CONFIGURATIONS = (
     {"name": "mce", "grade": "1.0 GHz", "suffix": "", "period": "1000 ps", "layout": "release 2.0.1"},
     {"name": "mce_1200", "grade": "1.2 GHz", "suffix": "_1200", "period": "833 ps", "layout": "release 2.0.1"},
-    {"name": "mce_eco", "grade": "1.0 GHz", "suffix": "_eco", "period": "1000 ps", "layout": "release 2.1 ECO"},
-    {"name": "mce_1200_eco", "grade": "1.2 GHz", "suffix": "_1200_eco", "period": "833 ps", "layout": "release 2.1 ECO"},
+    {"name": "mce_eco", "grade": "1.0 GHz", "suffix": "_eco", "period": "1000 ps", "layout": "release 2.2 ECO"},
+    {"name": "mce_1200_eco", "grade": "1.2 GHz", "suffix": "_1200_eco", "period": "833 ps", "layout": "release 2.2 ECO"},
 )
 LAYOUTS = (
     {"name": "release 2.0.1", "equivalence": "equivalence.log", "record": "eco_record.txt",
      "title": "Timing repair stage of the release 2.0.1 layout"},
-    {"name": "release 2.1 ECO", "equivalence": "equivalence_eco.log", "record": "clip_status_record.txt",
-     "title": "ECO stage of release 2.1 on the release 2.0.1 layout", "masks": "mask_list.txt"},
+    {"name": "release 2.2 ECO", "equivalence": "equivalence_eco.log", "record": "clip_status_record.txt",
+     "title": "ECO stage of release 2.2 on the release 2.0.1 layout", "masks": "mask_list.txt"},
 )
 
 
@@ -102,7 +102,7 @@ def main():
         layouts = arguments[2].split(",")
         arguments = arguments[:1]
     if len(arguments) != 1 or not set(layouts) <= {layout["name"] for layout in LAYOUTS}:
-        fail("usage: release_record.py RELEASE_FOLDER [--layouts 'release 2.0.1,release 2.1 ECO']")
+        fail("usage: release_record.py RELEASE_FOLDER [--layouts 'release 2.0.1,release 2.2 ECO']")
     folder = Path(arguments[0])
     configurations = [configuration for configuration in CONFIGURATIONS if configuration["layout"] in layouts]
 
