@@ -56,4 +56,11 @@ No.  Run                                Stage reached       WNS (ps)     TNS (ps
 017  Release 2.1 ECO trial, 833 ps      sign-off --record   +7.5         0            +9.0      0         0      12,740
 017  Release 2.1 ECO at 1 GHz, clean    release sign-off    +71.5        0            +9.0      0         0      12,740
 017  Release 2.1 ECO at 833 ps, clean   release sign-off    +7.5         0            +9.0      0         0      12,740
+018  ECO trial, second table, 833 ps    sign-off (FAIL)     +11.4        0            +7.9      0         0      12,740
+018  Release 2.2 ECO trial, 1 GHz       sign-off --record   +75.0        0            +7.9      0         0      12,740
+018  Release 2.2 ECO trial, 833 ps      sign-off --record   +11.1        0            +7.9      0         0      12,740
+018  Release 2.0.1 at 1 GHz, 55 ps      release sign-off    +71.2        0            +7.9      0         0      12,740
+018  Release 2.0.1 at 833 ps, 55 ps     release sign-off    +7.1         0            +7.9      0         0      12,740
+018  Release 2.2 ECO at 1 GHz, clean    release sign-off    +75.0        0            +7.9      0         0      12,740
+018  Release 2.2 ECO at 833 ps, clean   release sign-off    +11.1        0            +7.9      0         0      12,740
 ===  =================================  ==================  ===========  ===========  ========  ========  =====  ==========
