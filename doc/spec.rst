@@ -1143,9 +1143,9 @@ Release 2.1 adds the sticky status bit CLIPPED (STATUS[4]), its clear
 CLEAR_CLIP (CTRL[4]) and the ID register's version 3 (interface
 specification, sections 4.4 and 6.2). It is a metal-only ECO on the
 release 2.0.1 database, made from the spares of section 13.6. The 2.0.1
-sources, bench, model, constraints and flow stay as they are, and the
-change is a set of patches in ``eco/clip_status`` that make applies to
-copies under ``build/eco/src``.
+sources, bench, model and flow stay as they are, and the change is a set
+of patches in ``eco/clip_status`` that make applies to copies under
+``build/eco/src``.
 
 14.1 Logic
 ----------
