@@ -596,9 +596,9 @@ of the trial and the release run.
 6 Review of the unload order and the macro checks (release 2.2)
 ================================================================
 
-Two faults of release 2.1 were found after its release, H1 and H2 in the
-register block and the tile controller and H3 in the constraints. H4 to H6
-came from building the repair. Run 018 is the record of the trial and the
+Two faults that releases 2.0.1 and 2.1 share were found after release
+2.1, H1 and H2 in the register block and the tile controller and H3 in the
+constraints. H4 to H6 came from building the repair. Run 018 is the record of the trial and the
 release run.
 
 .. list-table::

@@ -723,12 +723,12 @@ logic and its mapping onto the spare cells.
 
 Release 2.2 refuses an UNLOAD write, or runs the unload first, when a load
 is requested while the write is decided (interface specification, section
-8, and block specification, section 15). Release 2.1 could take such a
-write, run the load first and then unload the loaded tile, so a host that
-clears the residual tile with a load right after its UNLOAD write needs
-release 2.2. The ID register reads version 3 in both releases. Release 2.2
-also times the macros' setup and hold checks with their 10% derate, at
-55 ps (block specification, section 9).
+8, and block specification, section 15). Releases 2.0.1 and 2.1 could take
+such a write, run the load first and then unload the loaded tile, so a host
+that clears the residual tile with a load right after its UNLOAD write
+needs release 2.2. The ID register reads version 3 in releases 2.1 and 2.2.
+Release 2.2 also times the macros' setup and hold checks with their 10%
+derate, at 55 ps (block specification, section 9).
 
 Both changes are one metal-only ECO on the release 2.0.1 database: 16
 spare cells and four existing pins are wired again, and no cell is added,
@@ -748,6 +748,9 @@ Item                                        Release 2.2 against release 2.0.1
 ==========================================  ==================================================
 Register map and ID                         CTRL bit 4 and STATUS bit 4 added, ID 0x4D430304
                                             (0x4D430204)
+UNLOAD write met by a load request          refused, or the unload first (interface
+                                            specification, section 8); release 2.0.1 may
+                                            run the load first
 Outline, pins (shape, layer and order)      equal, ``views/eco/mce.lef`` equals
                                             ``views/mce.lef`` apart from its note
 Placement, clock tree, scan chains          equal (every cell, filler and tap in its place;

@@ -16,15 +16,15 @@ observed at the ports and registers is specified here, fully enough to verify
 the block from its ports alone. The number of multiply lanes per unit is the
 package parameter ``LANES`` (written L below), legal from 3 to 5 and set to 4.
 
-This edition describes release 2.2. It differs from release 2.0.1 only in
-the clipping status CLIPPED and its clear CLEAR_CLIP (sections 4.4, 6.2 and
-7), and in the ID register's version field, which reads 3 where release
-2.0.1 reads 2. Ports, formats, throughput, latency and every other register
-are the same. Release 2.1 reads the same ID and differs from release 2.2
-only where a load is requested while an UNLOAD write is decided (section
-8): release 2.1 may take the write and run the load first. Release 2.0.1 has the function of release 1.2, which added the
-accumulation status ACC_SAT and its clear CLEAR_SAT to release 1.1 (version
-field 1).
+This edition describes release 2.2. It differs from release 2.0.1 in the
+clipping status CLIPPED and its clear CLEAR_CLIP (sections 4.4, 6.2 and 7),
+in the ID register's version field, which reads 3 where release 2.0.1 reads
+2, and where a load is requested while an UNLOAD write is decided (section
+8): releases 2.0.1 and 2.1 may take the write and run the load first.
+Ports, formats, throughput, latency and every other register are the same.
+Release 2.1 reads the same ID as release 2.2. Release 2.0.1 has the
+function of release 1.2, which added the accumulation status ACC_SAT and
+its clear CLEAR_SAT to release 1.1 (version field 1).
 
 Every port except the register port and the test inputs is synchronous to the
 rising edge of ``clk``. A transfer on a valid/ready port happens on a rising

@@ -12,7 +12,7 @@ takes one visibility every 16 cycles.
 
 ## Release 2.2
 
-Release 2.2 mends two faults of release 2.1:
+Release 2.2 mends two faults that releases 2.0.1 and 2.1 share:
 
 - An UNLOAD write could be taken when `tile_in_valid` requested a load on
   the edge at which the register block decided the write or one edge
